@@ -1,0 +1,404 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst : ports, formats and ordering rules of voqtx
+.. ----------------------------------------------------------------------------
+
+=============================
+Mattoon-VOQTX interface
+=============================
+
+1 Ports
+=======
+
+The block ``voqtx`` has the ports below. Every port is registered inside the
+block. Inputs are sampled on the rising edge of the clock named in the table,
+and a transfer on a valid/ready pair happens at an edge where both are high.
+
++------------------+-----+-------+-----------+------------------------------------------+
+| Port             | Dir | Width | Clock     | Function                                 |
++==================+=====+=======+===========+==========================================+
+| core_clk         | in  | 1     |           | core clock, 800 MHz                      |
++------------------+-----+-------+-----------+------------------------------------------+
+| core_rst_n       | in  | 1     |           | core reset, active low, asynchronous     |
++------------------+-----+-------+-----------+------------------------------------------+
+| host_clk         | in  | 1     |           | host clock, 600 MHz, asynchronous        |
++------------------+-----+-------+-----------+------------------------------------------+
+| host_rst_n       | in  | 1     |           | host reset, active low, asynchronous     |
++------------------+-----+-------+-----------+------------------------------------------+
+| host_desc_valid  | in  | 1     | host_clk  | host descriptor valid                    |
++------------------+-----+-------+-----------+------------------------------------------+
+| host_desc_ready  | out | 1     | host_clk  | host descriptor ready                    |
++------------------+-----+-------+-----------+------------------------------------------+
+| host_desc_data   | in  | 128   | host_clk  | descriptor (section 2.1)                 |
++------------------+-----+-------+-----------+------------------------------------------+
+| rx_valid         | in  | 1     | core_clk  | receive beat valid                       |
++------------------+-----+-------+-----------+------------------------------------------+
+| rx_ready         | out | 1     | core_clk  | receive beat ready                       |
++------------------+-----+-------+-----------+------------------------------------------+
+| rx_data          | in  | 64    | core_clk  | receive beat (section 2.3)               |
++------------------+-----+-------+-----------+------------------------------------------+
+| rx_first         | in  | 1     | core_clk  | first beat of a packet                   |
++------------------+-----+-------+-----------+------------------------------------------+
+| rx_last          | in  | 1     | core_clk  | last beat of a packet                    |
++------------------+-----+-------+-----------+------------------------------------------+
+| rx_relay_ready   | out | 1     | core_clk  | relay store has room (section 3.6)       |
++------------------+-----+-------+-----------+------------------------------------------+
+| slot_strobe      | in  | 1     | core_clk  | slot start, acted on at its rising edge  |
++------------------+-----+-------+-----------+------------------------------------------+
+| slot_index       | in  | 6     | core_clk  | matching-table entry of the new slot     |
++------------------+-----+-------+-----------+------------------------------------------+
+| upN_valid        | out | 1     | core_clk  | cell command valid, uplink N = 0 to 3    |
++------------------+-----+-------+-----------+------------------------------------------+
+| upN_ready        | in  | 1     | core_clk  | cell command ready, uplink N             |
++------------------+-----+-------+-----------+------------------------------------------+
+| upN_cmd          | out | 96    | core_clk  | cell command (section 2.2), uplink N     |
++------------------+-----+-------+-----------+------------------------------------------+
+| scan_en          | in  | 1     |           | scan shift enable, 0 in functional mode  |
++------------------+-----+-------+-----------+------------------------------------------+
+| test_mode        | in  | 1     |           | test mode, 0 in functional mode          |
++------------------+-----+-------+-----------+------------------------------------------+
+| scan_in          | in  | 16    |           | scan chain inputs                        |
++------------------+-----+-------+-----------+------------------------------------------+
+| scan_out         | out | 16    |           | scan chain outputs                       |
++------------------+-----+-------+-----------+------------------------------------------+
+
+The parameter ``NUM_VOQ`` sets the number of VOQs and racks (64, or 48 to 64).
+Rack and peer numbers are 6 bits wide for every value of it. In functional
+mode scan_en and test_mode must be 0.
+
+2 Formats
+=========
+
+2.1 Descriptor
+--------------
+
+Host and relay descriptors share one 128-bit format. A message holds 1 to
+4096 bytes and is cut into 64-byte cells, so its cell count is
+``length_m1[11:6] + 1`` (1 to 64).
+
++-----------+-----------------+------------------------------------------------+
+| Bits      | Field           | Meaning                                        |
++===========+=================+================================================+
+| 63:0      | address         | byte address of the message in host memory     |
++-----------+-----------------+------------------------------------------------+
+| 75:64     | length_m1       | message length in bytes, less one              |
++-----------+-----------------+------------------------------------------------+
+| 81:76     | rack            | destination rack                               |
++-----------+-----------------+------------------------------------------------+
+| 97:82     | tag             | message tag                                    |
++-----------+-----------------+------------------------------------------------+
+| 127:98    | reserved        | ignored                                        |
++-----------+-----------------+------------------------------------------------+
+
+A descriptor whose rack is ``NUM_VOQ`` or more is accepted and discarded.
+A descriptor whose rack equals the own rack is queued, and is sent only after
+the own rack is changed by a register write.
+
+2.2 Cell command
+----------------
+
+Each accepted cell command stands for one cell of one message. Cell k of a
+message (k = 0 first) has the fields below.
+
++-----------+-----------------+------------------------------------------------+
+| Bits      | Field           | Value                                          |
++===========+=================+================================================+
+| 63:0      | address         | descriptor address + 64 k, modulo 2^64         |
++-----------+-----------------+------------------------------------------------+
+| 69:64     | length_m1       | 63, or length_m1[5:0] of the descriptor for    |
+|           |                 | the last cell                                  |
++-----------+-----------------+------------------------------------------------+
+| 75:70     | rack            | final destination rack (the descriptor's rack) |
++-----------+-----------------+------------------------------------------------+
+| 77:76     | kind            | 0 direct, 1 spray, 2 relay (3 is never sent)   |
++-----------+-----------------+------------------------------------------------+
+| 93:78     | tag             | the descriptor's tag                           |
++-----------+-----------------+------------------------------------------------+
+| 94        | first           | 1 for cell 0                                   |
++-----------+-----------------+------------------------------------------------+
+| 95        | last            | 1 for the last cell of the message             |
++-----------+-----------------+------------------------------------------------+
+
+2.3 Receive packets
+-------------------
+
+The receive stream carries packets of one or more 64-bit beats. rx_first
+marks the first beat and rx_last the final one, and a one-beat packet has
+both. The packet type stands in bits 63:60 of the first beat.
+
++------+----------------------+-------+--------------------------------------------+
+| Type | Packet               | Beats | Fields                                     |
++======+======================+=======+============================================+
+| 1    | matching-table write | 1     | beat 0: [53:48] slot, [27:0] entry         |
++------+----------------------+-------+--------------------------------------------+
+| 2    | register write       | 1     | beat 0: [51:48] register, [17:0] value     |
++------+----------------------+-------+--------------------------------------------+
+| 3    | peer offer           | 1     | beat 0: [53:48] peer, [15:0] credit        |
++------+----------------------+-------+--------------------------------------------+
+| 4    | relay descriptor     | 2     | beat 0: [33:0] descriptor bits 97:64;      |
+|      |                      |       | beat 1: descriptor bits 63:0               |
++------+----------------------+-------+--------------------------------------------+
+
+A packet acts at its last beat, and only if it has exactly the number of
+beats of its type. A packet of another type or length is dropped whole, and
+so is a beat that arrives outside a packet. A beat with rx_first abandons any
+packet in progress and starts a new one. Bits that the table does not name
+are ignored. A relay descriptor's bits 127:98 are zero.
+
+The matching-table entry holds one 7-bit field for each uplink. The field of
+uplink u is ``entry[7u+6:7u]``, with the valid bit at ``7u+6`` and the peer
+rack in ``7u+5:7u``.
+
+3 Registers and tables
+======================
+
+3.1 Configuration registers
+---------------------------
+
+Register writes set the registers below. A write to another register number
+is ignored. A new value is used from the next slot decision on.
+
++--------+-----------------+-------+-------+-----------------------------------------+
+| Number | Register        | Bits  | Reset | Meaning                                 |
++========+=================+=======+=======+=========================================+
+| 0      | own_rack        | 5:0   | 0     | the rack of this NIC                    |
++--------+-----------------+-------+-------+-----------------------------------------+
+| 1      | slot_cells      | 10:0  | 512   | cells that one uplink may send in a     |
+|        |                 |       |       | slot                                    |
++--------+-----------------+-------+-------+-----------------------------------------+
+| 2      | spray_threshold | 17:0  | 16    | least VOQ backlog, in cells, that may   |
+|        |                 |       |       | be sprayed                              |
++--------+-----------------+-------+-------+-----------------------------------------+
+
+3.2 Matching table
+------------------
+
+The matching table has 64 entries, one for each slot index. Core reset marks
+every entry as not written, and an entry that has not been written since then
+reads as four idle uplinks. Scan shift and power-up leave the table's memory
+unknown, so this flag, not the memory, decides.
+
+3.3 Rack tables
+---------------
+
+For each rack r the block keeps the VOQ backlog and the relay backlog (18
+bits, in cells) and the peer credit (16 bits, in cells). They are not visible
+at the ports, but the slot decision follows them.
+
++----------------+----------------------------------------+----------------------------------+
+| Table          | Increased by                           | Decreased by                     |
++================+========================================+==================================+
+| VOQ backlog    | the cell count of each host descriptor | each accepted direct or spray    |
+|                | appended to VOQ r                      | cell of VOQ r                    |
++----------------+----------------------------------------+----------------------------------+
+| relay backlog  | the cell count of each relay           | each accepted relay cell for r   |
+|                | descriptor appended to relay queue r   |                                  |
++----------------+----------------------------------------+----------------------------------+
+| peer credit    | set to the credit of an offer from r   | each accepted spray cell sent on |
+|                |                                        | the uplink connected to r; it    |
+|                |                                        | never goes below 0               |
++----------------+----------------------------------------+----------------------------------+
+
+Core reset clears all three tables.
+
+3.4 Queues
+----------
+
+Host descriptors enter the VOQ of their rack and relay descriptors the relay
+queue of their rack, each in arrival order. The VOQ store and the relay store
+each hold 512 descriptors. Cells of one queue are sent in queue order: every
+cell of a descriptor, in order of k, before any cell of the next one. A
+message can span slots, and its remainder is taken up by whichever uplink
+next serves its queue.
+
+3.5 Slot decision
+-----------------
+
+Each accepted strobe starts a slot, which lasts until the next accepted
+strobe. The slot index selects the matching-table entry. For uplink u with
+field (valid, peer p):
+
+- The uplink is idle for the slot if the field is not valid, if p is the own
+  rack, if p is ``NUM_VOQ`` or more, or if p also stands in a valid field of
+  a lower-numbered uplink of the same entry. An idle uplink sends nothing.
+- Otherwise the uplink sends, in this order, relay cells of relay queue p,
+  then direct cells of VOQ p, then spray cells, at most slot_cells cells in
+  all.
+- Relay cells: min(relay backlog of p, slot_cells).
+- Direct cells: min(VOQ backlog of p, slot_cells less the relay cells).
+- Spray cells come from at most two VOQs, each of which is not the own rack,
+  not a peer in any valid field of the entry, and at least spray_threshold
+  deep in the ranking that the block keeps in the background. Two uplinks
+  of one slot never spray the same VOQ. The eligible VOQs are taken from the
+  16 deepest of the ranking, deepest first; with n active uplinks a0 < a1 <
+  ..., uplink a_i takes the i-th eligible VOQ as its first pick and the
+  (n+i)-th as its second.
+- Spray cells stop at the smallest of the peer's credit, the cells left of
+  slot_cells, and the live backlog of the picked VOQ, and never go beyond the
+  live credit, so a spray cell is sent only while the peer's credit is above
+  zero.
+
+The backlogs and the ranking are read in the first cycles of the slot
+(section 4.2). Descriptors that arrive later wait for a later slot that
+serves their queue. The ranking may be a few hundred cycles older than the
+backlogs, so a VOQ may be picked that is no longer the deepest; the live
+check then limits its cells.
+
+3.6 Relay space
+---------------
+
+rx_relay_ready is high while the relay store has at least 8 free entries.
+The receive engine must not send the first beat of a relay-descriptor packet
+in a cycle in which rx_relay_ready is low. Every other packet may be sent at
+any time, so configuration and offers always pass. A relay descriptor that
+is sent against this rule is held in the parser with rx_ready low until the
+store has room.
+
+4 Timing of the ports
+=====================
+
+4.1 Slot strobe
+---------------
+
+The edge at which slot_strobe is first sampled high after being sampled low
+is a rising edge of the strobe. slot_index is sampled at that edge, which is
+edge 0 of the slot. A rising edge that comes less than 16 edges after the
+last accepted one (edge 0 of the current slot) is ignored, and one 16 edges
+after it or later is accepted. A strobe held high for several cycles counts
+once. The strobe register is cleared by core reset, so a strobe that is high
+when the reset ends is a rising edge at the first edge after it.
+
+4.2 Uplink commands
+-------------------
+
+A command transfers at an edge where upN_valid and upN_ready are both high.
+upN_valid stays high and upN_cmd stays stable until the transfer, with one
+exception: a slot start withdraws an unaccepted command. The last old-slot
+transfer can happen at edge 1 of the new slot. From edge 1 on, upN_valid is
+low until the first command of the new slot. A withdrawn cell was not sent;
+it stays at the head of its queue and is sent later.
+
+Each uplink has at most one transfer in any four consecutive edges (a
+transfer at edge k and the next at edge k+4 or later). This is 102.4 Gb/s for
+each uplink, counting 512 bits a cell.
+
+The first command of a slot is launched by edge 14 (valid high after edge
+14 at the latest) on every active uplink that has a cell to send at the
+decision: at edge 8 for an uplink that starts with relay or direct cells and
+reads its store first, up to edge 11 when four uplinks start on one store,
+and up to edge 12 for an uplink that starts with spray cells.
+
+4.3 Host and receive streams
+----------------------------
+
+host_desc_ready and rx_ready follow the valid/ready rule. The host port
+accepts one descriptor per host_clk edge while the front-end FIFO has room,
+which is at most 0.75 a core cycle. A host descriptor reaches its VOQ in
+arrival order, at most one a core cycle. While the VOQ store is full,
+descriptors wait in the FIFO and host_desc_ready falls. The receive port
+takes one beat a core cycle, except as stated in section 5.
+
+5 Collisions and their outcomes
+===============================
+
+Requests that meet on one address or resource are resolved as the table
+below states. Each row is a case of the testbench.
+
++---------------------------------------+------------------------------------------------+
+| Case                                  | Outcome                                        |
++=======================================+================================================+
+| Matching-table write and slot read of | The read goes first; the write waits one cycle |
+| the table in one cycle                | with rx_ready low and takes effect from the    |
+|                                       | next read of that entry.                       |
++---------------------------------------+------------------------------------------------+
+| Matching-table write packet ends at   | A slot whose edge 0 is at w or earlier uses    |
+| edge w, slot edge 0 near w            | the old entry, one at w + 3 or later the new   |
+|                                       | entry; in between either.                      |
++---------------------------------------+------------------------------------------------+
+| Offer for peer p and a spray cell to  | The offer sets the credit and the decrement    |
+| p accepted in one cycle               | applies to the new value.                      |
++---------------------------------------+------------------------------------------------+
+| Offer packet ends at edge w           | Spray cells accepted by edge w count against   |
+|                                       | the old credit, from edge w + 2 against the    |
+|                                       | new one, at edge w + 1 either.                 |
++---------------------------------------+------------------------------------------------+
+| Peer p on several uplinks of one      | The lowest-numbered of them serves p, the      |
+| entry                                 | others are idle for the slot.                  |
++---------------------------------------+------------------------------------------------+
+| Allocation of an entry and a free to  | Both happen. An allocation takes the free list |
+| the same bank in one cycle            | of the bank that the store's read of that      |
+|                                       | cycle does not use; frees wait in a short      |
+|                                       | queue.                                         |
++---------------------------------------+------------------------------------------------+
+| Append to queue q in the cycle in     | The queue then holds the appended descriptor   |
+| which the last descriptor of q is     | alone, and it is sent next.                    |
+| freed                                 |                                                |
++---------------------------------------+------------------------------------------------+
+| Last cells of four descriptors        | All four heads advance in that cycle; their    |
+| accepted on four uplinks in one cycle | entries are freed over the next cycles.        |
++---------------------------------------+------------------------------------------------+
+| Store full                            | Host descriptors wait in the FIFO              |
+|                                       | (host_desc_ready low); relay descriptors drop  |
+|                                       | rx_relay_ready first, then rx_ready.           |
++---------------------------------------+------------------------------------------------+
+| Rising strobe edge less than 16 edges | Ignored.                                       |
+| after the last accepted one           |                                                |
++---------------------------------------+------------------------------------------------+
+| Command not accepted when a slot      | Withdrawn; the cell stays queued.              |
+| starts                                |                                                |
++---------------------------------------+------------------------------------------------+
+| Beats after a core reset before a     | Dropped.                                       |
+| beat with rx_first                    |                                                |
++---------------------------------------+------------------------------------------------+
+
+6 Resets
+========
+
+6.1 Effects
+-----------
+
+Either reset is synchronized, for assertion and release, in each clock domain
+that it reaches, and nothing is cleared asynchronously.
+
++-------------+-------------------------------------------+------------------------------------+
+| Reset       | Clears                                    | Keeps                              |
++=============+===========================================+====================================+
+| host_rst_n  | host input register, descriptor FIFO      | every queue, table, register and   |
+|             | (both sides)                              | the slot in progress               |
++-------------+-------------------------------------------+------------------------------------+
+| core_rst_n  | descriptor FIFO (both sides), every queue | nothing; the link arrays and the   |
+|             | and free list, the rack tables, the       | memories keep data that is never   |
+|             | ranking, the matching-table written flags,| read before it is written again    |
+|             | the configuration registers, the parser,  |                                    |
+|             | the slot decision and the packers         |                                    |
++-------------+-------------------------------------------+------------------------------------+
+
+A host reset alone loses only the descriptors in the FIFO and the host input
+register. A core reset alone loses every queued descriptor.
+
+6.2 Ports during reset
+----------------------
+
+host_desc_ready is low from the third host_clk edge after either reset input
+falls until at least the second host_clk edge after both are high again.
+rx_ready, rx_relay_ready and upN_valid are low from the third core_clk edge
+after core_rst_n falls until at least the second core_clk edge after it
+rises. No transfer is taken while the logic behind a port is in reset. When
+the ready or valid output rises again, a transfer in that first cycle is
+taken normally.
+
+6.3 Minimum length
+------------------
+
+Each reset must be held low for at least 6.7 ns, four host_clk periods. This
+covers the two synchronizer stages, one edge for a metastable first stage,
+and one edge with the synchronous reset applied, in the slower of the two
+clocks; both resets reach both domains through the FIFO. Clock gates are
+held open while their domain's reset is asserted, so one edge clears every
+register.
+
+6.4 Scan
+--------
+
+In shift mode (scan_en and test_mode at 1) every clock gate is open and the
+synchronized resets are held released. The scan chains are stitched after
+placement, and their order is recorded with the layout.

@@ -1,0 +1,401 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : design plan of the voqtx transmit engine
+.. ----------------------------------------------------------------------------
+
+================================
+Mattoon-VOQTX specification
+================================
+
+1 Design
+========
+
+Mattoon-VOQTX is the transmit engine of the optical circuit-switch host NIC.
+It keeps message descriptors from the host in one virtual output queue (VOQ)
+for each destination rack, and relay descriptors from peers in one relay
+queue for each destination rack. In each slot of the rotor schedule each of
+the four uplinks is connected to one peer rack, and the engine issues 64-byte
+cell commands for that uplink to the DMA fetch engine. Relayed cells for the
+peer go first, then direct cells for the peer, then cells sprayed from the
+deepest other VOQs, up to the relay credit that the peer has advertised.
+
+The block is one flat level, ``voqtx``, built on ASAP7 from a run-time copy of
+the platform from which a script removes ``fakeram_256x128`` and nothing else.
+Each descriptor store that the architecture planned on two 256x128 macros is
+rebanked onto four 256x64 macros at the same read latency (section 5). The
+ports, formats and ordering rules are given in the interface document
+(Mattoon-VOQTX interface); this document gives the structure, the clocks, the
+memories, the pipeline and the physical plan.
+
+The VOQ count ``NUM_VOQ`` sizes the block. It is 64, and may be set from 48 to
+64; the rack count follows it, and peer and rack numbers stay 6 bits wide.
+
+2 Operation
+===========
+
+2.1 Queues and stores
+---------------------
+
+A host descriptor crosses from host_clk to core_clk in an 8-entry FIFO and is
+appended to the VOQ of its rack. A relay descriptor arrives on the receive
+stream and is appended to the relay queue of its rack. Each queue is a linked
+list over the 512 entries of its store. Descriptors are stored whole (128
+bits) in the store, and the links, heads, tails and head cell offsets in
+flip-flops. The rack tables count each queue's backlog in cells and each
+peer's relay credit.
+
+2.2 Slot decision
+-----------------
+
+At an accepted strobe the slot decision reads the matching-table entry of the
+slot index, selects for each uplink the backlogs, credit, head and offset of
+its peer's queues, and picks up to two spray VOQs for it from the ranking of
+all VOQ depths. The ranker keeps that ranking in the background as an ordered
+list of the VOQ numbers, sorted by a depth snapshot, and precomputes the spray
+eligibility of its first 16 places before the strobe. The rules, quotas and
+outcomes are in the interface document, sections 3.5 and 5.
+
+2.3 Packers
+-----------
+
+Each uplink has a packer. It takes the slot's sources in order (relay queue,
+VOQ, first and second spray pick), cuts each head descriptor into cell
+commands, and prefetches the next descriptor so that a busy uplink issues one
+command every four core cycles across descriptor and source boundaries. Every
+accepted cell advances its queue's head cell offset and decrements its
+backlog, and a spray cell decrements the peer's credit. When the last cell of
+a descriptor is accepted, the queue's head advances in that cycle and the
+entry returns to its bank's free list through a short queue.
+
+With all four uplinks busy the engine issues one cell command a core cycle,
+409.6 Gb/s counted at 512 bits a command. A slot of 512 cells per uplink lasts
+2,048 core cycles, of which the slot start costs about 12.
+
+2.4 Configuration
+-----------------
+
+The parser takes the 64-bit receive stream. Matching-table writes, register
+writes and peer offers act at their last beat, and relay descriptors are
+appended to the relay queues. rx_relay_ready tells the receive engine when
+the relay store has room, so that relay descriptors never block the
+configuration that is needed to drain them.
+
+3 Units
+=======
+
+The units below are one module each. SRAMs, clock gates and synchronizers
+stand behind the wrappers voqtx_sram_256x64, voqtx_sram_64x28,
+voqtx_clock_gate, voqtx_sync and voqtx_reset_sync.
+
++-------------------------+--------------------------------------------------------------+
+| Unit                    | Contents                                                     |
++=========================+==============================================================+
+| voqtx_slot_decide       | strobe detection, matching-table read, per-uplink selection  |
+|                         | muxes over the rack tables, spray picks, quotas, first reads |
++-------------------------+--------------------------------------------------------------+
+| voqtx_desc_store (2)    | 512 x 128 bits in four fakeram_256x64, one read and one      |
+|                         | write a cycle on different banks, bank mux, read register    |
++-------------------------+--------------------------------------------------------------+
+| voqtx_queue_mgr (2)     | 64 linked lists over 512 entries, 512 x 9 link array in      |
+|                         | flip-flops, two bank free lists with fresh-entry counters,   |
+|                         | heads, tails and head cell offsets                           |
++-------------------------+--------------------------------------------------------------+
+| voqtx_rack_tables       | VOQ and relay backlogs (18 bits) and peer credit (16 bits)   |
+|                         | for each rack                                                |
++-------------------------+--------------------------------------------------------------+
+| voqtx_ranker            | ordered list of the VOQ numbers by depth, spray eligibility  |
+|                         | of the first 16 places                                       |
++-------------------------+--------------------------------------------------------------+
+| voqtx_packer (4)        | cell commands of one uplink, pacing, prefetch                |
++-------------------------+--------------------------------------------------------------+
+| voqtx_host_if           | host input register, 8-entry asynchronous FIFO with Gray     |
+|                         | pointers                                                     |
++-------------------------+--------------------------------------------------------------+
+| voqtx_parser            | receive packets, configuration registers, offers, relay      |
+|                         | descriptors, rx_relay_ready                                  |
++-------------------------+--------------------------------------------------------------+
+| voqtx_match_table       | fakeram7_64x28 wrapper with 64 written flags                 |
++-------------------------+--------------------------------------------------------------+
+
+4 Clocks, modes and resets
+==========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other.
+
++----------+------------+-------------------+-----------------+------------------------------+
+| Clock    | Port       | Period, func      | Period, shift   | Registers                    |
++==========+============+===================+=================+==============================+
+| core_clk | core_clk   | 1250 ps (800 MHz) | 10 ns           | all but the host write side  |
++----------+------------+-------------------+-----------------+------------------------------+
+| host_clk | host_clk   | 1666 ps (600 MHz) | 10 ns           | host input register, FIFO    |
+|          |            |                   |                 | storage and write pointer    |
++----------+------------+-------------------+-----------------+------------------------------+
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV derates on cells and nets, and 10% on the SRAMs, which have only a typical
+view.
+
+4.2 Modes
+---------
+
+In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and both
+clocks run at 10 ns. test_mode opens every clock gate and holds the
+synchronized resets released.
+
+4.3 Crossings
+-------------
+
+The only crossings between the clocks are the FIFO's Gray write and read
+pointers, each through a two-stage synchronizer, and the FIFO words, which
+the read side takes only after the synchronized write pointer shows them. The
+raw resets enter each domain through voqtx_reset_sync. Each crossing path is
+bounded to one core_clk period (1.25 ns) in the constraints.
+
+4.4 Resets
+----------
+
+core_rst_n and host_rst_n are active low. Each is synchronized for both
+assertion and release by two plain flip-flops in every domain that it
+reaches, and the logic behind uses synchronous reset, because the ASAP7 scan
+flip-flop has no asynchronous reset. Synchronizing the assertion keeps a reset
+of one domain from changing a register of the other in its setup window. The
+reset synchronizers are the only non-scan flip-flops.
+
+The FIFO and the host port are cleared by either reset: both FIFO sides have
+a synchronizer of the AND of the two reset inputs. The rest of the core is
+cleared by core_rst_n alone. Every ready and valid output is the AND of its
+register and the inverse of its domain's synchronized reset, and every clock
+gate is held open while its domain's synchronized reset is asserted, so gated
+registers take their reset too.
+
+The link arrays and the SRAMs are not cleared. Allocation restarts from a
+fresh-entry counter for each bank, so no link is read before it is written,
+and the matching-table entries are qualified by 64 written flags that reset
+clears.
+
+4.5 Minimum reset length
+------------------------
+
+A reset input must be low for four edges of every clock that it reaches: one
+edge for each of the two synchronizer stages, one for a first stage that goes
+metastable and resolves to the old value, and one with the synchronous reset
+applied. Both inputs reach both clocks through the FIFO, so each must be held
+for four host_clk periods, 6.7 ns. The synchronized reset then stays asserted
+for at least one edge in each domain, every clock gate is open at that edge,
+and every pipeline register, handshake and pointer is cleared at once.
+
+5 Memories
+==========
+
+Each store holds 512 words of 128 bits in two banks, selected by entry bit 8,
+with each word split into a low half (bits 63:0) and a high half (bits
+127:64). The withdrawn macros map onto the new pairs as the table shows.
+
++--------+---------------------------+----------------------------------------------------+
+| Store  | Withdrawn macro           | New pair (low half, high half)                     |
++========+===========================+====================================================+
+| VOQ    | bank 0, fakeram_256x128   | u_voq_store.u_b0_lo, u_voq_store.u_b0_hi           |
++--------+---------------------------+----------------------------------------------------+
+| VOQ    | bank 1, fakeram_256x128   | u_voq_store.u_b1_lo, u_voq_store.u_b1_hi           |
++--------+---------------------------+----------------------------------------------------+
+| Relay  | bank 0, fakeram_256x128   | u_relay_store.u_b0_lo, u_relay_store.u_b0_hi       |
++--------+---------------------------+----------------------------------------------------+
+| Relay  | bank 1, fakeram_256x128   | u_relay_store.u_b1_lo, u_relay_store.u_b1_hi       |
++--------+---------------------------+----------------------------------------------------+
+
+The read latency is unchanged. A read presents the address in cycle t, and
+the bank mux output is registered at the end of cycle t+1. The macro's
+clock-to-output is 218 ps in its typical view, 240 ps with the 10% derate, so
+the bank mux and its register sit in the channel between the two banks of each
+half. The macro's output is unknown after a cycle with ce_in low, so read data
+is registered at once and never taken from the macro later. Writes are whole
+128-bit words, since the macro has no write mask.
+
+Each store performs one read and one write in a cycle, on different banks.
+Allocation takes the free list of the bank that the current read does not
+use. Reads from the slot decision have priority over packer prefetches, and
+both over writes, which wait in the FIFO or the parser.
+
+The matching table is one fakeram7_64x28 (u_match_table.u_sram). The slot
+read has priority over a configuration write, which waits one cycle.
+
+The kit's model of fakeram_256x64 ORs write data into the array and
+fakeram7_64x28 ships an empty stub, so the project keeps its own behavioural
+models of both for simulation.
+
+6 Slot-start latency
+====================
+
+Latency is counted in core_clk edges, from the edge that samples the rising
+edge of slot_strobe (edge 0) to the edge that launches the first upN_valid of
+the slot. The bound is 14. The pipeline below launches at edge 8 for the first
+of four reads on one store and at edge 11 for the fourth. An uplink whose
+first cells are sprayed learns its queue one edge later, so the worst case is
+12.
+
++------+------------------------------------------------------------------------+
+| Edge | Step                                                                   |
++======+========================================================================+
+| 0    | slot_strobe and slot_index registered at the port                     |
++------+------------------------------------------------------------------------+
+| 1    | rising edge accepted; matching-table read; old-slot commands withdrawn|
++------+------------------------------------------------------------------------+
+| 2    | entry registered and qualified by its written flag, peers decoded to  |
+|      | one-hot; last old-slot updates settled                                 |
++------+------------------------------------------------------------------------+
+| 3    | per-uplink selection of backlogs, credit, queue heads and offsets;     |
+|      | spray picks from the ranked list                                       |
++------+------------------------------------------------------------------------+
+| 4    | quotas and first source for relay and direct; live head, offset and    |
+|      | backlog of each first spray pick                                       |
++------+------------------------------------------------------------------------+
+| 5    | first read of the store (relay or direct); first source of spray-first |
+|      | uplinks                                                                |
++------+------------------------------------------------------------------------+
+| 6    | read data registered after the bank mux, in the channel                |
++------+------------------------------------------------------------------------+
+| 7    | descriptor and cell command registered in the packer                   |
++------+------------------------------------------------------------------------+
+| 8    | output register launches upN_valid and upN_cmd                         |
++------+------------------------------------------------------------------------+
+
+The testbench measures the latency of every slot on every uplink that has
+cells to send and reports the worst (FIGURE slot_latency).
+
+7 Floorplan
+===========
+
+7.1 Size
+--------
+
+The plan's estimate was 21,000 flip-flops (7,700 um2 as scan flops), 38,000
+other cells (4,000 um2) and 5,706 um2 of macros (eight 16.72 x 42.0 um
+fakeram_256x64 and one 14.63 x 6.0 um fakeram7_64x28). At 54% utilization of
+the scan netlist and macros the core is about 32,300 um2, 220 x 147 um at 3:2.
+The first synthesis replaces these figures (runs/), and the outline is fixed
+at RTL freeze.
+
+7.2 Placement of the units
+--------------------------
+
+The centre is kept for the 192-value network of rack tables, ranker and
+selection muxes, and the eight descriptor macros stand against the north and
+south edges.
+
+- The relay store stands along the north edge in the east half, under the
+  receive pins that write it; the VOQ store along the south edge in the east
+  half.
+- In each store the two banks of a half face each other, pins inward (MY on
+  the left, R0 on the right), across a channel of about 12 um that holds the
+  bank mux, read register, address and write-data drivers and hold buffers.
+  The two halves stand side by side.
+- The matching table stands on the north edge west of the relay store, next
+  to slot_strobe and slot_index.
+- The packers stand in the east band between the two stores, with the output
+  registers along the east edge, within one cycle's reach of both stores'
+  channels.
+- The host front end and the VOQ queue manager stand in the west, the relay
+  queue manager and the parser in the north-west.
+
+7.3 Pins and layers
+-------------------
+
+Signals route on M1 to M7, and the macros block M1 to M4. Pins stand on M4 on
+the east and west edges and on M5 on the north and south edges.
+
++-------------------+-------+-------+------------------------------------------+
+| Interface         | Edge  | Layer | Ports                                    |
++===================+=======+=======+==========================================+
+| Host stream       | west  | M4    | host_desc_*, host_clk, host_rst_n        |
++-------------------+-------+-------+------------------------------------------+
+| Core clock, reset | west  | M4    | core_clk, core_rst_n                     |
++-------------------+-------+-------+------------------------------------------+
+| Receive stream    | north | M5    | rx_*                                     |
++-------------------+-------+-------+------------------------------------------+
+| Slot strobe       | north | M5    | slot_strobe, slot_index                  |
++-------------------+-------+-------+------------------------------------------+
+| Uplinks           | east  | M4    | up0_* (northmost) to up3_*               |
++-------------------+-------+-------+------------------------------------------+
+| Test              | south | M5    | scan_en, test_mode, scan_in, scan_out    |
++-------------------+-------+-------+------------------------------------------+
+
+7.4 Port budgets
+----------------
+
+Budgets are input and output delays against the clock's mean arrival at the
+port registers. The driving cell of every data port is BUFx2 of the LVT
+flavour, and its load 4 fF.
+
++----------------+-------+-----------+----------+------------------------------+
+| Interface      | Edge  | Clock     | Budget   | Share of the period          |
++================+=======+===========+==========+==============================+
+| Host stream    | west  | host_clk  | 700 ps   | 42%                          |
++----------------+-------+-----------+----------+------------------------------+
+| Receive stream | north | core_clk  | 560 ps   | 45%                          |
++----------------+-------+-----------+----------+------------------------------+
+| Slot strobe    | north | core_clk  | 680 ps   | 54%                          |
++----------------+-------+-----------+----------+------------------------------+
+| Uplinks        | east  | core_clk  | 625 ps   | 50%                          |
++----------------+-------+-----------+----------+------------------------------+
+
+8 Clock tree, gating and scan
+=============================
+
+Both trees are built on LVT buffers, with clock wires estimated on M5. The
+SRAM clock pins are taken off the macro tree and hung on the register tree, so
+the macros are clocked with the flip-flops around them.
+
+Clock gating has two levels. Gates at register groups (link-array rows,
+rack-table entries, FIFO entries, packers, parser, ranker, slot-decision
+stages) carry the fine enables, and one gate above each large group (each
+link array, the rack tables, the FIFO storage, the packers, the ranker, the
+slot decision) carries a single registered enable. The enables above are
+registered, because gates near the root would put wide enables on the root's
+timing. In idle the tree reaches a few dozen gates, the slot decision runs
+only for the 16 cycles after each strobe, and the ranker runs only after a
+depth has changed.
+
+Full scan uses 16 chains, 14 on core_clk and 2 on host_clk. No chain mixes
+clocks, and none ends on a synchronizer's first stage. Scan flip-flops are
+swapped in after the floorplan and stitched by location after the first
+global placement. The ASAP7 scan flip-flop has only an inverted output, so
+the chains invert; the stitch script records the order.
+
+9 Power grid
+============
+
+The grid has rails on M1 and M2, straps on M5 and M6 across cells and
+macros, and a mesh on M7, M8 and M9, with M8 and M9 for power alone and the
+block's supply pins on M9. The static IR drop limit of 2% of the supply
+applies to each rail, with 1.5 mW for each fakeram_256x64 and 0.3 mW for the
+fakeram7_64x28.
+
+10 Targets
+==========
+
+The targets and where each is measured are listed below.
+
++----------------------------------+---------------------------+-------------------------------+
+| Target                           | Figure                    | Measured by                   |
++==================================+===========================+===============================+
+| Setup at SS with OCV, hold at SS | slack 0 or more           | sign-off timing, both modes   |
+| and FF                           |                           |                               |
++----------------------------------+---------------------------+-------------------------------+
+| Slot start to first cell command | at most 14 cycles         | testbench, FIGURE             |
+|                                  |                           | slot_latency                  |
++----------------------------------+---------------------------+-------------------------------+
+| Throughput                       | at least 400 Gb/s         | testbench workload, FIGURE    |
+|                                  |                           | gbps                          |
++----------------------------------+---------------------------+-------------------------------+
+| SLVT share                       | at most 32% of instances  | own script, final netlist     |
++----------------------------------+---------------------------+-------------------------------+
+| Static IR drop                   | at most 2% per rail       | sign-off ir                   |
++----------------------------------+---------------------------+-------------------------------+
+| Idle standard-cell power         | at most 15% of full load  | own script, idle and workload |
+|                                  |                           | activity                      |
++----------------------------------+---------------------------+-------------------------------+
+| Outline                          | 3:2, from 54% starting    | own script in CI              |
+|                                  | utilization               |                               |
++----------------------------------+---------------------------+-------------------------------+
