@@ -144,6 +144,10 @@ so is a beat that arrives outside a packet. A beat with rx_first abandons any
 packet in progress and starts a new one. Bits that the table does not name
 are ignored. A relay descriptor's bits 127:98 are zero.
 
+Packets of one type act in arrival order. A matching-table write or a relay
+descriptor that has to wait holds back only later packets of its own type, so
+a register write or an offer that follows it may act first.
+
 The matching-table entry holds one 7-bit field for each uplink. The field of
 uplink u is ``entry[7u+6:7u]``, with the valid bit at ``7u+6`` and the peer
 rack in ``7u+5:7u``.
