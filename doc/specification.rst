@@ -187,10 +187,11 @@ for at least one edge in each domain, every clock gate is open at that edge,
 and every pipeline register, handshake and pointer is cleared at once.
 
 The FIFO's two sides enter reset at different edges. When the raw reset
-falls, the core side is in reset within three core_clk periods (3.75 ns),
-while the write pointer and the FIFO words can change no earlier than two
-host_clk periods later (3.33 ns), and a word read at the edge that asserts the
-core-side reset is masked off. The read side therefore never takes a word
+falls, the core side is in reset within three core_clk periods (3.75 ns), so
+the last word that it can still offer is read within 2.5 ns. The write pointer
+and the FIFO words can change no earlier than two host_clk periods after the
+fall (3.33 ns), and a word read at the edge that asserts the core-side reset
+is masked off. The read side therefore never takes a word
 that the reset has changed. This argument rests on core_clk being the faster
 clock; at 800 and 600 MHz the margin is 0.83 ns. On release both pointers are
 zero, so only words written after the release are read.
