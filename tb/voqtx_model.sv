@@ -1,0 +1,1238 @@
+// ----------------------------------------------------------------------------
+// voqtx_model.sv : reference model and scoreboard of voqtx
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package voqtx_model_pkg;
+
+  // ==========================================================================
+  // Sizes and bounds
+  // ==========================================================================
+
+  localparam int NUM_VOQ          = 64;
+  localparam int STORE_ENTRIES    = 512;
+  localparam int RELAY_SPACE      = 8;
+  localparam int PACE_EDGES       = 4;
+  localparam int LATENCY_MAX      = 14;
+  localparam int LATENCY_READ_MAX = 11;
+  localparam int LATENCY_SPRAY    = 12;
+  localparam int ERROR_LIMIT      = 20;
+
+  // A host descriptor needs an input register, a FIFO word and two
+  // synchronizer stages before its VOQ sees it, so one taken after the
+  // decision can never count in it, and one taken 24 cycles before always does.
+  localparam real HOST_LATE_CYCLES = 1.0;
+  localparam real HOST_SURE_CYCLES = 24.0;
+  localparam int  RELAY_LATE_EDGES = 3;
+  localparam int  RELAY_SURE_EDGES = 4;
+
+  // Register writes near a strobe may land in either slot.
+  localparam int  REG_EARLY_EDGES  = 2;
+  localparam int  REG_LATE_EDGES   = 4;
+
+  // The ranking may lag the backlogs by a few hundred cycles.
+  localparam int  RANK_AGE_EDGES   = 1024;
+
+  localparam int  HOST_RESET_WINDOW_NS = 30;
+
+  typedef enum int {KIND_DIRECT = 0, KIND_SPRAY = 1, KIND_RELAY = 2} kind_t;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  class voqtx_random;
+    longint unsigned state;
+
+    function new(longint unsigned seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 0)
+        state = 64'h1;
+      void'(next());
+      void'(next());
+    endfunction
+
+    function longint unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    // value in [low, high]
+    function int range(int low, int high);
+      longint unsigned span;
+      span = longint'(high) - longint'(low) + 1;
+      return low + int'(next() % span);
+    endfunction
+
+    function bit chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Descriptor
+  // ==========================================================================
+
+  class voqtx_desc;
+    bit [63:0] address;
+    bit [11:0] length_m1;
+    bit [5:0]  rack;
+    bit [15:0] tag;
+    bit        relay;
+    int        seq;
+    realtime   arrival_ns;
+    int        arrival_edge;
+    bit        uncertain;
+    int        sent;
+
+    function int cells();
+      return int'(length_m1[11:6]) + 1;
+    endfunction
+
+    // cell command of cell k, kind aside
+    function bit [95:0] cell_command(int k);
+      bit [95:0] command;
+      command        = '0;
+      command[63:0]  = address + 64'(64 * k);
+      command[69:64] = (k == cells() - 1) ? length_m1[5:0] : 6'd63;
+      command[75:70] = rack;
+      command[93:78] = tag;
+      command[94]    = (k == 0);
+      command[95]    = (k == cells() - 1);
+      return command;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Slot
+  // ==========================================================================
+
+  typedef struct {
+    bit [27:0] entry;
+    bit [5:0]  own_rack;
+    int        slot_cells;
+    int        threshold;
+  } choice_t;
+
+  class voqtx_slot;
+    int        number;
+    int        edge0;
+    realtime   time0_ns;
+    int        edge_end;
+    bit        aborted;
+    choice_t   choices[$];
+    bit        alive[$];
+    int        relay_cells[4];
+    int        direct_cells[4];
+    int        spray_cells[4];
+    int        phase[4];
+    int        spray_queues[4][$];
+    int        spray_owner[NUM_VOQ];
+    bit        launched[4];
+    int        latency[4];
+    bit        ready_high[4];
+    bit        snapshot_done;
+    bit        bound_usable;
+    bit        picks_known;
+    int        rank_depth[NUM_VOQ];
+    int        sure_relay[NUM_VOQ];
+    int        sure_voq[NUM_VOQ];
+
+    function new(int number, int edge0, realtime time0_ns);
+      this.number   = number;
+      this.edge0    = edge0;
+      this.time0_ns = time0_ns;
+      this.edge_end = -1;
+      foreach (spray_owner[v])
+        spray_owner[v] = -1;
+      for (int u = 0; u < 4; u++) begin
+        ready_high[u] = 1'b1;
+        latency[u]    = -1;
+      end
+    endfunction
+
+    function int total(int u);
+      return relay_cells[u] + direct_cells[u] + spray_cells[u];
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Model
+  // ==========================================================================
+
+  class voqtx_model;
+
+    // ------------------------------------------------------------ queues
+    voqtx_desc voq[NUM_VOQ][$];
+    voqtx_desc relay_queue[NUM_VOQ][$];
+    int        voq_backlog[NUM_VOQ];
+    int        relay_backlog[NUM_VOQ];
+    int        host_count;
+    int        relay_count;
+    int        host_seq;
+    int        relay_seq;
+    voqtx_desc recent_host[$];
+
+    // backlog history of each VOQ for the ranking check
+    int        depth_edge[NUM_VOQ][$];
+    int        depth_value[NUM_VOQ][$];
+    int        last_depth_change;
+
+    // ------------------------------------------------------------ configuration
+    bit [27:0] table_entry[64];
+    int        table_write_edge[64];
+    bit [27:0] table_previous[64];
+    int        own_rack;
+    int        slot_cells;
+    int        threshold;
+    int        threshold_low;
+    int        threshold_low_edge;
+    int        own_previous;
+    int        cells_previous;
+    int        threshold_previous;
+    int        own_edge;
+    int        cells_edge;
+    int        threshold_edge;
+
+    // ------------------------------------------------------------ credit
+    int        credit[NUM_VOQ];
+    int        credit_old[NUM_VOQ];
+    int        offer_edge[NUM_VOQ];
+    int        spent_new[NUM_VOQ];
+    int        spent_old[NUM_VOQ];
+
+    // ------------------------------------------------------------ parser
+    bit        in_packet;
+    bit [63:0] beats[$];
+
+    // ------------------------------------------------------------ slots
+    voqtx_slot slot;
+    voqtx_slot previous_slot;
+    int        slot_number;
+    bit        strobe_previous;
+    int        last_accept;
+    int        worst_latency;
+    int        slots_started;
+    int        slots_launched;
+
+    // cases seen, for the run summary
+    int        seen_quota;
+    int        seen_either;
+    int        seen_withdrawn;
+    int        seen_offer_race;
+    int        seen_spray_first;
+    int        seen_four_last;
+    int        seen_uncertain;
+    int        seen_picks;
+    int        four_last_edge;
+    int        four_last_count;
+
+    // ------------------------------------------------------------ uplink ports
+    int        last_transfer[4];
+    bit        pending[4];
+    bit [95:0] pending_command[4];
+    longint    transfers;
+    longint    transfers_kind[3];
+
+    // ------------------------------------------------------------ resets
+    int        edge_count;
+    bit        armed;
+    bit        host_armed;
+    int        core_low;
+    int        core_high;
+    int        host_low;
+    int        host_high;
+    bit        host_rst_previous;
+    realtime   host_fall_ns;
+    int        relay_steady;
+    int        relay_count_previous;
+    int        host_ready_low;
+    int        crowded_edge;
+    int        rx_ready_low;
+
+    // ------------------------------------------------------------ results
+    realtime   period_ns;
+    int        errors;
+    bit        quiet;
+    bit        trace;
+    bit        error_expected;
+    int        errors_seen_expected;
+
+    function new();
+      errors  = 0;
+      edge_count    = 0;
+      period_ns = 1.25;
+      armed   = 0;
+      host_seq = 0;
+      relay_seq = 0;
+      worst_latency = 0;
+      slots_started = 0;
+      slots_launched = 0;
+      slot_number = 0;
+      transfers = 0;
+      crowded_edge = -100000;
+      host_rst_previous = 1;
+      core_reset();
+    endfunction
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+
+    function void error(string text);
+      errors++;
+      if (error_expected) begin
+        errors_seen_expected++;
+        if (!quiet)
+          $display("[%0t] expected scoreboard error: %s", $time, text);
+        return;
+      end
+      $display("[%0t] BENCH FAIL edge %0d: %s", $time, edge_count, text);
+      if (errors >= ERROR_LIMIT) begin
+        $display("BENCH FAIL: %0d errors, run stopped", errors);
+        $finish;
+      end
+    endfunction
+
+    function string command_text(bit [95:0] command);
+      return $sformatf("addr=%h len=%0d rack=%0d kind=%0d tag=%h first=%0d last=%0d",
+                       command[63:0], command[69:64], command[75:70],
+                       command[77:76], command[93:78], command[94], command[95]);
+    endfunction
+
+    // ========================================================================
+    // Reset state
+    // ========================================================================
+
+    function void core_reset();
+      for (int r = 0; r < NUM_VOQ; r++) begin
+        voq[r].delete();
+        relay_queue[r].delete();
+        voq_backlog[r]   = 0;
+        relay_backlog[r] = 0;
+        credit[r]        = 0;
+        credit_old[r]    = 0;
+        offer_edge[r]    = -100000;
+        spent_new[r]     = 0;
+        spent_old[r]     = 0;
+        depth_edge[r].delete();
+        depth_value[r].delete();
+      end
+      recent_host.delete();
+      for (int i = 0; i < 64; i++) begin
+        table_entry[i]      = '0;
+        table_previous[i]   = '0;
+        table_write_edge[i] = -100000;
+      end
+      host_count         = 0;
+      relay_count        = 0;
+      own_rack           = 0;
+      slot_cells         = 512;
+      threshold          = 16;
+      threshold_low      = 16;
+      threshold_low_edge = -100000;
+      own_previous       = 0;
+      cells_previous     = 512;
+      threshold_previous = 16;
+      own_edge           = -100000;
+      cells_edge         = -100000;
+      threshold_edge     = -100000;
+      in_packet          = 0;
+      beats.delete();
+      if (slot != null)
+        slot.aborted = 1;
+      if (previous_slot != null)
+        previous_slot.aborted = 1;
+      slot               = null;
+      previous_slot      = null;
+      strobe_previous    = 0;
+      last_accept        = -100000;
+      for (int u = 0; u < 4; u++) begin
+        last_transfer[u] = -100000;
+        pending[u]       = 0;
+      end
+    endfunction
+
+    // ========================================================================
+    // Queue bookkeeping
+    // ========================================================================
+
+    function void record_depth(int r);
+      last_depth_change = edge_count;
+      depth_edge[r].push_back(edge_count);
+      depth_value[r].push_back(voq_backlog[r]);
+      while (depth_edge[r].size() > 2 && depth_edge[r][1] < edge_count - RANK_AGE_EDGES) begin
+        void'(depth_edge[r].pop_front());
+        void'(depth_value[r].pop_front());
+      end
+    endfunction
+
+    // deepest backlog of VOQ r over the ranking's age
+    function int recent_depth(int r);
+      int deepest;
+      deepest = voq_backlog[r];
+      for (int i = 0; i < depth_value[r].size(); i++)
+        if (depth_value[r][i] > deepest)
+          deepest = depth_value[r][i];
+      return deepest;
+    endfunction
+
+    function void append(voqtx_desc d);
+      if (int'(d.rack) >= NUM_VOQ)
+        return;
+      if (d.relay) begin
+        relay_queue[d.rack].push_back(d);
+        relay_backlog[d.rack] += d.cells();
+        relay_count++;
+      end else begin
+        voq[d.rack].push_back(d);
+        voq_backlog[d.rack] += d.cells();
+        host_count++;
+        record_depth(int'(d.rack));
+      end
+    endfunction
+
+    function void remove_head(bit relay, int r);
+      voqtx_desc d;
+      if (relay) begin
+        d = relay_queue[r].pop_front();
+        relay_backlog[r] -= d.cells() - d.sent;
+        relay_count--;
+      end else begin
+        d = voq[r].pop_front();
+        voq_backlog[r] -= d.cells() - d.sent;
+        host_count--;
+        record_depth(r);
+      end
+    endfunction
+
+    // ========================================================================
+    // Host port
+    // ========================================================================
+
+    // One sample per host_clk edge, just before the edge.
+    function void host_edge(realtime now_ns, logic host_rst_n, logic core_rst_n,
+                            logic valid, logic ready, logic [127:0] data);
+      voqtx_desc d;
+      bit both;
+
+      both = host_rst_n & core_rst_n;
+      if (trace)
+        $display("[%0t] host rst %b%b valid %b ready %b rack %0d host %0d", $time, host_rst_n, core_rst_n,
+                 valid, ready, data[81:76], host_count);
+      if (!both) begin
+        host_low++;
+        host_high = 0;
+      end else if (host_low > 0 || host_high > 0) begin
+        host_high++;
+        host_low = 0;
+      end
+
+      // Descriptors still in the FIFO when a host reset acts are lost.
+      if (!host_rst_n && host_rst_previous && host_armed)
+        mark_uncertain(now_ns);
+      host_rst_previous = host_rst_n;
+
+      if ((host_low >= 4 || (host_high >= 1 && host_high <= 2)) && ready !== 1'b0)
+        error($sformatf("host_desc_ready is %b while the host port is in reset", ready));
+      if (host_armed && both && $isunknown(ready))
+        error("host_desc_ready is unknown");
+
+      if (host_high == 3)
+        host_armed = 1;
+      if (!host_armed)
+        return;
+
+      if (ready === 1'b0 && both)
+        host_ready_low++;
+      else
+        host_ready_low = 0;
+      if (host_ready_low == 40 && host_count < STORE_ENTRIES)
+        error($sformatf("host_desc_ready held low with %0d descriptors queued", host_count));
+
+      if (!(valid && ready))
+        return;
+      if (!core_rst_n)
+        return;
+
+      d              = new();
+      d.address      = data[63:0];
+      d.length_m1    = data[75:64];
+      d.rack         = data[81:76];
+      d.tag          = data[97:82];
+      d.relay        = 0;
+      d.seq          = host_seq++;
+      d.arrival_ns   = now_ns;
+      d.arrival_edge = edge_count;
+      d.uncertain    = !host_rst_n;
+      append(d);
+      recent_host.push_back(d);
+      if (recent_host.size() > 12)
+        void'(recent_host.pop_front());
+    endfunction
+
+    function void mark_uncertain(realtime now_ns);
+      foreach (recent_host[i])
+        if (recent_host[i].sent == 0)
+          recent_host[i].uncertain = 1;
+      for (int r = 0; r < NUM_VOQ; r++)
+        for (int i = 0; i < voq[r].size(); i++)
+          if (voq[r][i].sent == 0 && voq[r][i].arrival_ns >= now_ns - HOST_RESET_WINDOW_NS)
+            voq[r][i].uncertain = 1;
+    endfunction
+
+    // ========================================================================
+    // Parser
+    // ========================================================================
+
+    function void rx_beat(bit [63:0] data, bit first, bit last);
+      if (first) begin
+        in_packet = 1;
+        beats.delete();
+      end
+      if (!in_packet)
+        return;
+      beats.push_back(data);
+      if (!last)
+        return;
+      in_packet = 0;
+      packet();
+    endfunction
+
+    function void packet();
+      bit [3:0] kind;
+      voqtx_desc d;
+
+      kind = beats[0][63:60];
+      case (kind)
+        4'd1: if (beats.size() == 1) table_write(int'(beats[0][53:48]), beats[0][27:0]);
+        4'd2: if (beats.size() == 1) register_write(int'(beats[0][51:48]), beats[0][17:0]);
+        4'd3: if (beats.size() == 1) offer(int'(beats[0][53:48]), int'(beats[0][15:0]));
+        4'd4: if (beats.size() == 2) begin
+          d              = new();
+          d.length_m1    = beats[0][11:0];
+          d.rack         = beats[0][17:12];
+          d.tag          = beats[0][33:18];
+          d.address      = beats[1];
+          d.relay        = 1;
+          d.seq          = relay_seq++;
+          d.arrival_edge = edge_count;
+          d.arrival_ns   = $realtime;
+          append(d);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void table_write(int index, bit [27:0] entry);
+      table_previous[index]   = table_entry[index];
+      table_entry[index]      = entry;
+      table_write_edge[index] = edge_count;
+    endfunction
+
+    function void register_write(int number, bit [17:0] value);
+      case (number)
+        0: begin
+          own_previous = own_rack;
+          own_rack     = int'(value[5:0]);
+          own_edge     = edge_count;
+          slot_register_change();
+        end
+        1: begin
+          cells_previous = slot_cells;
+          slot_cells     = int'(value[10:0]);
+          cells_edge     = edge_count;
+          slot_register_change();
+        end
+        2: begin
+          threshold_previous = threshold;
+          threshold          = int'(value);
+          threshold_edge     = edge_count;
+          threshold_low      = threshold < threshold_previous ? threshold : threshold_previous;
+          threshold_low_edge = edge_count;
+          slot_register_change();
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // A write in the decision window of the current slot may or may not count.
+    function void slot_register_change();
+      int count;
+      choice_t c;
+      if (slot == null || edge_count > slot.edge0 + REG_LATE_EDGES)
+        return;
+      count = slot.choices.size();
+      for (int i = 0; i < count; i++) begin
+        c            = slot.choices[i];
+        c.own_rack   = 6'(own_rack);
+        c.slot_cells = slot_cells;
+        c.threshold  = threshold;
+        slot.choices.push_back(c);
+        slot.alive.push_back(slot.alive[i]);
+      end
+    endfunction
+
+    function void offer(int peer, int value);
+      if (peer >= NUM_VOQ)
+        return;
+      credit_old[peer] = credit[peer];
+      spent_old[peer]  = spent_new[peer];
+      credit[peer]     = value;
+      spent_new[peer]  = 0;
+      offer_edge[peer] = edge_count;
+    endfunction
+
+    // ========================================================================
+    // Slot decision
+    // ========================================================================
+
+    function void start_slot(int index);
+      choice_t   base;
+      choice_t   c;
+      bit [27:0] entries[$];
+      int        owns[$];
+      int        cells_list[$];
+      int        thresholds[$];
+
+      if (slot != null)
+        slot.edge_end = edge_count;
+      previous_slot = slot;
+      slot = new(slot_number++, edge_count, $realtime);
+      slots_started++;
+
+      // With no depth change over the ranking's age the picks are exact.
+      slot.picks_known = edge_count - last_depth_change > RANK_AGE_EDGES;
+      foreach (slot.rank_depth[v])
+        slot.rank_depth[v] = voq_backlog[v];
+
+      // table entry: a write that ended one or two edges before may count
+      entries.push_back(table_write_edge[index] <= edge_count - 3 ? table_entry[index]
+                                                            : table_previous[index]);
+      if (table_write_edge[index] > edge_count - 3 && table_write_edge[index] < edge_count)
+        entries.push_back(table_entry[index]);
+
+      owns.push_back(own_edge <= edge_count - REG_EARLY_EDGES - 1 ? own_rack : own_previous);
+      if (own_edge > edge_count - REG_EARLY_EDGES - 1)
+        owns.push_back(own_rack);
+      cells_list.push_back(cells_edge <= edge_count - REG_EARLY_EDGES - 1 ? slot_cells : cells_previous);
+      if (cells_edge > edge_count - REG_EARLY_EDGES - 1)
+        cells_list.push_back(slot_cells);
+      thresholds.push_back(threshold_edge <= edge_count - REG_EARLY_EDGES - 1 ? threshold : threshold_previous);
+      if (threshold_edge > edge_count - REG_EARLY_EDGES - 1)
+        thresholds.push_back(threshold);
+
+      if (entries.size() > 1)
+        seen_either++;
+      foreach (entries[a])
+        foreach (owns[b])
+          foreach (cells_list[d])
+            foreach (thresholds[e]) begin
+              c.entry      = entries[a];
+              c.own_rack   = 6'(owns[b]);
+              c.slot_cells = cells_list[d];
+              c.threshold  = thresholds[e];
+              slot.choices.push_back(c);
+              slot.alive.push_back(1'b1);
+            end
+    endfunction
+
+    // uplink u of choice c: active and its peer
+    function bit uplink_active(choice_t c, int u, output int peer);
+      bit valid;
+      valid = c.entry[7*u+6];
+      peer  = int'(c.entry[7*u +: 6]);
+      if (!valid || peer == int'(c.own_rack) || peer >= NUM_VOQ)
+        return 0;
+      for (int l = 0; l < u; l++)
+        if (c.entry[7*l+6] && int'(c.entry[7*l +: 6]) == peer)
+          return 0;
+      return 1;
+    endfunction
+
+    // Pick k (0 first, 1 second) of uplink u under choice c, -1 for none, or
+    // -2 where equal depths leave the ranking open.
+    function int expected_pick(voqtx_slot s, choice_t c, int u, int k);
+      int    eligible[$];
+      int    above;
+      int    level;
+      int    active;
+      int    position;
+      int    peer;
+      string reason;
+      if (c.threshold == 0)
+        return -2;
+      for (int v = 0; v < NUM_VOQ; v++) begin
+        if (s.rank_depth[v] < c.threshold || v == int'(c.own_rack))
+          continue;
+        if (!spray_allowed(c, v, reason))
+          continue;
+        above = 0;
+        level = 0;
+        for (int w = 0; w < NUM_VOQ; w++) begin
+          if (s.rank_depth[w] > s.rank_depth[v])
+            above++;
+          else if (s.rank_depth[w] == s.rank_depth[v] && w != v)
+            level++;
+        end
+        if (above >= 16)
+          continue;
+        if (above + level >= 16)
+          return -2;
+        eligible.push_back(v);
+      end
+      eligible.sort() with (-s.rank_depth[item]);
+      for (int i = 1; i < eligible.size(); i++)
+        if (s.rank_depth[eligible[i]] == s.rank_depth[eligible[i-1]])
+          return -2;
+      active   = 0;
+      position = -1;
+      for (int a = 0; a < 4; a++)
+        if (uplink_active(c, a, peer)) begin
+          if (a == u)
+            position = active;
+          active++;
+        end
+      if (position < 0)
+        return -1;
+      position += k * active;
+      return position < eligible.size() ? eligible[position] : -1;
+    endfunction
+
+    function bit spray_allowed(choice_t c, int v, output string reason);
+      int thr;
+      reason = "";
+      if (v == int'(c.own_rack)) begin
+        reason = "own rack";
+        return 0;
+      end
+      for (int u = 0; u < 4; u++)
+        if (c.entry[7*u+6] && int'(c.entry[7*u +: 6]) == v) begin
+          reason = $sformatf("peer of uplink %0d", u);
+          return 0;
+        end
+      thr = c.threshold;
+      if (threshold_low_edge > edge_count - RANK_AGE_EDGES && threshold_low < thr)
+        thr = threshold_low;
+      if (recent_depth(v) < thr) begin
+        reason = $sformatf("backlog %0d below the threshold %0d", recent_depth(v), thr);
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // backlog counts that the decision must have seen
+    function void take_snapshot(voqtx_slot s);
+      realtime sure_ns;
+      sure_ns = s.time0_ns - HOST_SURE_CYCLES * period_ns;
+      s.bound_usable = (s.edge0 - crowded_edge > 64);
+      for (int r = 0; r < NUM_VOQ; r++) begin
+        s.sure_relay[r] = 0;
+        s.sure_voq[r]   = 0;
+        for (int i = 0; i < relay_queue[r].size(); i++)
+          if (relay_queue[r][i].arrival_edge <= s.edge0 - RELAY_SURE_EDGES)
+            s.sure_relay[r] += relay_queue[r][i].cells() - relay_queue[r][i].sent;
+        for (int i = 0; i < voq[r].size(); i++)
+          if (!voq[r][i].uncertain && voq[r][i].arrival_ns <= sure_ns)
+            s.sure_voq[r] += voq[r][i].cells() - voq[r][i].sent;
+      end
+      s.snapshot_done = 1;
+    endfunction
+
+    function bit must_launch(voqtx_slot s, int u);
+      int peer;
+      if (!s.snapshot_done)
+        return 0;
+      foreach (s.choices[i]) begin
+        if (!s.alive[i])
+          continue;
+        if (!uplink_active(s.choices[i], u, peer))
+          return 0;
+        if (s.choices[i].slot_cells == 0)
+          return 0;
+        if (s.sure_relay[peer] + s.sure_voq[peer] == 0)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // quotas that a full slot with ready held high must have reached
+    function void finish_slot(voqtx_slot s);
+      int  peer;
+      int  sc;
+      int  need_relay;
+      int  need_total;
+      bit  met;
+      string text;
+      if (s == null || s.aborted || !s.snapshot_done || !s.bound_usable || s.edge_end < 0)
+        return;
+      for (int u = 0; u < 4; u++) begin
+        if (!s.ready_high[u])
+          continue;
+        met  = 0;
+        text = "";
+        foreach (s.choices[i]) begin
+          if (!s.alive[i])
+            continue;
+          if (!uplink_active(s.choices[i], u, peer)) begin
+            met = 1;
+            continue;
+          end
+          sc         = s.choices[i].slot_cells;
+          need_relay = s.sure_relay[peer] < sc ? s.sure_relay[peer] : sc;
+          need_total = s.sure_relay[peer] + s.sure_voq[peer] < sc ? s.sure_relay[peer] + s.sure_voq[peer] : sc;
+          if (s.edge_end - s.edge0 < LATENCY_MAX + 6 + PACE_EDGES * need_total) begin
+            met = 1;
+            continue;
+          end
+          seen_quota++;
+          if (s.relay_cells[u] >= need_relay && s.relay_cells[u] + s.direct_cells[u] >= need_total)
+            met = 1;
+          else
+            text = $sformatf("peer %0d: %0d relay and %0d direct cells sent, %0d relay and %0d in all due",
+                             peer, s.relay_cells[u], s.direct_cells[u], need_relay, need_total);
+        end
+        if (!met)
+          error($sformatf("slot %0d uplink %0d fell short, %s", s.number, u, text));
+      end
+    endfunction
+
+    // ========================================================================
+    // Core edge
+    // ========================================================================
+
+    function void core_edge(logic core_rst_n, logic strobe, logic [5:0] index,
+                            logic rx_valid, logic rx_ready, logic [63:0] rx_data,
+                            logic rx_first, logic rx_last, logic rx_relay_ready,
+                            logic [3:0] up_valid, logic [3:0] up_ready,
+                            logic [95:0] up0, logic [95:0] up1, logic [95:0] up2, logic [95:0] up3);
+      logic [95:0] command[4];
+      bit in_window;
+      bit accept;
+
+      command[0] = up0;
+      command[1] = up1;
+      command[2] = up2;
+      command[3] = up3;
+      edge_count++;
+
+      // reset counters
+      if (!core_rst_n) begin
+        core_low++;
+        core_high = 0;
+      end else if (core_low > 0 || core_high > 0) begin
+        core_high++;
+        core_low = 0;
+      end
+      in_window = core_low >= 4 || (core_high >= 1 && core_high <= 2);
+      if (trace)
+        $display("[%0t] edge %0d rst %b low %0d high %0d rx %b%b f%b l%b %h relay_ready %b valid %b ready %b strobe %b relay %0d host %0d",
+                 $time, edge_count, core_rst_n, core_low, core_high, rx_valid, rx_ready, rx_first, rx_last,
+                 rx_data, rx_relay_ready, up_valid, up_ready, strobe, relay_count, host_count);
+
+      if (in_window) begin
+        if (rx_ready !== 1'b0 || rx_relay_ready !== 1'b0 || up_valid !== 4'b0)
+          error($sformatf("outputs high in core reset: rx_ready %b rx_relay_ready %b valid %b",
+                          rx_ready, rx_relay_ready, up_valid));
+      end else if (armed) begin
+        if ($isunknown({rx_ready, rx_relay_ready, up_valid}))
+          error($sformatf("unknown control output: rx_ready %b rx_relay_ready %b valid %b",
+                          rx_ready, rx_relay_ready, up_valid));
+      end
+
+      if (core_high == 1)
+        armed = 1;
+      if (!armed || in_window) begin
+        relay_steady = 0;
+        rx_ready_low = 0;
+        return;
+      end
+
+      // uplink transfers
+      for (int u = 0; u < 4; u++)
+        uplink_edge(u, up_valid[u], up_ready[u], command[u]);
+
+      // receive beats
+      if (rx_valid && rx_ready && core_rst_n)
+        rx_beat(rx_data, rx_first, rx_last);
+      if (core_low == 0)
+        receive_checks(rx_ready, rx_relay_ready);
+      else begin
+        relay_steady = 0;
+        rx_ready_low = 0;
+      end
+
+      if (host_count >= STORE_ENTRIES - 32)
+        crowded_edge = edge_count;
+
+      // strobe: no slot starts until the reset has ended
+      if (core_low == 0 && (core_high == 0 || core_high >= 3)) begin
+        accept = strobe && !strobe_previous && (edge_count - last_accept >= 16);
+        strobe_previous = strobe;
+        if (accept) begin
+          last_accept = edge_count;
+          start_slot(int'(index));
+        end
+      end
+
+      if (slot != null && edge_count == slot.edge0 + 2) begin
+        finish_slot(previous_slot);
+        take_snapshot(slot);
+      end
+
+      // the synchronized reset acts at the third edge
+      if (core_low == 3)
+        core_reset();
+    endfunction
+
+    function void receive_checks(logic rx_ready, logic rx_relay_ready);
+      if (relay_count == relay_count_previous)
+        relay_steady++;
+      else
+        relay_steady = 0;
+      relay_count_previous = relay_count;
+      if (relay_steady >= 16) begin
+        if (STORE_ENTRIES - relay_count >= RELAY_SPACE && !rx_relay_ready)
+          error($sformatf("rx_relay_ready low with %0d relay descriptors stored", relay_count));
+        if (STORE_ENTRIES - relay_count < RELAY_SPACE && rx_relay_ready)
+          error($sformatf("rx_relay_ready high with %0d relay descriptors stored", relay_count));
+      end
+      if (!rx_ready)
+        rx_ready_low++;
+      else
+        rx_ready_low = 0;
+      if (rx_ready_low == 32 && relay_count < STORE_ENTRIES - RELAY_SPACE)
+        error("rx_ready held low with room in the relay store");
+    endfunction
+
+    // ========================================================================
+    // Uplink
+    // ========================================================================
+
+    function void uplink_edge(int u, logic valid, logic ready, logic [95:0] command);
+      voqtx_slot s;
+      bit withdraw;
+
+      // a slot start may withdraw a waiting command at edge 1 or 2
+      withdraw = slot != null && (edge_count == slot.edge0 + 1 || edge_count == slot.edge0 + 2);
+      if (pending[u] && !withdraw) begin
+        if (!valid)
+          error($sformatf("uplink %0d: valid fell before the transfer", u));
+        else if (command !== pending_command[u])
+          error($sformatf("uplink %0d: command changed while waiting, %s became %s", u,
+                          command_text(pending_command[u]), command_text(command)));
+      end else if (pending[u] && valid && command !== pending_command[u]) begin
+        error($sformatf("uplink %0d: waiting command replaced at a slot start", u));
+      end else if (pending[u] && !valid) begin
+        seen_withdrawn++;
+      end
+      pending[u]         = valid && !ready;
+      pending_command[u] = command;
+
+      if (slot != null) begin
+        if (edge_count == slot.edge0 + 2 && valid)
+          error($sformatf("uplink %0d: valid high after edge 1 of slot %0d", u, slot.number));
+        if (edge_count >= slot.edge0 && !ready)
+          slot.ready_high[u] = 0;
+        if (edge_count >= slot.edge0 + 3 && valid && !slot.launched[u])
+          launch(slot, u, command);
+        if (edge_count == slot.edge0 + LATENCY_MAX + 2 && !slot.launched[u] && must_launch(slot, u))
+          error($sformatf("uplink %0d: no command launched by edge %0d of slot %0d",
+                          u, LATENCY_MAX, slot.number));
+      end
+
+      if (!(valid && ready))
+        return;
+
+      // transfers at edges 0 and 1 belong to the old slot
+      s = slot;
+      if (slot != null && edge_count <= slot.edge0 + 1)
+        s = previous_slot;
+      transfer(s, u, command);
+    endfunction
+
+    function void launch(voqtx_slot s, int u, bit [95:0] command);
+      int lat;
+      int bound;
+      int peer;
+      bit active;
+      s.launched[u] = 1;
+      lat = edge_count - 1 - s.edge0;
+      s.latency[u] = lat;
+      slots_launched++;
+      if (lat > worst_latency)
+        worst_latency = lat;
+      bound = int'(command[77:76]) == KIND_SPRAY ? LATENCY_SPRAY : LATENCY_READ_MAX;
+      if (int'(command[77:76]) == KIND_SPRAY)
+        seen_spray_first++;
+      if (lat > bound)
+        error($sformatf("uplink %0d: first command of slot %0d launched at edge %0d, bound %0d (%s)",
+                        u, s.number, lat, bound, command_text(command)));
+      active = 0;
+      foreach (s.choices[i])
+        if (s.alive[i] && uplink_active(s.choices[i], u, peer))
+          active = 1;
+      if (!active)
+        error($sformatf("uplink %0d: command on an idle uplink in slot %0d", u, s.number));
+    endfunction
+
+    function void transfer(voqtx_slot s, int u, bit [95:0] command);
+      int     kind;
+      int     rack;
+      int     peer;
+      int     any_peer;
+      bit     legal;
+      string  reason;
+      string  why;
+
+      transfers++;
+      kind = int'(command[77:76]);
+      rack = int'(command[75:70]);
+      if (kind < 3)
+        transfers_kind[kind]++;
+
+      if (edge_count - last_transfer[u] < PACE_EDGES)
+        error($sformatf("uplink %0d: transfers %0d edges apart", u, edge_count - last_transfer[u]));
+      last_transfer[u] = edge_count;
+
+      if (kind == 3) begin
+        error($sformatf("uplink %0d: kind 3 sent", u));
+        return;
+      end
+      if (s == null || s.aborted) begin
+        error($sformatf("uplink %0d: transfer outside any slot: %s", u, command_text(command)));
+        return;
+      end
+
+      // order of sources within the slot
+      if (kind == KIND_RELAY && s.phase[u] > 0)
+        error($sformatf("uplink %0d: relay cell after other cells in slot %0d", u, s.number));
+      if (kind == KIND_DIRECT && s.phase[u] > 1)
+        error($sformatf("uplink %0d: direct cell after spray cells in slot %0d", u, s.number));
+      if (kind == KIND_DIRECT && s.phase[u] < 1)
+        s.phase[u] = 1;
+      if (kind == KIND_SPRAY)
+        s.phase[u] = 2;
+
+      // each choice the slot may have made
+      legal    = 0;
+      why      = "";
+      any_peer = -1;
+      foreach (s.choices[i]) begin
+        if (!s.alive[i])
+          continue;
+        reason = cell_fault(s, s.choices[i], u, kind, rack, peer);
+        if (reason == "") begin
+          legal = 1;
+          if (any_peer < 0)
+            any_peer = peer;
+        end else begin
+          why = reason;
+        end
+      end
+      if (!legal)
+        error($sformatf("uplink %0d slot %0d: illegal cell, %s: %s", u, s.number, why, command_text(command)));
+      else
+        foreach (s.choices[i])
+          if (s.alive[i] && cell_fault(s, s.choices[i], u, kind, rack, peer) != "")
+            s.alive[i] = 0;
+
+      case (kind)
+        KIND_RELAY:  s.relay_cells[u]++;
+        KIND_DIRECT: s.direct_cells[u]++;
+        default:     s.spray_cells[u]++;
+      endcase
+
+      // spray rules
+      if (kind == KIND_SPRAY) begin
+        if (s.spray_owner[rack] >= 0 && s.spray_owner[rack] != u)
+          error($sformatf("uplinks %0d and %0d both spray VOQ %0d in slot %0d",
+                          s.spray_owner[rack], u, rack, s.number));
+        s.spray_owner[rack] = u;
+        if (!listed(s.spray_queues[u], rack)) begin
+          s.spray_queues[u].push_back(rack);
+          if (s.spray_queues[u].size() > 2)
+            error($sformatf("uplink %0d sprays a third VOQ %0d in slot %0d", u, rack, s.number));
+        end
+        if (any_peer >= 0)
+          spend_credit(any_peer);
+      end
+
+      take_cell(s, u, kind, command);
+    endfunction
+
+    function bit listed(int values[$], int value);
+      foreach (values[i])
+        if (values[i] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    // why choice c forbids this cell, or nothing
+    function string cell_fault(voqtx_slot s, choice_t c, int u, int kind, int rack, output int peer);
+      string reason;
+      int    pick;
+      if (!uplink_active(c, u, peer))
+        return "uplink idle";
+      if (kind != KIND_SPRAY && rack != peer)
+        return $sformatf("rack %0d is not the peer %0d", rack, peer);
+      if (kind == KIND_SPRAY) begin
+        if (!spray_allowed(c, rack, reason))
+          return {"spray VOQ not eligible, ", reason};
+        if (s.picks_known && !listed(s.spray_queues[u], rack) && s.spray_queues[u].size() < 2) begin
+          pick = expected_pick(s, c, u, s.spray_queues[u].size());
+          if (pick != -2)
+            seen_picks++;
+          if (pick != -2 && pick != rack)
+            return $sformatf("spray VOQ %0d where the ranking gives pick %0d", rack, pick);
+        end
+      end
+      if (s.total(u) + 1 > c.slot_cells)
+        return $sformatf("more than slot_cells %0d", c.slot_cells);
+      return "";
+    endfunction
+
+    function void spend_credit(int p);
+      if (edge_count <= offer_edge[p] + 2)
+        seen_offer_race++;
+      if (edge_count == offer_edge[p] + 1 && spent_old[p] < credit_old[p]) begin
+        spent_old[p]++;
+        return;
+      end
+      if (edge_count <= offer_edge[p]) begin
+        spent_old[p]++;
+        return;
+      end
+      spent_new[p]++;
+      if (spent_new[p] > credit[p])
+        error($sformatf("peer %0d: %0d spray cells since its offer of %0d", p, spent_new[p], credit[p]));
+    endfunction
+
+    // match the cell against the head of its queue
+    function void take_cell(voqtx_slot s, int u, int kind, bit [95:0] command);
+      bit        relay;
+      int        rack;
+      voqtx_desc d;
+      bit [95:0] expected;
+      bit [95:0] seen;
+
+      relay = (kind == KIND_RELAY);
+      rack  = int'(command[75:70]);
+      seen  = command;
+      seen[77:76] = 2'b00;
+
+      forever begin
+        if (relay ? relay_queue[rack].size() == 0 : voq[rack].size() == 0) begin
+          error($sformatf("uplink %0d: cell of an empty %s queue %0d: %s", u,
+                          relay ? "relay" : "VO", rack, command_text(command)));
+          return;
+        end
+        d = relay ? relay_queue[rack][0] : voq[rack][0];
+        expected = d.cell_command(d.sent);
+        if (seen === expected)
+          break;
+        if (d.uncertain && d.sent == 0) begin
+          remove_head(relay, rack);
+          seen_uncertain++;
+          continue;
+        end
+        // the head is taken anyway, so one wrong cell gives one error
+        expected[77:76] = command[77:76];
+        error($sformatf("uplink %0d: wrong cell, expected %s, got %s", u,
+                        command_text(expected), command_text(command)));
+        break;
+      end
+
+      if (d.uncertain)
+        seen_uncertain++;
+      d.uncertain = 0;
+      if (kind != KIND_SPRAY) begin
+        if (relay && d.arrival_edge > s.edge0 + RELAY_LATE_EDGES)
+          error($sformatf("uplink %0d: relay cell of a descriptor that arrived after slot %0d began", u, s.number));
+        if (!relay && d.arrival_ns > s.time0_ns + HOST_LATE_CYCLES * period_ns)
+          error($sformatf("uplink %0d: direct cell of a descriptor that arrived after slot %0d began", u, s.number));
+      end
+
+      d.sent++;
+      if (relay)
+        relay_backlog[rack]--;
+      else begin
+        voq_backlog[rack]--;
+        record_depth(rack);
+      end
+      if (d.sent == d.cells()) begin
+        if (four_last_edge != edge_count) begin
+          four_last_edge  = edge_count;
+          four_last_count = 0;
+        end
+        four_last_count++;
+        if (four_last_count == 4)
+          seen_four_last++;
+        if (relay) begin
+          void'(relay_queue[rack].pop_front());
+          relay_count--;
+        end else begin
+          void'(voq[rack].pop_front());
+          host_count--;
+        end
+      end
+    endfunction
+
+    // ========================================================================
+    // End of run
+    // ========================================================================
+
+    function void close();
+      if (slot != null && slot.edge_end < 0)
+        slot.edge_end = edge_count;
+      finish_slot(previous_slot);
+      finish_slot(slot);
+      previous_slot = null;
+      slot = null;
+    endfunction
+
+    // host descriptors whose fate a host reset left open are taken as lost
+    function void forget_uncertain();
+      for (int r = 0; r < NUM_VOQ; r++)
+        for (int i = voq[r].size() - 1; i >= 0; i--)
+          if (voq[r][i].uncertain && voq[r][i].sent == 0) begin
+            voq_backlog[r] -= voq[r][i].cells();
+            host_count--;
+            voq[r].delete(i);
+          end
+    endfunction
+
+    function int backlog_total();
+      int total;
+      total = 0;
+      for (int r = 0; r < NUM_VOQ; r++)
+        total += voq_backlog[r] + relay_backlog[r];
+      return total;
+    endfunction
+
+    function bit stranded_in(int r);
+      for (int i = 0; i < voq[r].size(); i++)
+        if (!voq[r][i].uncertain)
+          return 1;
+      return 0;
+    endfunction
+
+    // descriptors still queued that must have been sent
+    function int stranded();
+      int count;
+      count = 0;
+      for (int r = 0; r < NUM_VOQ; r++) begin
+        for (int i = 0; i < voq[r].size(); i++)
+          if (!voq[r][i].uncertain)
+            count++;
+        count += relay_queue[r].size();
+      end
+      return count;
+    endfunction
+
+  endclass
+
+endpackage
