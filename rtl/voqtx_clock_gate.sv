@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// voqtx_clock_gate.sv : integrated clock gate
+// ----------------------------------------------------------------------------
+
+module voqtx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_mode,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,64 @@
+// ----------------------------------------------------------------------------
+// voqtx_match_table.sv : matching table with written flags
+// ----------------------------------------------------------------------------
+
+module voqtx_match_table (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_mode,
+  input  logic        read_enable,
+  input  logic [5:0]  read_index,
+  output logic [27:0] read_entry,
+  input  logic        write_valid,
+  input  logic [5:0]  write_index,
+  input  logic [27:0] write_entry,
+  output logic        write_ready
+);
+
+  logic        write_accept;
+  logic [27:0] macro_data;
+  logic        flag_clk;
+  logic [63:0] written;
+  logic        read_written;
+
+  // Slot read has priority
+  assign write_ready  = ~read_enable;
+  assign write_accept = write_valid & ~read_enable;
+
+  voqtx_sram_64x28 u_sram (
+    .clk          (clk),
+    .chip_enable  (read_enable | write_valid),
+    .write_enable (write_accept),
+    .address      (read_enable ? read_index : write_index),
+    .write_data   (write_entry),
+    .read_data    (macro_data)
+  );
+
+  // Written flags
+  voqtx_clock_gate u_flag_gate (
+    .clk       (clk),
+    .enable    (write_accept | reset),
+    .test_mode (test_mode),
+    .gated_clk (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    if (reset) begin
+      written <= '0;
+    end else begin
+      written[write_index] <= 1'b1;
+    end
+  end
+
+  // Entry qualification
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_written <= 1'b0;
+    end else begin
+      read_written <= read_enable & written[read_index];
+    end
+  end
+
+  assign read_entry = macro_data & {28{read_written}};
+
+endmodule

@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// voqtx_sync.sv : two-stage synchronizer
+// ----------------------------------------------------------------------------
+
+module voqtx_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1   <= '0;
+      data_out <= '0;
+    end else begin
+      stage1   <= data_in;
+      data_out <= stage1;
+    end
+  end
+
+endmodule
