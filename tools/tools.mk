@@ -9,3 +9,20 @@ EQUIV_TOOL    ?= eqcheck
 
 # Runs repeat exactly at a fixed thread count
 THREADS       ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VT      ?= LVT RVT SLVT
+SYNTH_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) FLOW_SDC=$(FLOW_SDC) \
+                 RTL_FILES="$(RTL_FILES)" SYNTH_VT="$(SYNTH_VT)" THREADS=$(THREADS) NUM_VOQ=$(NUM_VOQ)
+SYNTH_RUN      = $(SYNTH_ENV) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/synth.run.json $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with its inputs one level below.
+EQUIV_JOB      = tools/eqcheck/make_job.sh
+EQUIV_RUN      = cd $(EQUIV_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
