@@ -26,8 +26,12 @@ ports, formats and ordering rules are given in the interface document
 (Mattoon-VOQTX interface); this document gives the structure, the clocks, the
 memories, the pipeline and the physical plan.
 
-The VOQ count ``NUM_VOQ`` sizes the block. It is 64, and may be set from 48 to
-64; the rack count follows it, and peer and rack numbers stay 6 bits wide.
+The VOQ count ``NUM_VOQ`` sizes the block. It was planned at 64 and may be set
+from 48 to 64; the rack count follows it, and peer and rack numbers stay 6
+bits wide. The first synthesis gave 96,809 instances at 64 and 81,521 at 48,
+against about 50,000 planned, so the block is built with ``NUM_VOQ`` = 48, the
+nearer of the two. The link arrays, stores and free lists do not shrink with
+it, which is why the block stays above the planned size (section 7.1).
 
 2 Operation
 ===========
@@ -282,10 +286,31 @@ cells to send and reports the worst (FIGURE slot_latency).
 
 The plan's estimate was 21,000 flip-flops (7,700 um2 as scan flops), 38,000
 other cells (4,000 um2) and 5,706 um2 of macros (eight 16.72 x 42.0 um
-fakeram_256x64 and one 14.63 x 6.0 um fakeram7_64x28). At 54% utilization of
-the scan netlist and macros the core is about 32,300 um2, 220 x 147 um at 3:2.
-The first synthesis replaces these figures (runs/), and the outline is fixed
-at RTL freeze.
+fakeram_256x64 and one 14.63 x 6.0 um fakeram7_64x28), or about 50,000
+instances. The first synthesis at ``NUM_VOQ`` = 48 gave the figures below.
+About 14,000 of its cells are inverters after registers, because the ASAP7
+flip-flops have only an inverted output and registers keep the polarity of
+the RTL.
+
++-------------------------------------------+-----------------+
+| Figure                                    | Value           |
++===========================================+=================+
+| Instances                                 | 81,521          |
++-------------------------------------------+-----------------+
+| Flip-flops                                | 20,862          |
++-------------------------------------------+-----------------+
+| Standard-cell area                        | 12,995 um2      |
++-------------------------------------------+-----------------+
+| Standard-cell area with scan flip-flops   | 14,516 um2      |
++-------------------------------------------+-----------------+
+| Macro area (Liberty)                      | 5,579 um2       |
++-------------------------------------------+-----------------+
+
+The planned size is therefore corrected to about 82,000 synthesized
+instances. At 54% utilization of the scan netlist and macros, the core is
+(14,516 + 5,579) / 0.54 = 37,200 um2, about 236 x 158 um at 3:2. The layout
+script computes the outline from the netlist it reads, and the outline is
+fixed at RTL freeze.
 
 7.2 Placement of the units
 --------------------------
