@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------- design
+set design_name         voqtx
+set platform_dir        [setting_from_env PLATFORM_DIR build/platform/asap7]
+set netlist_file        [setting_from_env FLOW_NETLIST build/synth/voqtx.v]
+set sdc_file            [setting_from_env FLOW_SDC constraints/voqtx.sdc]
+set flow_dir            [setting_from_env FLOW_DIR build/flow]
+set report_dir          $flow_dir/reports
+set thread_count        [setting_from_env FLOW_THREADS 4]
+
+# ----------------------------------------------------------------- libraries
+set vt_flavours         {R RVT L LVT SL SLVT}
+set main_flavour        L
+set cell_lef_version    1x_220121a
+set macro_masters       {fakeram_256x64 fakeram7_64x28}
+set liberty_dates       {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set corner_suffix       {slow SS fast FF}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHLx* DLLx*}
+set hold_cells          {HB*_ASAP7*}
+
+# ----------------------------------------------------------------- floorplan
+set core_utilization    0.54
+set outline_aspect      1.5
+set site_name           asap7sc7p5t
+set row_height          0.270
+
+# The die is 3:2 only if the side margins are 1.5 times the top and bottom ones.
+set core_margin_y       1.08
+set core_margin_x       1.62
+
+# ----------------------------------------------------------------- macros
+set store_master        fakeram_256x64
+set match_master        fakeram7_64x28
+set bank_channel        12.0
+set pair_gap            2.0
+set store_east_band     12.0
+set match_east_gap      16.0
+set macro_grid          0.048
+set macro_halo_x        1.0
+set macro_halo_y        1.08
+
+# ----------------------------------------------------------------- pins
+set pin_layer_east_west M4
+set pin_layer_north_south M5
+set pin_corner_keepout  4.0
+
+# ----------------------------------------------------------------- taps
+set tap_master          TAPCELL_ASAP7_75t_$main_flavour
+set tap_distance        25
+
+# ----------------------------------------------------------------- power grid
+set rail_width          0.018
+set m5_width            0.12
+set m5_spacing          0.072
+set m5_pitch            5.4
+set m5_offset           0.300
+set m6_width            0.288
+set m6_spacing          0.096
+set m6_pitch            5.4
+set m6_offset           0.513
+set m7_width            0.544
+set m7_spacing          0.544
+set m7_pitch            10.8
+set m7_offset           2.0
+set m8_width            1.6
+set m8_spacing          1.6
+set m8_pitch            21.6
+set m8_offset           4.0
+set m9_width            1.6
+set m9_spacing          1.6
+set m9_pitch            21.6
+set m9_offset           4.0
+set m6_m7_cut_pitch     0.078
+set m8_m9_cut_pitch     0.114
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------- scan
+set scan_chains         {core_clk 14 host_clk 2}
+set scan_pin_order      {host_clk core_clk}
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_enable_buffer  BUFx4f_ASAP7_75t_$main_flavour
+set scan_enable_root    BUFx12f_ASAP7_75t_$main_flavour
+set scan_enable_fanout  32
+set scan_out_buffer     BUFx2_ASAP7_75t_$main_flavour
+set reset_ports         {core_rst_n host_rst_n}
+
+# ----------------------------------------------------------------- placement
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set clock_wire_layer    M5
+set place_density       0.62
+
+# ----------------------------------------------------------------- repair
+set setup_margin        0
+set hold_margin         10
+set max_utilization     80
+
+# ----------------------------------------------------------------- clock tree
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set sram_clock_buffer   BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------- routing
+set route_threads       8
+set layer_adjustment    {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set fill_cells          {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                         DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
