@@ -1,0 +1,108 @@
+.. ----------------------------------------------------------------------------
+.. README.rst : table of synthesis, layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+==================
+Mattoon-VOQTX runs
+==================
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below with the commit it was made
+from. Slacks are at the slow corner for core_clk in functional mode, from the
+flow's own timer unless the stage is sign-off. Hold is the worst of both
+corners. Overflow is the global router's count of overfull gcell edges, and
+DRC the detailed router's violation count. Area is standard-cell area.
+
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| Run | Commit   | Stage reached            | WNS (ps)  | TNS(ns) | Hold(ps) | Overflow | DRC  | Cells   | Area (um2)  |
++=====+==========+==========================+===========+=========+==========+==========+======+=========+=============+
+| r01 | f7f7729  | synthesis, NUM_VOQ 64    | -350 (1)  | -2435   |          |          |      | 96,809  | 15,095      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r02 | f7f7729  | synthesis, NUM_VOQ 48    | -105 (1)  | -862    |          |          |      | 81,541  | 13,007      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r03 | (2)      | GDS, NUM_VOQ 64          | +41.5     | 0       | +7.2     | 0        | 0    | 112,159 | 18,124      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r04 | 4f69f98  | GDS, NUM_VOQ 48          | +20.4     | 0       | +8.6     | 48       | 0    | 93,425  | 15,611      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+
+(1) Ideal clocks and no buffering of the high-fanout nets, before any
+layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
+(r01) and 1 ps (r02).
+
+(2) RTL of the working tree before f7f7729 with NUM_VOQ at 64, and the flow
+of 526bbda.
+
+2 Records
+=========
+
+2.1 r01 and r02: first synthesis sets NUM_VOQ
+---------------------------------------------
+
+The first synthesis at the planned 64 VOQs gave 96,809 instances against the
+planned 50,000, with 22,943 flip-flops. The link arrays (512 x 9 bits in each
+queue manager), their read ports and the rack tables make up most of it, and
+about 14,000 cells are inverters after registers, because the ASAP7
+flip-flops have only an inverted output and registers keep the RTL's
+polarity. At 48 VOQs the count fell to 81,541, so the block is built at 48,
+the nearer to the planned size, and the specification's planned size was
+corrected to about 82,000 synthesized instances.
+
++-------------------------------+-----------+-----------+
+| Figure                        | r01 (64)  | r02 (48)  |
++===============================+===========+===========+
+| Instances                     | 96,809    | 81,541    |
++-------------------------------+-----------+-----------+
+| Flip-flops                    | 22,943    | 20,862    |
++-------------------------------+-----------+-----------+
+| Cell area, scan flops (um2)   | 16,767    | 14,528    |
++-------------------------------+-----------+-----------+
+| LVT / RVT / SLVT share        | 14/82/4 % | 14/82/4 % |
++-------------------------------+-----------+-----------+
+
+The worst path at 64 ran from the slot decision's direct quota through the
+VOQ queue manager into a link row (512 loads on one write-data net); at 48 it
+is a compare-exchange step of the ranker.
+
+2.2 r03: trial layout at 64 VOQs
+--------------------------------
+
+The first pass of every stage ran on the 64-VOQ netlist to find the layout's
+faults. Three were found and fixed in the scripts before r04:
+
+- A density cap over the bank channels left them empty, and the bank mux and
+  read register were placed far away. Each half's bank mux and read register
+  are now held in a region over its channel; all 4 x 98 read-register flops
+  sit in their channels.
+- The low and high bank pairs touched, which gave M4 spacing violations
+  between the macros' pins; the pairs now stand 2 um apart.
+- With the SRAMs on the macro tree they were clocked about 250 ps before
+  their registers, and hung straight on leaf nets they overloaded them and
+  missed hold by 55 ps. Each SRAM now has its own buffer fed from the nearest
+  register or clock gate of its clock.
+
+2.3 r04: layout at 48 VOQs
+--------------------------
+
+The outline came to a die of 240.570 x 160.380 um (core 237.330 x 158.220 um,
+37,550 um2) from 14,528 um2 of scan netlist and 5,706 um2 of macros at 54%.
+Every stage met setup and hold in the flow's timer at both corners.
+
++-----------------------+---------+---------+----------+----------+
+| Stage                 | Cells   | Util.   | WNS (ps) | Hold(ps) |
++=======================+=========+=========+==========+==========+
+| placement             | 88,709  | 56.1 %  | +67.7    | +9.9     |
++-----------------------+---------+---------+----------+----------+
+| clock tree            | 91,476  | 56.9 %  | +30.5    | +10.0    |
++-----------------------+---------+---------+----------+----------+
+| global route, before  | 91,476  | 56.9 %  | +2.0     | -7.2     |
+| repair                |         |         |          |          |
++-----------------------+---------+---------+----------+----------+
+| global route          | 93,425  | 57.2 %  | +2.0     | +10.0    |
++-----------------------+---------+---------+----------+----------+
+| final, extracted      | 93,425  | 57.2 %  | +20.4    | +8.6     |
++-----------------------+---------+---------+----------+----------+
+
+Global routing left 48 overfull gcell edges, which detailed routing cleared
+with no violation. The SLVT share was 6.4%.
