@@ -31,3 +31,9 @@ SYNTH_RUN      = $(SYNTH_ENV) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/synth.run.
 # so it runs in the real build folder with its inputs one level below.
 EQUIV_JOB      = tools/eqcheck/make_job.sh
 EQUIV_RUN      = cd $(EQUIV_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# Gate-level runs in four states; the top module follows the command.
+CHECK_SIM_RUN ?= $(SIM_TOOL) sim --threads $(THREADS) -nospecify --top
