@@ -26,6 +26,8 @@ DRC the detailed router's violation count. Area is standard-cell area.
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 | r04 | 4f69f98  | GDS, NUM_VOQ 48          | +20.4     | 0       | +8.6     | 48       | 0    | 93,425  | 15,611      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r05 | 7a4734b  | sign-off of r04 (3)      | +45.5     | 0       | +8.1     |          | 32   | 93,425  | 15,611      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 
 (1) Ideal clocks and no buffering of the high-fanout nets, before any
 layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
@@ -33,6 +35,9 @@ layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
 
 (2) RTL of the working tree before f7f7729 with NUM_VOQ at 64, and the flow
 of 526bbda.
+
+(3) Groups logic, timing, layout and decks of the sign-off command, on the
+layout of r04; DRC counts the markers in rules that stock blocks keep clean.
 
 2 Records
 =========
@@ -106,3 +111,35 @@ Every stage met setup and hold in the flow's timer at both corners.
 
 Global routing left 48 overfull gcell edges, which detailed routing cleared
 with no violation. The SLVT share was 6.4%.
+
+2.4 r05: first sign-off of the layout
+-------------------------------------
+
+The sign-off command ran its logic, timing, layout and deck groups on r04
+(the function group waited for the testbench's file list). Equivalence of the
+final netlist with the synthesized one and with the RTL, crossings,
+structure, placement, macros, grid, routing, antennas, LVS, corners,
+parasitics, slack, clocks, exceptions and constrained endpoints held (their
+formal FAIL lines came only from pending rows with nothing left under them).
+Setup slack was +45.5 ps and hold +8.1 ps over both modes and all corners;
+clock skew was 25 ps, clock-pin slew 34 ps at TT and port skew 12.5 ps.
+
+The faults that remained:
+
+.. code-block:: text
+
+   fail slew/func/SS: 30 pins over; worst hold12561/Y 0.35 ns (at most 0.32)
+   fail port_buffers: 131 ports meet logic with no buffer or pad between:
+        core_rst_n, host_desc_data[0], host_desc_data[100], ... and 126 more
+   fail rule/M4.S.2: 32 of 'Min. horizontal spacing between M4 : 40nm' at
+        (162.82, 33.76) in voqtx, ... and 29 more; stock blocks have none
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more:
+        no [[timing.port]] gives input_ns
+
+The scan ports had budgets only in shift mode; functional-mode entries were
+added to the configuration. The hold buffers that break the slew limit drive
+long nets, the ports had no buffer of their own, and the M4 spacing markers
+stand at the pins of the VOQ store's high-half banks; these went to the
+layout scripts. The exception and constraint audits took 80 minutes of the
+run's 83, because every data pin is traced across the two asynchronous
+clocks.

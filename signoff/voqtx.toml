@@ -59,6 +59,18 @@ name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
+# In functional mode the scan ports only reach the scan inputs of flops that
+# scan_en holds off, and they keep 40% of the core period.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
