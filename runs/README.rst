@@ -139,7 +139,7 @@ The faults that remained:
 The scan ports had budgets only in shift mode; functional-mode entries were
 added to the configuration. The hold buffers that break the slew limit drive
 long nets, the ports had no buffer of their own, and the M4 spacing markers
-stand at the pins of the VOQ store's high-half banks; these went to the
+stand at the pin edge of the VOQ store's u_b1_lo bank; these went to the
 layout scripts. The exception and constraint audits took 80 minutes of the
 run's 83, because every data pin is traced across the two asynchronous
 clocks.
