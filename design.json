@@ -46,12 +46,26 @@
   "bench": {
     "top": "voqtx_tb",
     "files": [
+      "tb/voqtx_model.sv",
       "tb/voqtx_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_both",
+      "+test=config",
+      "+test=exhaust",
+      "+test=strobe",
+      "+test=spray",
+      "+test=relay",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,9 @@ package voqtx_model_pkg;
   // Sizes and bounds
   // ==========================================================================
 
-  localparam int NUM_VOQ          = 64;
+  // the design's default; the bench leaves its parameters as they are
+  localparam int NUM_VOQ          = 48;
+  localparam int RACKS            = 64;
   localparam int STORE_ENTRIES    = 512;
   localparam int RELAY_SPACE      = 8;
   localparam int PACE_EDGES       = 4;
@@ -82,7 +84,6 @@ package voqtx_model_pkg;
     bit [5:0]  rack;
     bit [15:0] tag;
     bit        relay;
-    int        seq;
     realtime   arrival_ns;
     int        arrival_edge;
     bit        uncertain;
@@ -130,16 +131,21 @@ package voqtx_model_pkg;
     int        spray_cells[4];
     int        phase[4];
     int        spray_queues[4][$];
-    int        spray_owner[NUM_VOQ];
+    int        spray_owner[RACKS];
     bit        launched[4];
     int        latency[4];
     bit        ready_high[4];
     bit        snapshot_done;
     bit        bound_usable;
     bit        picks_known;
-    int        rank_depth[NUM_VOQ];
-    int        sure_relay[NUM_VOQ];
-    int        sure_voq[NUM_VOQ];
+    int        rank_depth[RACKS];
+    int        sure_relay[RACKS];
+    int        sure_voq[RACKS];
+    int        credit_left[RACKS];
+    int        recent_high[RACKS];
+    int        recent_low[RACKS];
+    int        live_depth[RACKS];
+    bit        offered[RACKS];
 
     function new(int number, int edge0, realtime time0_ns);
       this.number   = number;
@@ -166,20 +172,19 @@ package voqtx_model_pkg;
   class voqtx_model;
 
     // ------------------------------------------------------------ queues
-    voqtx_desc voq[NUM_VOQ][$];
-    voqtx_desc relay_queue[NUM_VOQ][$];
-    int        voq_backlog[NUM_VOQ];
-    int        relay_backlog[NUM_VOQ];
+    voqtx_desc voq[RACKS][$];
+    voqtx_desc relay_queue[RACKS][$];
+    int        voq_backlog[RACKS];
+    int        relay_backlog[RACKS];
     int        host_count;
     int        relay_count;
-    int        host_seq;
-    int        relay_seq;
     voqtx_desc recent_host[$];
 
     // backlog history of each VOQ for the ranking check
-    int        depth_edge[NUM_VOQ][$];
-    int        depth_value[NUM_VOQ][$];
+    int        depth_edge[RACKS][$];
+    int        depth_value[RACKS][$];
     int        last_depth_change;
+    int        last_append_edge[RACKS];
 
     // ------------------------------------------------------------ configuration
     bit [27:0] table_entry[64];
@@ -198,11 +203,11 @@ package voqtx_model_pkg;
     int        threshold_edge;
 
     // ------------------------------------------------------------ credit
-    int        credit[NUM_VOQ];
-    int        credit_old[NUM_VOQ];
-    int        offer_edge[NUM_VOQ];
-    int        spent_new[NUM_VOQ];
-    int        spent_old[NUM_VOQ];
+    int        credit[RACKS];
+    int        credit_old[RACKS];
+    int        offer_edge[RACKS];
+    int        spent_new[RACKS];
+    int        spent_old[RACKS];
 
     // ------------------------------------------------------------ parser
     bit        in_packet;
@@ -227,6 +232,7 @@ package voqtx_model_pkg;
     int        seen_four_last;
     int        seen_uncertain;
     int        seen_picks;
+    int        seen_spray_quota;
     int        four_last_edge;
     int        four_last_count;
 
@@ -246,7 +252,6 @@ package voqtx_model_pkg;
     int        host_low;
     int        host_high;
     bit        host_rst_previous;
-    realtime   host_fall_ns;
     int        relay_steady;
     int        relay_count_previous;
     int        host_ready_low;
@@ -256,18 +261,13 @@ package voqtx_model_pkg;
     // ------------------------------------------------------------ results
     realtime   period_ns;
     int        errors;
-    bit        quiet;
     bit        trace;
-    bit        error_expected;
-    int        errors_seen_expected;
 
     function new();
       errors  = 0;
       edge_count    = 0;
       period_ns = 1.25;
       armed   = 0;
-      host_seq = 0;
-      relay_seq = 0;
       worst_latency = 0;
       slots_started = 0;
       slots_launched = 0;
@@ -284,12 +284,6 @@ package voqtx_model_pkg;
 
     function void error(string text);
       errors++;
-      if (error_expected) begin
-        errors_seen_expected++;
-        if (!quiet)
-          $display("[%0t] expected scoreboard error: %s", $time, text);
-        return;
-      end
       $display("[%0t] BENCH FAIL edge %0d: %s", $time, edge_count, text);
       if (errors >= ERROR_LIMIT) begin
         $display("BENCH FAIL: %0d errors, run stopped", errors);
@@ -380,6 +374,16 @@ package voqtx_model_pkg;
       return deepest;
     endfunction
 
+    // shallowest backlog of VOQ r over the ranking's age
+    function int recent_low(int r);
+      int shallowest;
+      shallowest = voq_backlog[r];
+      for (int i = 0; i < depth_value[r].size(); i++)
+        if (depth_value[r][i] < shallowest)
+          shallowest = depth_value[r][i];
+      return shallowest;
+    endfunction
+
     function void append(voqtx_desc d);
       if (int'(d.rack) >= NUM_VOQ)
         return;
@@ -389,6 +393,7 @@ package voqtx_model_pkg;
         relay_count++;
       end else begin
         voq[d.rack].push_back(d);
+        last_append_edge[d.rack] = edge_count;
         voq_backlog[d.rack] += d.cells();
         host_count++;
         record_depth(int'(d.rack));
@@ -464,7 +469,6 @@ package voqtx_model_pkg;
       d.rack         = data[81:76];
       d.tag          = data[97:82];
       d.relay        = 0;
-      d.seq          = host_seq++;
       d.arrival_ns   = now_ns;
       d.arrival_edge = edge_count;
       d.uncertain    = !host_rst_n;
@@ -518,7 +522,6 @@ package voqtx_model_pkg;
           d.tag          = beats[0][33:18];
           d.address      = beats[1];
           d.relay        = 1;
-          d.seq          = relay_seq++;
           d.arrival_edge = edge_count;
           d.arrival_ns   = $realtime;
           append(d);
@@ -584,6 +587,8 @@ package voqtx_model_pkg;
       credit[peer]     = value;
       spent_new[peer]  = 0;
       offer_edge[peer] = edge_count;
+      if (slot != null)
+        slot.offered[peer] = 1;
     endfunction
 
     // ========================================================================
@@ -606,8 +611,10 @@ package voqtx_model_pkg;
 
       // With no depth change over the ranking's age the picks are exact.
       slot.picks_known = edge_count - last_depth_change > RANK_AGE_EDGES;
-      foreach (slot.rank_depth[v])
+      foreach (slot.rank_depth[v]) begin
         slot.rank_depth[v] = voq_backlog[v];
+        slot.offered[v]    = offer_edge[v] >= edge_count - 2;
+      end
 
       // table entry: a write that ended one or two edges before may count
       entries.push_back(table_write_edge[index] <= edge_count - 3 ? table_entry[index]
@@ -703,7 +710,7 @@ package voqtx_model_pkg;
     endfunction
 
     function bit spray_allowed(choice_t c, int v, output string reason);
-      int thr;
+      int limit;
       reason = "";
       if (v == int'(c.own_rack)) begin
         reason = "own rack";
@@ -714,11 +721,11 @@ package voqtx_model_pkg;
           reason = $sformatf("peer of uplink %0d", u);
           return 0;
         end
-      thr = c.threshold;
-      if (threshold_low_edge > edge_count - RANK_AGE_EDGES && threshold_low < thr)
-        thr = threshold_low;
-      if (recent_depth(v) < thr) begin
-        reason = $sformatf("backlog %0d below the threshold %0d", recent_depth(v), thr);
+      limit = c.threshold;
+      if (threshold_low_edge > edge_count - RANK_AGE_EDGES && threshold_low < limit)
+        limit = threshold_low;
+      if (recent_depth(v) < limit) begin
+        reason = $sformatf("backlog %0d below the threshold %0d", recent_depth(v), limit);
         return 0;
       end
       return 1;
@@ -738,7 +745,13 @@ package voqtx_model_pkg;
         for (int i = 0; i < voq[r].size(); i++)
           if (!voq[r][i].uncertain && voq[r][i].arrival_ns <= sure_ns)
             s.sure_voq[r] += voq[r][i].cells() - voq[r][i].sent;
+        s.credit_left[r] = credit[r] > spent_new[r] ? credit[r] - spent_new[r] : 0;
+        s.recent_high[r] = recent_depth(r);
+        s.recent_low[r]  = recent_low(r);
+        s.live_depth[r]  = voq_backlog[r];
       end
+      if (last_depth_change >= s.edge0)
+        s.picks_known = 0;
       s.snapshot_done = 1;
     endfunction
 
@@ -761,12 +774,9 @@ package voqtx_model_pkg;
 
     // quotas that a full slot with ready held high must have reached
     function void finish_slot(voqtx_slot s);
-      int  peer;
-      int  sc;
-      int  need_relay;
-      int  need_total;
-      bit  met;
+      bit    met;
       string text;
+      string fault;
       if (s == null || s.aborted || !s.snapshot_done || !s.bound_usable || s.edge_end < 0)
         return;
       for (int u = 0; u < 4; u++) begin
@@ -777,27 +787,115 @@ package voqtx_model_pkg;
         foreach (s.choices[i]) begin
           if (!s.alive[i])
             continue;
-          if (!uplink_active(s.choices[i], u, peer)) begin
-            met = 1;
-            continue;
-          end
-          sc         = s.choices[i].slot_cells;
-          need_relay = s.sure_relay[peer] < sc ? s.sure_relay[peer] : sc;
-          need_total = s.sure_relay[peer] + s.sure_voq[peer] < sc ? s.sure_relay[peer] + s.sure_voq[peer] : sc;
-          if (s.edge_end - s.edge0 < LATENCY_MAX + 6 + PACE_EDGES * need_total) begin
-            met = 1;
-            continue;
-          end
-          seen_quota++;
-          if (s.relay_cells[u] >= need_relay && s.relay_cells[u] + s.direct_cells[u] >= need_total)
+          fault = quota_fault(s, s.choices[i], u);
+          if (fault == "")
             met = 1;
           else
-            text = $sformatf("peer %0d: %0d relay and %0d direct cells sent, %0d relay and %0d in all due",
-                             peer, s.relay_cells[u], s.direct_cells[u], need_relay, need_total);
+            text = fault;
         end
         if (!met)
           error($sformatf("slot %0d uplink %0d fell short, %s", s.number, u, text));
       end
+    endfunction
+
+    function int smallest(int a, int b, int c);
+      int low;
+      low = a < b ? a : b;
+      return low < c ? low : c;
+    endfunction
+
+    function string quota_fault(voqtx_slot s, choice_t c, int u);
+      int peer;
+      int need_relay;
+      int need_total;
+      int spray_due;
+      if (!uplink_active(c, u, peer))
+        return "";
+      need_relay = smallest(s.sure_relay[peer], c.slot_cells, c.slot_cells);
+      need_total = smallest(s.sure_relay[peer] + s.sure_voq[peer], c.slot_cells, c.slot_cells);
+      if (s.edge_end - s.edge0 < LATENCY_MAX + 6 + PACE_EDGES * need_total)
+        return "";
+      seen_quota++;
+      if (s.relay_cells[u] < need_relay || s.relay_cells[u] + s.direct_cells[u] < need_total)
+        return $sformatf("peer %0d: %0d relay and %0d direct cells sent, %0d relay and %0d in all due",
+                         peer, s.relay_cells[u], s.direct_cells[u], need_relay, need_total);
+      spray_due = spray_quota(s, c, u, peer);
+      if (spray_due < 0 || s.edge_end - s.edge0 < LATENCY_MAX + 6 + PACE_EDGES * (s.relay_cells[u] + s.direct_cells[u] + spray_due))
+        return "";
+      seen_spray_quota++;
+      if (s.spray_cells[u] != spray_due)
+        return $sformatf("peer %0d: %0d spray cells sent, %0d due", peer, s.spray_cells[u], spray_due);
+      return "";
+    endfunction
+
+    // Spray cells due under choice c, or -1 where the ranking leaves them
+    // open. With the ranking settled, the picks are known; otherwise every
+    // VOQ that may be picked must hold the whole quota.
+    function int spray_quota(voqtx_slot s, choice_t c, int u, int peer);
+      int pick;
+      int left;
+      int credit_left;
+      int part;
+      int due;
+      int want;
+      int eligible;
+      int crowd;
+      int active;
+      bit known;
+      if (s.offered[peer])
+        return -1;
+      left        = c.slot_cells - s.relay_cells[u] - s.direct_cells[u];
+      credit_left = s.credit_left[peer];
+      want        = smallest(credit_left, left, left);
+      if (want <= 0)
+        return 0;
+
+      if (s.picks_known) begin
+        due   = 0;
+        known = 1;
+        for (int k = 0; k < 2; k++) begin
+          pick = expected_pick(s, c, u, k);
+          if (pick == -2 || (pick >= 0 && last_append_edge[pick] >= s.edge0 - RELAY_SURE_EDGES))
+            known = 0;
+          if (pick < 0 || !known)
+            continue;
+          part         = smallest(credit_left, left, s.rank_depth[pick]);
+          due         += part;
+          credit_left -= part;
+          left        -= part;
+        end
+        if (known)
+          return due;
+      end
+
+      if (threshold_low_edge > s.edge0 - RANK_AGE_EDGES || c.threshold == 0)
+        return -1;
+      eligible = 0;
+      crowd    = 0;
+      for (int v = 0; v < NUM_VOQ; v++) begin
+        if (s.recent_high[v] < c.threshold)
+          continue;
+        crowd++;
+        if (v == int'(c.own_rack) || peer_in_entry(c, v))
+          continue;
+        if (s.recent_low[v] < c.threshold || s.live_depth[v] < want)
+          return -1;
+        eligible++;
+      end
+      active = 0;
+      for (int a = 0; a < 4; a++)
+        if (uplink_active(c, a, pick))
+          active++;
+      if (crowd > 16 || eligible < active)
+        return -1;
+      return want;
+    endfunction
+
+    function bit peer_in_entry(choice_t c, int v);
+      for (int a = 0; a < 4; a++)
+        if (c.entry[7*a+6] && int'(c.entry[7*a +: 6]) == v)
+          return 1;
+      return 0;
     endfunction
 
     // ========================================================================
@@ -916,8 +1014,10 @@ package voqtx_model_pkg;
       voqtx_slot s;
       bit withdraw;
 
-      // a slot start may withdraw a waiting command at edge 1 or 2
+      // a slot start may withdraw a waiting command at edge 1 or 2, and a
+      // falling core reset at any edge
       withdraw = slot != null && (edge_count == slot.edge0 + 1 || edge_count == slot.edge0 + 2);
+      withdraw |= core_low > 0;
       if (pending[u] && !withdraw) begin
         if (!valid)
           error($sformatf("uplink %0d: valid fell before the transfer", u));
@@ -1000,6 +1100,10 @@ package voqtx_model_pkg;
 
       if (kind == 3) begin
         error($sformatf("uplink %0d: kind 3 sent", u));
+        return;
+      end
+      if (rack >= NUM_VOQ) begin
+        error($sformatf("uplink %0d: cell for rack %0d, past NUM_VOQ", u, rack));
         return;
       end
       if (s == null || s.aborted) begin
