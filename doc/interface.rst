@@ -239,7 +239,10 @@ field (valid, peer p):
 - Spray cells stop at the smallest of the peer's credit, the cells left of
   slot_cells, and the live backlog of the picked VOQ, and never go beyond the
   live credit, so a spray cell is sent only while the peer's credit is above
-  zero.
+  zero. The quotas of both picks, with their live backlogs, are fixed at the
+  decision. An offer that raises a credit from zero lets spraying go on
+  within those quotas.
+- VOQs of equal depth may stand in the ranking in either order.
 
 The backlogs and the ranking are read in the first cycles of the slot
 (section 4.2). Descriptors that arrive later wait for a later slot that
@@ -298,7 +301,9 @@ host_desc_ready and rx_ready follow the valid/ready rule. The host port
 accepts one descriptor per host_clk edge while the front-end FIFO has room,
 which is at most 0.75 a core cycle. A host descriptor reaches its VOQ in
 arrival order, at most one a core cycle. While the VOQ store is full,
-descriptors wait in the FIFO and host_desc_ready falls. The receive port
+descriptors wait in the FIFO and host_desc_ready falls. While a store has
+free entries, store reads hold an append off for a few cycles at most, so
+host_desc_ready and rx_ready stay high apart from such short waits. The receive port
 takes one beat a core cycle, except as stated in section 5.
 
 5 Collisions and their outcomes
@@ -317,6 +322,10 @@ below states. Each row is a case of the testbench.
 | Matching-table write packet ends at   | A slot whose edge 0 is at w or earlier uses    |
 | edge w, slot edge 0 near w            | the old entry, one at w + 3 or later the new   |
 |                                       | entry; in between either.                      |
++---------------------------------------+------------------------------------------------+
+| Register write packet ends at edge w, | A slot whose edge 0 is at w - 3 or earlier     |
+| slot edge 0 near w                    | uses the old value, one at w + 5 or later the  |
+|                                       | new value; in between either.                  |
 +---------------------------------------+------------------------------------------------+
 | Offer for peer p and a spray cell to  | The offer sets the credit and the decrement    |
 | p accepted in one cycle               | applies to the new value.                      |
@@ -369,9 +378,10 @@ that it reaches, and nothing is cleared asynchronously.
 | host_rst_n  | host input register, descriptor FIFO      | every queue, table, register and   |
 |             | (both sides)                              | the slot in progress               |
 +-------------+-------------------------------------------+------------------------------------+
-| core_rst_n  | descriptor FIFO (both sides), every queue | nothing; the link arrays and the   |
-|             | and free list, the rack tables, the       | memories keep data that is never   |
-|             | ranking, the matching-table written flags,| read before it is written again    |
+| core_rst_n  | host input register, descriptor FIFO      | nothing; the link arrays and the   |
+|             | (both sides), every queue                 | memories keep data that is never   |
+|             | and free list, the rack tables, the       | read before it is written again    |
+|             | ranking, the matching-table written flags,|                                    |
 |             | the configuration registers, the parser,  |                                    |
 |             | the slot decision and the packers         |                                    |
 +-------------+-------------------------------------------+------------------------------------+
@@ -386,9 +396,13 @@ host_desc_ready is low from the third host_clk edge after either reset input
 falls until at least the second host_clk edge after both are high again.
 rx_ready, rx_relay_ready and upN_valid are low from the third core_clk edge
 after core_rst_n falls until at least the second core_clk edge after it
-rises. No transfer is taken while the logic behind a port is in reset. When
-the ready or valid output rises again, a transfer in that first cycle is
-taken normally.
+rises. Transfers at the first two edges after the fall are taken and then
+lost with the cleared logic. No transfer is taken while the logic behind a
+port is in reset. The ready outputs rise again within 16 edges of their clock
+after the reset inputs are high, and a transfer in that first cycle is taken
+normally. A strobe that is high when the core reset ends is seen at the first
+edge after the synchronized reset releases, the third core_clk edge after
+core_rst_n rises.
 
 6.3 Minimum length
 ------------------
