@@ -68,7 +68,12 @@ command every four core cycles across descriptor and source boundaries. Every
 accepted cell advances its queue's head cell offset and decrements its
 backlog, and a spray cell decrements the peer's credit. When the last cell of
 a descriptor is accepted, the queue's head advances in that cycle and the
-entry returns to its bank's free list through a short queue.
+entry returns to its bank's free list through a short queue. An append may
+take the entry at the front of that queue directly when it lies in the bank
+that the store's read leaves idle, so that frees from four uplinks never hold
+the link array's one write port against appends. The link array's read port
+serves prefetches and the free lists' upkeep; after an append has waited on
+it, the next cycle's link read goes to the free list.
 
 With all four uplinks busy the engine issues one cell command a core cycle,
 409.6 Gb/s counted at 512 bits a command. A slot of 512 cells per uplink lasts

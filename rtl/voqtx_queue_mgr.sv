@@ -73,6 +73,7 @@ module voqtx_queue_mgr
   logic [3:0]                           free_used;
 
   logic                                 fetch_pending;
+  logic                                 refresh_turn;
   logic [UPLINKS-1:0]                   fetch_owner;
   logic [ENTRY_BITS-1:0]                fetch_pending_entry;
   logic [RACK_BITS-1:0]                 fetch_pending_queue;
@@ -86,9 +87,14 @@ module voqtx_queue_mgr
 
   // ---------------------------------------------------------------- fetch arbitration
   // Reads that a packer waits on go first, then prefetches, lowest uplink first.
+  // A prefetch yields for one cycle after an append has waited on a free-list
+  // successor, so that the link read of the cycle after serves the free list.
+  logic [UPLINKS-1:0]                   fetch_allowed;
   logic                                 urgent_found;
   logic                                 any_found;
   logic                                 read_bank;
+
+  assign fetch_allowed = fetch_valid & (fetch_urgent | {UPLINKS{~refresh_turn}});
 
   always_comb begin
     fetch_grant  = '0;
@@ -101,7 +107,7 @@ module voqtx_queue_mgr
       end
     end
     for (int u = 0; u < UPLINKS; u++) begin
-      if (fetch_valid[u] && !urgent_found && !any_found) begin
+      if (fetch_allowed[u] && !urgent_found && !any_found) begin
         fetch_grant[u] = 1'b1;
         any_found      = 1'b1;
       end
@@ -115,13 +121,18 @@ module voqtx_queue_mgr
     end
   end
 
-  assign store_read_enable = |fetch_valid;
+  assign store_read_enable = |fetch_allowed;
   assign read_bank         = store_read_address[8];
 
   // ---------------------------------------------------------------- allocation
   logic [1:0]                  fresh_left;
   logic [1:0]                  bank_available;
   logic [1:0]                  can_pop;
+  logic [ENTRY_BITS-1:0]       free_entry;
+  logic                        free_bank;
+  logic [1:0]                  can_recycle;
+  logic                        recycle;
+  logic                        free_taken;
   logic                        alloc_bank;
   logic [ENTRY_BITS-1:0]       alloc_entry;
   logic                        discard;
@@ -131,10 +142,14 @@ module voqtx_queue_mgr
   // when the head is its last entry.
   assign can_pop[0]        = (free_count[0] == 9'd1) | ((free_count[0] > 9'd1) & free_next_known[0]);
   assign can_pop[1]        = (free_count[1] == 9'd1) | ((free_count[1] > 9'd1) & free_next_known[1]);
+  assign free_entry        = free_queue[free_read];
+  assign free_bank         = free_entry[8];
+  assign can_recycle[0]    = (free_used != '0) & ~free_bank;
+  assign can_recycle[1]    = (free_used != '0) & free_bank;
   assign fresh_left[0]     = ~fresh_count[0][8];
   assign fresh_left[1]     = ~fresh_count[1][8];
-  assign bank_available[0] = fresh_left[0] | can_pop[0];
-  assign bank_available[1] = fresh_left[1] | can_pop[1];
+  assign bank_available[0] = fresh_left[0] | can_pop[0] | can_recycle[0];
+  assign bank_available[1] = fresh_left[1] | can_pop[1] | can_recycle[1];
 
   // The write takes the bank that the read of this cycle leaves idle
   always_comb begin
@@ -147,8 +162,15 @@ module voqtx_queue_mgr
     end
   end
 
+  // An entry at the head of the free queue is handed straight to the append
+  // when it lies in the idle bank. It then needs no link write and no link
+  // read, which keeps appends moving while frees and fetches fill both ports.
+  assign recycle = can_recycle[alloc_bank];
+
   always_comb begin
-    if (fresh_left[alloc_bank]) begin
+    if (recycle) begin
+      alloc_entry = free_entry;
+    end else if (fresh_left[alloc_bank]) begin
       alloc_entry = {alloc_bank, fresh_count[alloc_bank][7:0]};
     end else begin
       alloc_entry = free_head[alloc_bank];
@@ -156,10 +178,11 @@ module voqtx_queue_mgr
   end
 
   // The link array has one write port, shared by appends and frees, so appends
-  // wait while the free queue is half full and the frees drain.
+  // wait while the free queue is half full and the frees drain; an append that
+  // takes the free queue's head drains it itself and need not wait.
   assign discard      = {1'b0, append_rack} >= (RACK_BITS+1)'(NUM_VOQ);
   assign free_room    = free_used < 4'(FREE_LIMIT);
-  assign append_ready = discard | (bank_available[alloc_bank] & free_room);
+  assign append_ready = discard | recycle | (bank_available[alloc_bank] & free_room);
   assign append_fire  = append_valid & append_ready & ~discard;
   assign append_entry = alloc_entry;
 
@@ -196,8 +219,6 @@ module voqtx_queue_mgr
   logic [ENTRY_BITS-1:0]        link_write_data;
   logic [ENTRY_BITS-1:0]        append_tail;
   logic                         free_pop;
-  logic [ENTRY_BITS-1:0]        free_entry;
-  logic                         free_bank;
   logic [1:0]                   pop;
   logic [1:0]                   push;
 
@@ -214,13 +235,12 @@ module voqtx_queue_mgr
     end
   end
 
-  assign free_pop   = (free_used != '0) & ~append_linked;
-  assign free_entry = free_queue[free_read];
-  assign free_bank  = free_entry[8];
+  assign free_pop   = (free_used != '0) & ~append_linked & ~(append_fire & recycle);
+  assign free_taken = free_pop | (append_fire & recycle);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      pop[b]            = append_fire & (alloc_bank == b[0]) & ~fresh_left[b];
+      pop[b]            = append_fire & (alloc_bank == b[0]) & ~fresh_left[b] & ~recycle;
       push[b]           = free_pop & (free_bank == b[0]);
     end
   end
@@ -333,6 +353,7 @@ module voqtx_queue_mgr
   logic                   refresh_bank;
   logic [ENTRY_BITS-1:0]  link_read_row;
   logic [ENTRY_BITS-1:0]  link_read;
+  logic                   refresh_wait;
 
   assign needs_next[0] = (free_count[0] > 9'd1) & ~free_next_known[0];
   assign needs_next[1] = (free_count[1] > 9'd1) & ~free_next_known[1];
@@ -340,6 +361,7 @@ module voqtx_queue_mgr
   assign refresh_bank  = ~needs_next[0];
   assign link_read_row = fetch_pending ? fetch_pending_entry : free_head[refresh_bank];
   assign link_read     = link[link_read_row];
+  assign refresh_wait  = append_valid & ~discard & ~bank_available[alloc_bank] & needs_next[alloc_bank];
 
   always_ff @(posedge manager_clk) begin
     if (reset) begin
@@ -348,13 +370,16 @@ module voqtx_queue_mgr
       free_head       <= '0;
       free_next_known <= '0;
       prefer_bank     <= 1'b0;
+      refresh_turn    <= 1'b0;
     end else begin
+      refresh_turn <= refresh_wait & ~refresh_turn;
+
       if (append_fire) begin
         prefer_bank <= ~alloc_bank;
       end
 
       for (int b = 0; b < 2; b++) begin
-        if (append_fire && alloc_bank == b[0] && fresh_left[b]) begin
+        if (append_fire && alloc_bank == b[0] && fresh_left[b] && !recycle) begin
           fresh_count[b] <= fresh_count[b] + 1'b1;
         end
 
@@ -415,8 +440,8 @@ module voqtx_queue_mgr
       free_used  <= '0;
     end else begin
       free_write <= free_write + free_count_in;
-      free_read  <= free_read + 3'(free_pop);
-      free_used  <= free_used + 4'(free_count_in) - 4'(free_pop);
+      free_read  <= free_read + 3'(free_taken);
+      free_used  <= free_used + 4'(free_count_in) - 4'(free_taken);
     end
   end
 
