@@ -10,6 +10,8 @@ SYNTH_DIR      := $(BUILD_DIR)/synth
 EQUIV_DIR      := $(BUILD_DIR)/equiv
 EQUIV_REAL_DIR  = $(abspath $(shell realpath -m $(EQUIV_DIR)))
 SIGNOFF_CONFIG := signoff/voqtx.toml
+STAMP_DIR      := $(BUILD_DIR)/stamps
+STAMP_TOOL     := flow/content_stamp.sh
 
 FLOW_SDC       := constraints/voqtx.sdc
 NUM_VOQ        ?=
@@ -20,10 +22,26 @@ ifeq ($(origin RTL_FILES), undefined)
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
+.DEFAULT_GOAL := all
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Rules depend on the stamps of their sources, not on the sources. A stamp is
+# rewritten, and its date moves, only when its source's content changes, so a
+# checkout with new file dates rebuilds nothing. Its recipe also runs under
+# make -n (+): a dry run then compares contents instead of taking every
+# source with a new date as changed.
+stamps = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: %
+	+$(STAMP_TOOL) $@ $<
+
 include tools/tools.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
-.PHONY: all platform synth equiv early signoff-ci ci clean-synth
+.PHONY: all platform synth equiv equiv-place early signoff-ci ci clean-synth
 
 all: synth
 
@@ -32,7 +50,7 @@ all: synth
 # ----------------------------------------------------------------------------
 platform: $(PLATFORM_DIR).diff
 
-$(PLATFORM_DIR).diff: flow/make_platform.sh
+$(PLATFORM_DIR).diff: $(call stamps,flow/make_platform.sh)
 	flow/make_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR)
 
 # ----------------------------------------------------------------------------
@@ -40,24 +58,32 @@ $(PLATFORM_DIR).diff: flow/make_platform.sh
 # ----------------------------------------------------------------------------
 synth: $(SYNTH_DIR)/voqtx.v $(SYNTH_DIR)/voqtx.sdc
 
-$(SYNTH_DIR)/voqtx.v: $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(wildcard design.json) $(PLATFORM_DIR).diff
+$(SYNTH_DIR)/voqtx.v: $(call stamps,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) $(wildcard design.json)) \
+                      $(PLATFORM_DIR).diff
 	rm -rf $(SYNTH_DIR)/voqtx.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)/reference $(SYNTH_DIR)/reports
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/reports/summary.txt
 
-$(SYNTH_DIR)/voqtx.sdc: $(FLOW_SDC)
+$(SYNTH_DIR)/voqtx.sdc: $(call stamps,$(FLOW_SDC))
 	mkdir -p $(SYNTH_DIR)
-	cp $< $@
+	cp $(FLOW_SDC) $@
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 # ----------------------------------------------------------------------------
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of the synthesized and placed netlists with the RTL
 # ----------------------------------------------------------------------------
 equiv: $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
-	$(EQUIV_JOB) $(SYNTH_DIR) $(PLATFORM_DIR) "$(SYNTH_VT)" $(EQUIV_REAL_DIR)
+	$(EQUIV_ENV) $(EQUIV_JOB) $(SYNTH_DIR) $(PLATFORM_DIR) "$(SYNTH_VT)" $(EQUIV_REAL_DIR)
+	$(EQUIV_RUN)
+
+# The placed netlist has its scan chains stitched and its ports buffered.
+equiv-place: EQUIV_DIR := $(BUILD_DIR)/equiv_place
+equiv-place: $(FLOW_DIR)/5_3_place.v $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
+	$(EQUIV_ENV) $(EQUIV_JOB) $(SYNTH_DIR) $(PLATFORM_DIR) "$(SYNTH_VT)" $(EQUIV_REAL_DIR) \
+		$(FLOW_DIR)/5_3_place.v
 	$(EQUIV_RUN)
 
 # ----------------------------------------------------------------------------
@@ -74,4 +100,6 @@ early: $(SYNTH_DIR)/voqtx.v
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: signoff-ci synth early equiv
+# Sign-off's own checks and the bench first, then synthesis with its early
+# checks and equivalence, then the layout through placement.
+ci: signoff-ci synth early equiv flow-ci

@@ -81,6 +81,7 @@ estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+pull_bank_drivers
 detailed_placement
 check_placement
 

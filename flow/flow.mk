@@ -14,13 +14,28 @@ SIGNOFF_CONFIG ?= signoff/voqtx.toml
 PICTURE_TOOL   ?= openroad
 GDS_TOOL       ?= klayout
 FLOW_ENV        = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-                  FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS)
+                  FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS)
 
-FLOW_COMMON    := flow/settings.tcl flow/stage.tcl
-FLOW_SCAN      := flow/scan_common.tcl
+STAMP_DIR      ?= $(BUILD_DIR)/stamps
+STAMP_TOOL     ?= flow/content_stamp.sh
 
-.PHONY: floorplan place cts route gds report-modes check-place check-floorplan check-floorplan-case \
-        early-place flow-ci clean-flow
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# Each section of the settings has a stamp of its own, so that a stage is
+# redone only for the settings that it or an earlier stage reads. Every stage
+# reads the head, the design, the libraries, the layers and the SDC.
+setting_stamps  = $(patsubst %,$(STAMP_DIR)/settings/%.sha256,$(1))
+
+$(STAMP_DIR)/settings/%.sha256: flow/settings.tcl
+	+$(STAMP_TOOL) $@ flow/settings.tcl $*
+
+FLOW_COMMON    := $(call stamps,flow/stage.tcl $(FLOW_SDC)) $(call setting_stamps,head design libraries layers)
+FLOW_SCAN      := $(call stamps,flow/scan_common.tcl)
+stage_inputs    = $(call stamps,flow/$(1).tcl) $(call setting_stamps,$(2)) $(FLOW_COMMON)
+
+.PHONY: floorplan place cts route gds report-modes check-place check-place-case check-floorplan \
+        check-floorplan-case early-place flow-ci clean-flow
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/5_3_place.odb $(FLOW_DIR)/5_3_place.png
@@ -34,56 +49,70 @@ define run_stage
 	$(FLOW_ENV) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_LOG_DIR)/$(2).log
 endef
 
+# A file that a stage writes beside its database has a rule of its own rather
+# than a grouped target, whose update make -n does not pass on.
+define written_with
+	@test -f $@ || { echo "$@ is missing: remove $(1) to run its stage again" >&2; exit 1; }
+endef
+
 # ----------------------------------------------------------------------------
 # Floorplan, taps and power grid
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(FLOW_SDC) $(PLATFORM_DIR).diff
+$(FLOW_DIR)/1_floorplan.odb: $(call stage_inputs,floorplan,floorplan macros pins scan) $(FLOW_SCAN) \
+                             $(FLOW_NETLIST) $(PLATFORM_DIR).diff
 	$(call run_stage,floorplan,1_floorplan)
 
-$(FLOW_DIR)/2_tapcell.odb: flow/tapcell.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/2_tapcell.odb: $(call stage_inputs,tapcell,taps macros) $(FLOW_DIR)/1_floorplan.odb
 	$(call run_stage,tapcell,2_tapcell)
 
-$(FLOW_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_tapcell.odb
+$(FLOW_DIR)/3_pdn.odb: $(call stage_inputs,pdn,power_grid macros) $(FLOW_DIR)/2_tapcell.odb
 	$(call run_stage,pdn,3_pdn)
 
 # ----------------------------------------------------------------------------
 # Scan and placement
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/4_scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_SCAN) $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/4_scan_swap.odb: $(call stage_inputs,scan_swap,scan) $(FLOW_SCAN) $(FLOW_DIR)/3_pdn.odb
 	$(call run_stage,scan_swap,4_scan_swap)
 
-$(FLOW_DIR)/5_1_global_place.odb: flow/global_place.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_scan_swap.odb
+$(FLOW_DIR)/5_1_global_place.odb: $(call stage_inputs,global_place,placement) $(FLOW_DIR)/4_scan_swap.odb
 	$(call run_stage,global_place,5_1_global_place)
 
-$(FLOW_DIR)/5_2_scan_stitch.odb: flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SCAN) $(FLOW_DIR)/5_1_global_place.odb
+$(FLOW_DIR)/5_2_scan_stitch.odb: $(call stage_inputs,scan_stitch,scan) $(FLOW_SCAN) $(FLOW_DIR)/5_1_global_place.odb
 	$(call run_stage,scan_stitch,5_2_scan_stitch)
 
-$(FLOW_DIR)/5_3_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_2_scan_stitch.odb
+$(FLOW_DIR)/5_3_place.odb: $(call stage_inputs,place,repair) $(FLOW_DIR)/5_2_scan_stitch.odb
 	$(call run_stage,place,5_3_place)
+
+$(FLOW_DIR)/5_3_place.v: $(FLOW_DIR)/5_3_place.odb
+	$(call written_with,$<)
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/6_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_3_place.odb
+$(FLOW_DIR)/6_cts.odb: $(call stage_inputs,cts,clock_tree repair) $(FLOW_DIR)/5_3_place.odb
 	$(call run_stage,cts,6_cts)
 
-$(FLOW_DIR)/7_global_route.odb: flow/global_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_cts.odb
+$(FLOW_DIR)/7_global_route.odb: $(call stage_inputs,global_route,routing repair) $(FLOW_DIR)/6_cts.odb
 	$(call run_stage,global_route,7_global_route)
 
-$(FLOW_DIR)/8_detail_route.odb: flow/detail_route.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_global_route.odb
+$(FLOW_DIR)/8_detail_route.odb: $(call stage_inputs,detail_route,routing repair) \
+                                $(call stamps,$(wildcard $(PNR_HOOKS)/detail_route.tcl)) $(FLOW_DIR)/7_global_route.odb
 	$(call run_stage,detail_route,8_detail_route)
 
-$(FLOW_DIR)/9_final.odb $(FLOW_DIR)/voqtx_final.def &: flow/finish.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_detail_route.odb
+$(FLOW_DIR)/9_final.odb: $(call stage_inputs,finish,routing) $(FLOW_DIR)/8_detail_route.odb
 	$(call run_stage,finish,9_final)
 
-$(FLOW_DIR)/voqtx_final.gds: flow/merge_gds.py $(FLOW_DIR)/voqtx_final.def
+$(FLOW_DIR)/voqtx_final.def: $(FLOW_DIR)/9_final.odb
+	$(call written_with,$<)
+
+$(FLOW_DIR)/voqtx_final.gds: $(call stamps,flow/merge_gds.py) $(FLOW_DIR)/voqtx_final.def
 	$(GDS_TOOL) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_DIR)/voqtx_final.def \
 		-rd gds_file=$@ -r flow/merge_gds.py 2>&1 | tee $(FLOW_LOG_DIR)/merge_gds.log
 
 # ----------------------------------------------------------------------------
 # Picture, reports and checks
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb $(call stamps,flow/picture.tcl) $(call setting_stamps,head design libraries)
 	mkdir -p $(FLOW_LOG_DIR)
 	$(FLOW_ENV) PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl \
 		> $(FLOW_LOG_DIR)/$*_picture.log 2>&1
@@ -103,6 +132,16 @@ check-place: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	$(FLOW_ENV) CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_place.tcl 2>&1 \
 		| tee $(FLOW_LOG_DIR)/check_place.log
 
+# The check must fail on each fault of a known bad placement.
+check-place-case: $(FLOW_DIR)/$(CHECK_STAGE).odb
+	! $(FLOW_ENV) CHECK_STAGE=$(CHECK_STAGE) CHECK_CASE=tests/cases/place_bad.tcl \
+		$(PNR_RUN) flow/check_place.tcl > $(FLOW_LOG_DIR)/check_place_case.log 2>&1
+	grep '^FAIL  constraints_matched' $(FLOW_LOG_DIR)/check_place_case.log
+	grep '^FAIL  endpoints_constrained' $(FLOW_LOG_DIR)/check_place_case.log
+	grep '^FAIL  macros_legal' $(FLOW_LOG_DIR)/check_place_case.log
+	grep '^FAIL  port_buffers' $(FLOW_LOG_DIR)/check_place_case.log
+	grep '^FAIL  supplies_connected' $(FLOW_LOG_DIR)/check_place_case.log
+
 check-floorplan: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	$(FLOW_ENV) CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_floorplan.tcl 2>&1 \
 		| tee $(FLOW_LOG_DIR)/check_floorplan.log
@@ -115,10 +154,17 @@ check-floorplan-case: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	grep '^FAIL  pin_sides' $(FLOW_LOG_DIR)/check_floorplan_case.log
 	grep '^FAIL  routing_layers' $(FLOW_LOG_DIR)/check_floorplan_case.log
 
+# The DEF of the placed stage has its scan ports stitched and buffered.
 early-place: $(FLOW_DIR)/5_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_3_place.def --out $(BUILD_DIR)/signoff_early_place
 
-flow-ci: check-place check-floorplan check-floorplan-case
+# ----------------------------------------------------------------------------
+# Continuous integration of the layout
+# ----------------------------------------------------------------------------
+# Through the scan stitch and detailed placement: the placement checks and
+# their bad case, the floorplan checks and theirs, equivalence of the placed
+# netlist with the RTL, and sign-off's early checks of the placed DEF.
+flow-ci: check-place check-place-case check-floorplan check-floorplan-case equiv-place early-place
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

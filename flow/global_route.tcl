@@ -15,8 +15,10 @@ report_stage 7_global_route_before_repair
 
 global_route -start_incremental
 repair_design -max_utilization $max_utilization
+pull_bank_drivers
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+pull_bank_drivers
 detailed_placement
 global_route -end_incremental
 

@@ -40,6 +40,14 @@ for gds in sorted(glob.glob(os.path.join(platform_dir, "gds", "asap7sc7p5t_28_*.
         cell.copy_tree(source)
         replaced.add(cell.name)
 
+# The SRAMs have no drawn layout, and their cells stay empty, as the
+# platform's own stream-out leaves them: written from the LEF abstract, their
+# M4 signal pins stand 24 nm from the supply stripes, which the deck flags.
+for name in ("fakeram_256x64", "fakeram7_64x28"):
+    cell = layout.cell(name)
+    if cell is not None:
+        cell.clear()
+
 missing = [cell.name for cell in layout.each_cell()
            if cell.cell_index() != top.cell_index() and cell.name not in replaced
            and not cell.name.startswith("fakeram") and not cell.is_ghost_cell()

@@ -5,13 +5,24 @@
 source flow/stage.tcl
 open_stage 5_2_scan_stitch
 
+# ---------------------------------------------------------------- ports
+
+# Every port but the clocks meets a buffer of its own; the scan ports are
+# stitched by now, so they get one too.
 estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+buffer_open_ports $port_buffer
+
+# ---------------------------------------------------------------- repair
+
 repair_design -max_utilization $max_utilization
+pull_bank_drivers
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+pull_bank_drivers
 detailed_placement
 improve_placement
 check_placement
@@ -19,6 +30,7 @@ check_placement
 estimate_parasitics -placement
 report_stage 5_3_place
 save_stage 5_3_place
+write_verilog $flow_dir/5_3_place.v
 
 # ---------------------------------------------------------------- route estimate
 

@@ -28,6 +28,13 @@ set corner_suffix       {slow SS fast FF}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHLx* DLLx*}
 set hold_cells          {HB*_ASAP7*}
 
+# ----------------------------------------------------------------- layers
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set clock_wire_layer    M5
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
 # ----------------------------------------------------------------- floorplan
 set core_utilization    0.54
 set outline_aspect      1.5
@@ -82,8 +89,6 @@ set m9_pitch            21.6
 set m9_offset           4.0
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
-set m8_resistance       8.4e-3
-set m9_resistance       8.9e-3
 
 # ----------------------------------------------------------------- scan
 set scan_chains         {core_clk 14 host_clk 2}
@@ -98,15 +103,14 @@ set scan_out_buffer     BUFx2_ASAP7_75t_$main_flavour
 set reset_ports         {core_rst_n host_rst_n}
 
 # ----------------------------------------------------------------- placement
-set signal_layers       M2-M7
-set clock_layers        M4-M7
-set clock_wire_layer    M5
 set place_density       0.62
 
 # ----------------------------------------------------------------- repair
 set setup_margin        0
 set hold_margin         10
 set max_utilization     80
+set port_buffer         BUFx2_ASAP7_75t_$main_flavour
+set routed_hold_margin  2
 
 # ----------------------------------------------------------------- clock tree
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

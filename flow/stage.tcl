@@ -73,6 +73,148 @@ proc save_stage {name} {
     write_def $::flow_dir/$name.def
 }
 
+# ---------------------------------------------------------------- hooks
+
+# A stage may end with steps that only one tool offers. The tool include names
+# the folder of these hooks; without it, or without the stage's hook, the
+# stage goes on with the plain commands alone.
+proc run_hook {stage} {
+    set hook_dir [setting_from_env FLOW_HOOKS ""]
+    if {$hook_dir ne "" && [file exists $hook_dir/$stage.tcl]} {
+        puts "hook: $hook_dir/$stage.tcl"
+        uplevel #0 [list source $hook_dir/$stage.tcl]
+    }
+}
+
+# ---------------------------------------------------------------- ports
+
+proc repeater_masters {} {
+    set masters [dict create]
+    foreach cell [get_lib_cells */*] {
+        if {[$cell is_buffer] || [$cell is_inverter]} {
+            dict set masters [$cell name] 1
+        }
+    }
+    return $masters
+}
+
+# Ports whose net meets any cell but a buffer or an inverter. Clock ports are
+# left to the clock tree, which puts its root buffer on them.
+proc unbuffered_ports {} {
+    set repeaters [repeater_masters]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![dict exists $repeaters [[[$iterm getInst] getMaster] getName]]} {
+                lappend found [$bterm getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# buffer_ports passes over inout ports and inputs under case analysis; each
+# port still open then gets a buffer of its own.
+proc buffer_open_ports {buffer_cell} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach name [unbuffered_ports] {
+        set net [[$block findBTerm $name] getNet]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_net
+        incr added
+    }
+    set left [unbuffered_ports]
+    if {[llength $left] > 0} {
+        error "[llength $left] ports have no buffer: [lrange $left 0 9]"
+    }
+    return $added
+}
+
+# ---------------------------------------------------------------- channels
+
+proc channel_banks {box} {
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set bank [$inst getBBox]
+        set west_gap [expr {[$box xMin] - [$bank xMax]}]
+        set east_gap [expr {[$bank xMin] - [$box xMax]}]
+        set width    [expr {[$box xMax] - [$box xMin]}]
+        if {[$bank yMin] < [$box yMax] && [$bank yMax] > [$box yMin]
+                && (($west_gap >= 0 && $west_gap < $width) || ($east_gap >= 0 && $east_gap < $width))} {
+            lappend banks $inst
+        }
+    }
+    return $banks
+}
+
+# The channels are placement regions, so the legalizer keeps every cell of no
+# channel group out of them. A buffer that drives bank inputs of one channel
+# and nothing else would stand at the channel's mouth, up to 30 um from the
+# pins; it joins the channel's group instead and moves beside the pins.
+proc pull_bank_drivers {} {
+    set block     [ord::get_db_block]
+    set repeaters [repeater_masters]
+    set pulled    0
+    foreach region [$block getRegions] {
+        set box   [lindex [$region getBoundaries] 0]
+        set group [lindex [$region getGroups] 0]
+        set banks [channel_banks $box]
+        set nets  [dict create]
+        foreach bank $banks {
+            foreach iterm [$bank getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    dict set nets [$iterm getNet] 1
+                }
+            }
+        }
+        foreach net [dict keys $nets] {
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set driver ""
+            set other_loads 0
+            set pin_y {}
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    set driver $inst
+                } elseif {$inst ni $banks} {
+                    set other_loads 1
+                } else {
+                    lappend pin_y [lindex [$iterm getAvgXY] 2]
+                }
+            }
+            if {$driver eq "" || $other_loads || [$driver getGroup] ne "NULL"
+                    || ![dict exists $repeaters [[$driver getMaster] getName]]} {
+                continue
+            }
+            $group addInst $driver
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {round([tcl::mathop::+ {*}$pin_y] / [llength $pin_y])}]
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            incr pulled
+        }
+    }
+    puts "bank drivers pulled into their channels: $pulled"
+    return $pulled
+}
+
 # ---------------------------------------------------------------- reports
 
 proc clock_slack {clock min_max} {
@@ -85,6 +227,18 @@ proc clock_slack {clock min_max} {
         set total [expr {$total + [get_property $path slack]}]
     }
     return [list $worst $total [llength $paths]]
+}
+
+# Worst slack over every path group, exceptions' too, at one corner
+proc corner_slack {corner min_max} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? 0.0 : $worst}]
 }
 
 proc report_stage {name} {
@@ -134,6 +288,14 @@ proc report_stage {name} {
         lassign [clock_slack $clock_name min] wns tns count
         puts $report [format "hold  %-10s worst %8.1f ps  TNS %10.1f ps  %d failing" $clock_name $wns $tns $count]
     }
+    foreach corner [dict keys $::corner_suffix] {
+        puts $report [format "corner %-9s setup %8.1f ps  hold %8.1f ps, all path groups" $corner \
+                          [corner_slack $corner max] [corner_slack $corner min]]
+    }
+    puts $report [format "limits           slew %d, capacitance %d, fanout %d pins over" \
+                      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                      [sta::max_fanout_violation_count]]
+    puts $report [format "port buffers     %d ports without" [llength [unbuffered_ports]]]
     close $report
 
     set report [open $::report_dir/$name.rpt r]
