@@ -15,6 +15,9 @@ THREADS       ?= 4
 # ----------------------------------------------------------------------------
 PNR_RUN       ?= $(PNR_TOOL) -exit -no_splash
 
+# Stage hooks with the router's own commands
+PNR_HOOKS     ?= tools/laypnr
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -30,6 +33,7 @@ SYNTH_RUN      = $(SYNTH_ENV) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/synth.run.
 # The checker refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level below.
 EQUIV_JOB      = tools/eqcheck/make_job.sh
+EQUIV_ENV      = SYNTH_TOOL=$(SYNTH_TOOL) RTL_FILES="$(RTL_FILES)" NUM_VOQ=$(NUM_VOQ)
 EQUIV_RUN      = cd $(EQUIV_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
 
 # ----------------------------------------------------------------------------
