@@ -103,3 +103,40 @@ early: $(SYNTH_DIR)/voqtx.v
 # Sign-off's own checks and the bench first, then synthesis with its early
 # checks and equivalence, then the layout through placement.
 ci: signoff-ci synth early equiv flow-ci
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEW_DIR       := $(FLOW_DIR)/views
+HANDOFF_DIR    := $(BUILD_DIR)/handoff
+VIEW_CORNERS   := slow typical fast
+
+# One session for each corner's view
+$(VIEW_DIR)/voqtx_%.stamp: $(FLOW_DIR)/9_final.odb flow/views.tcl constraints/voqtx_view.sdc
+	mkdir -p $(VIEW_DIR) $(FLOW_LOG_DIR)
+	$(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOG_DIR)/views_$*.log 2>&1
+	touch $@
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/voqtx_$(corner).stamp)
+
+handoff: gds views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/voqtx_final.gds $(FLOW_DIR)/voqtx_final.v $(FLOW_DIR)/voqtx_final.spef $(HANDOFF_DIR)/
+	cp $(VIEW_DIR)/voqtx.lef $(VIEW_DIR)/voqtx_*.lib $(HANDOFF_DIR)/
+	cp constraints/voqtx.sdc constraints/voqtx_func.sdc constraints/voqtx_shift.sdc $(HANDOFF_DIR)/
+
+# The small picture of the README, from the final DEF
+picture-doc: $(FLOW_DIR)/9_final.odb
+	$(FLOW_ENV) PICTURE_STAGE=9_final PICTURE_WIDTH=720 PICTURE_FILE=$(abspath doc/layout.png) \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl \
+		> $(FLOW_LOG_DIR)/doc_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+# The command judges the layout; the own scripts cover what it does not.
+signoff: handoff
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/voqtx || status=$$?; \
+	$(MAKE) checks; exit $$status
+
+.PHONY: views handoff picture-doc signoff

@@ -17,7 +17,9 @@ foreach master $macro_masters {
 read_def $flow_dir/$stage.def
 
 # Supply straps would hide the cells at this scale.
-save_image -width 1600 \
+set width   [setting_from_env PICTURE_WIDTH 1600]
+
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $picture
