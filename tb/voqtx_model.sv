@@ -26,6 +26,7 @@ package voqtx_model_pkg;
   // decision can never count in it, and one taken 24 cycles before always does.
   localparam real HOST_LATE_CYCLES = 1.0;
   localparam real HOST_SURE_CYCLES = 24.0;
+  localparam real SPRAY_LATE_CYCLES = 8.0;
   localparam int  RELAY_LATE_EDGES = 3;
   localparam int  RELAY_SURE_EDGES = 4;
 
@@ -35,6 +36,9 @@ package voqtx_model_pkg;
 
   // The ranking may lag the backlogs by a few hundred cycles.
   localparam int  RANK_AGE_EDGES   = 1024;
+
+  // Offers up to this edge of a slot may still reach its decision.
+  localparam int  OFFER_LATE_EDGES = 6;
 
   localparam int  HOST_RESET_WINDOW_NS = 30;
 
@@ -146,6 +150,7 @@ package voqtx_model_pkg;
     int        recent_low[RACKS];
     int        live_depth[RACKS];
     bit        offered[RACKS];
+    bit        credit_open[RACKS];
 
     function new(int number, int edge0, realtime time0_ns);
       this.number   = number;
@@ -208,6 +213,7 @@ package voqtx_model_pkg;
     int        offer_edge[RACKS];
     int        spent_new[RACKS];
     int        spent_old[RACKS];
+    bit        credit_race[RACKS];
 
     // ------------------------------------------------------------ parser
     bit        in_packet;
@@ -312,6 +318,7 @@ package voqtx_model_pkg;
         offer_edge[r]    = -100000;
         spent_new[r]     = 0;
         spent_old[r]     = 0;
+        credit_race[r]   = 0;
         depth_edge[r].delete();
         depth_value[r].delete();
       end
@@ -587,8 +594,11 @@ package voqtx_model_pkg;
       credit[peer]     = value;
       spent_new[peer]  = 0;
       offer_edge[peer] = edge_count;
+      credit_race[peer] = 0;
       if (slot != null)
         slot.offered[peer] = 1;
+      if (slot != null && edge_count <= slot.edge0 + OFFER_LATE_EDGES)
+        slot.credit_open[peer] = 1;
     endfunction
 
     // ========================================================================
@@ -614,6 +624,7 @@ package voqtx_model_pkg;
       foreach (slot.rank_depth[v]) begin
         slot.rank_depth[v] = voq_backlog[v];
         slot.offered[v]    = offer_edge[v] >= edge_count - 2;
+        slot.credit_open[v] = offer_edge[v] >= edge_count - 3;
       end
 
       // table entry: a write that ended one or two edges before may count
@@ -746,6 +757,8 @@ package voqtx_model_pkg;
           if (!voq[r][i].uncertain && voq[r][i].arrival_ns <= sure_ns)
             s.sure_voq[r] += voq[r][i].cells() - voq[r][i].sent;
         s.credit_left[r] = credit[r] > spent_new[r] ? credit[r] - spent_new[r] : 0;
+        if (credit_race[r])
+          s.credit_left[r]++;
         s.recent_high[r] = recent_depth(r);
         s.recent_low[r]  = recent_low(r);
         s.live_depth[r]  = voq_backlog[r];
@@ -1161,8 +1174,12 @@ package voqtx_model_pkg;
           if (s.spray_queues[u].size() > 2)
             error($sformatf("uplink %0d sprays a third VOQ %0d in slot %0d", u, rack, s.number));
         end
-        if (any_peer >= 0)
+        if (any_peer >= 0) begin
           spend_credit(any_peer);
+          if (s.snapshot_done && !s.credit_open[any_peer] && s.spray_cells[u] > s.credit_left[any_peer])
+            error($sformatf("uplink %0d: %0d spray cells for peer %0d in slot %0d, credit at the decision %0d",
+                            u, s.spray_cells[u], any_peer, s.number, s.credit_left[any_peer]));
+        end
       end
 
       take_cell(s, u, kind, command);
@@ -1202,6 +1219,8 @@ package voqtx_model_pkg;
     function void spend_credit(int p);
       if (edge_count <= offer_edge[p] + 2)
         seen_offer_race++;
+      if (edge_count == offer_edge[p] + 1)
+        credit_race[p] = 1;
       if (edge_count == offer_edge[p] + 1 && spent_old[p] < credit_old[p]) begin
         spent_old[p]++;
         return;
@@ -1258,6 +1277,8 @@ package voqtx_model_pkg;
           error($sformatf("uplink %0d: relay cell of a descriptor that arrived after slot %0d began", u, s.number));
         if (!relay && d.arrival_ns > s.time0_ns + HOST_LATE_CYCLES * period_ns)
           error($sformatf("uplink %0d: direct cell of a descriptor that arrived after slot %0d began", u, s.number));
+      end else if (d.arrival_ns > s.time0_ns + SPRAY_LATE_CYCLES * period_ns) begin
+        error($sformatf("uplink %0d: spray cell of a descriptor that arrived after the decision of slot %0d", u, s.number));
       end
 
       d.sent++;

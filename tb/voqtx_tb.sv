@@ -874,7 +874,8 @@ module voqtx_tb;
     register_write(0, OWN_RACK);
     rx_wait_idle();
 
-    // table write meeting the slot read of its entry
+    // table write meeting the slot read of its entry, with two more
+    // packets right behind it
     for (int offset = -4; offset <= 5; offset++) begin
       table_write(5, entry4(10, 11, -1, -1));
       for (int r = 10; r <= 13; r++)
@@ -887,6 +888,8 @@ module voqtx_tb;
         begin
           edges(6 - offset - 1);
           table_write(5, entry4(12, 13, -1, -1));
+          table_write(14, entry4(12, -1, -1, -1));
+          register_write(9, 0);
         end
       join
       edges(100);
@@ -1179,6 +1182,7 @@ module voqtx_tb;
 
   task automatic run_spray();
     int peers[$];
+    int spray_peers[4];
     start();
     register_write(0, OWN_RACK);
 
@@ -1207,6 +1211,31 @@ module voqtx_tb;
         slot(32 + g, 110);
       register_write(1, 16);
     end
+    close_slot();
+
+    // Each peer on each uplink gets an offer of one cell while it sprays,
+    // and stops after that cell.
+    register_write(1, 32);
+    for (int turn = 0; turn < 4; turn++)
+      for (int g = 0; g < 10; g++) begin
+        for (int u = 0; u < 4; u++)
+          spray_peers[u] = 4*g + (u + turn) % 4 < peers.size() ? peers[4*g + (u + turn) % 4] : -1;
+        table_write(32 + g, entry4(spray_peers[0], spray_peers[1], spray_peers[2], spray_peers[3]));
+        foreach (spray_peers[u])
+          if (spray_peers[u] >= 0)
+            peer_offer(spray_peers[u], 200);
+        rx_wait_idle();
+        edges(4);
+        fork
+          slot(32 + g, 110);
+          begin
+            edges(26);
+            foreach (spray_peers[u])
+              if (spray_peers[u] >= 0)
+                peer_offer(spray_peers[u], 1);
+          end
+        join
+      end
     close_slot();
     register_write(1, 512);
     for (int p = 21; p <= 24; p++)
@@ -1268,12 +1297,30 @@ module voqtx_tb;
     end
 
     // credit left from one slot carries into the next without an offer
-    table_write(24, entry4(21, -1, -1, -1));
-    peer_offer(21, 150);
+    table_write(24, entry4(21, 22, 23, 24));
+    for (int p = 21; p <= 24; p++)
+      peer_offer(p, 150);
     register_write(1, 100);
     rx_wait_idle();
     for (int step = 0; step < 3; step++)
       slot(24, 460);
+    close_slot();
+
+    // An offer after the credit has run out lets spraying go on only up to
+    // the quota fixed at the decision.
+    register_write(1, 512);
+    for (int p = 21; p <= 24; p++)
+      peer_offer(p, 4 * p - 72);
+    rx_wait_idle();
+    edges(8);
+    fork
+      slot(24, 500);
+      begin
+        edges(160);
+        for (int p = 21; p <= 24; p++)
+          peer_offer(p, 300);
+      end
+    join
     close_slot();
 
     // the deepest VOQ is a peer on each uplink in turn and is never sprayed
@@ -1342,6 +1389,7 @@ module voqtx_tb;
   task automatic run_relay();
     logic [63:0] b;
     logic [3:0]  other_types[4] = '{4'd0, 4'd5, 4'd8, 4'd15};
+    int          queue_peers[4];
     start();
     register_write(0, OWN_RACK);
     table_write(0, entry4(1, 2, 3, 4));
@@ -1448,6 +1496,30 @@ module voqtx_tb;
     host_wait_idle();
     rx_wait_idle();
     register_write(1, 512);
+
+    // Every queue holds two descriptors, and two cells a slot leave a
+    // partly sent queue to the next slot.
+    for (int r = 0; r < NUM_VOQ; r++)
+      if (r != OWN_RACK) begin
+        relay_push(r, 128);
+        relay_push(r, 64);
+        host_push(r, 128);
+        host_push(r, 64);
+      end
+    host_wait_idle();
+    rx_wait_idle();
+    register_write(1, 2);
+    for (int g = 0; g < 12; g++) begin
+      for (int u = 0; u < 4; u++)
+        queue_peers[u] = 4*g + u < OWN_RACK ? 4*g + u : 4*g + u + 1;
+      table_write(63, entry4(queue_peers[0], queue_peers[1], queue_peers[2],
+                             queue_peers[3] < NUM_VOQ ? queue_peers[3] : -1));
+      rx_wait_idle();
+      edges(4);
+      for (int s = 0; s < 3; s++)
+        slot(63, 40);
+    end
+    drain();
 
     // After a core reset the relay store fills before the table arrives,
     // and the table write passes the held relay descriptors.
