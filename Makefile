@@ -92,7 +92,7 @@ equiv-place: $(FLOW_DIR)/5_3_place.v $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
 # Each partial run keeps its own folder
 signoff-ci:
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 
 early: $(SYNTH_DIR)/voqtx.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/voqtx.v --out $(BUILD_DIR)/signoff_early
@@ -112,7 +112,8 @@ HANDOFF_DIR    := $(BUILD_DIR)/handoff
 VIEW_CORNERS   := slow typical fast
 
 # One session for each corner's view
-$(VIEW_DIR)/voqtx_%.stamp: $(FLOW_DIR)/9_final.odb flow/views.tcl constraints/voqtx_view.sdc
+$(VIEW_DIR)/voqtx_%.stamp: $(FLOW_DIR)/9_final.odb $(call stamps,flow/views.tcl constraints/voqtx_view.sdc) \
+                           $(FLOW_COMMON)
 	mkdir -p $(VIEW_DIR) $(FLOW_LOG_DIR)
 	$(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOG_DIR)/views_$*.log 2>&1
 	touch $@

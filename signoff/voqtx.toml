@@ -139,3 +139,11 @@ scheme = "other"
 from   = ["core_rst_n", "host_rst_n"]
 modes  = ["shift"]
 reason = "test_mode holds every synchronized reset released in shift mode, so the raw resets act on nothing"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "voqtx_ranker"
+text   = ["(int'(refresh_voq) < NUM_VOQ)"]
+reason = "the refresh counter wraps at NUM_VOQ, so the out-of-range arm of the read guard is never taken"
