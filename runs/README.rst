@@ -28,6 +28,8 @@ DRC the detailed router's violation count. Area is standard-cell area.
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 | r05 | 7a4734b  | sign-off of r04 (3)      | +45.5     | 0       | +8.1     |          | 32   | 93,425  | 15,611      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r06 | b550ad9  | GDS and sign-off (4)     | +57.2     | 0       | +3.8     | 59       | 0    | 93,959  | 15,640      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 
 (1) Ideal clocks and no buffering of the high-fanout nets, before any
 layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
@@ -38,6 +40,11 @@ of 526bbda.
 
 (3) Groups logic, timing, layout and decks of the sign-off command, on the
 layout of r04; DRC counts the markers in rules that stock blocks keep clean.
+
+(4) RTL of 660d1cc. Sign-off in parts on one layout: logic, constraints,
+placement, macros, grid and corners; timing, electrical, power and IR; DRC,
+LVS and routing; testbench, gate simulation and the project checks; coverage
+and mutants on the RTL. Slacks from sign-off.
 
 2 Records
 =========
@@ -143,3 +150,52 @@ stand at the pin edge of the VOQ store's u_b1_lo bank; these went to the
 layout scripts. The exception and constraint audits took 80 minutes of the
 run's 83, because every data pin is traced across the two asynchronous
 clocks.
+
+2.5 r06: layout after the electrical fixes and the queue-manager change
+-----------------------------------------------------------------------
+
+The RTL change of 660d1cc (appends no longer starve behind frees and
+prefetches) added two flip-flops. The layout scripts now buffer every port,
+move the hold buffers that drive a bank pair's write data into its channel,
+repair once more on extracted wires after routing, and leave the SRAM cells
+empty in the merged GDS, whose LEF abstract had put the M4 pins 24 nm from
+the supply stripes (the 32 M4.S.2 markers of r05).
+
++------------------------------+-----------------+-----------------+
+| Figure                       | r05 (r04)       | r06             |
++==============================+=================+=================+
+| Setup, func SS               | +45.5 ps        | +57.2 ps        |
++------------------------------+-----------------+-----------------+
+| Setup, shift SS              | +845.6 ps       | +861.9 ps       |
++------------------------------+-----------------+-----------------+
+| Hold, FF                     | +8.1 ps         | +3.8 ps         |
++------------------------------+-----------------+-----------------+
+| Slew over the limit          | 30 pins         | 0               |
++------------------------------+-----------------+-----------------+
+| Ports without a buffer       | 131             | 0               |
++------------------------------+-----------------+-----------------+
+| DRC markers judged           | 32              | 0               |
++------------------------------+-----------------+-----------------+
+| Clock skew, port skew        | 25, 12.5 ps     | 40, 22.6 ps     |
++------------------------------+-----------------+-----------------+
+| Placed cells                 | 93,425          | 93,959          |
++------------------------------+-----------------+-----------------+
+
+Two targets miss on r06. The static drop on VDD is 2.60% (18.2 mV) at the
+supply pin of the matching table's SRAM, while the cells beside it see about
+1.5%: the small macro takes its supply from M4 rails that only a few M5
+straps cross. The idle standard-cell power is 16.0% of full load (1.268
+against 7.920 mW at TT), up from 13.8% on r04; half of it is the clock
+network, and the nine buffers that drive the SRAM clock pins take 0.105 mW
+of it. The rise from r04 was not separated into its causes.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  ir           1 of 2 items passed
+         fail drop/VDD: 2.5951 % (at most 2), 18.2 mV at
+         u_match_table.u_sram.u_macro (110.755, 156.384)
+   FAIL idle_power: 16.0% of full load (idle 1.268 mW, full load
+        7.920 mW, limit 15%)
