@@ -46,6 +46,10 @@ placement, macros, grid and corners; timing, electrical, power and IR; DRC,
 LVS and routing; testbench, gate simulation and the project checks; coverage
 and mutants on the RTL. Slacks from sign-off.
 
+runs/signoff.csv is written by the sign-off command's ``--record`` option.
+It holds the figures of the testbench, size and placement checks of r06, to
+which later runs are compared.
+
 2 Records
 =========
 
