@@ -30,6 +30,8 @@ DRC the detailed router's violation count. Area is standard-cell area.
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 | r06 | b550ad9  | GDS and sign-off (4)     | +57.2     | 0       | +3.8     | 59       | 0    | 93,959  | 15,640      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r07 | (5)      | GDS, IR trial            | +66.1     | 0       | +5.5     |          | 0    | 93,928  | 15,701      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 
 (1) Ideal clocks and no buffering of the high-fanout nets, before any
 layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
@@ -45,6 +47,9 @@ layout of r04; DRC counts the markers in rules that stock blocks keep clean.
 placement, macros, grid and corners; timing, electrical, power and IR; DRC,
 LVS and routing; testbench, gate simulation and the project checks; coverage
 and mutants on the RTL. Slacks from sign-off.
+
+(5) c70f57a with M5 straps at a 1.08 um pitch added to the macro grid, in a
+scratch copy; not committed. Slacks from the flow's own timer.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option.
 It holds the figures of the testbench, size and placement checks of r06, to
@@ -203,3 +208,24 @@ of it. The rise from r04 was not separated into its causes.
          u_match_table.u_sram.u_macro (110.755, 156.384)
    FAIL idle_power: 16.0% of full load (idle 1.268 mW, full load
         7.920 mW, limit 15%)
+
+2.6 r07: denser straps over the macros
+--------------------------------------
+
+To test the cause of the IR miss of r06, the macro grid got M5 straps at a
+1.08 um pitch (against the core grid's 5.4 um) with vias to M4 and M6, in a
+scratch copy of c70f57a. The layout routed with no violation and kept
+timing (+66.1 ps setup, +5.5 ps hold in the flow's timer). Sign-off's ir
+check read:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.3244 % (at most 2), 16.3 mV at
+        u_match_table.u_sram.u_macro (110.755, 156.384)
+
+The macro's own connection was a third of the excess (18.2 to 16.3 mV); the
+rest is the grid around it, which already drops about 1.5% there, between
+two M9 pins 21.6 um apart at the north edge. The next trial is a finer M7 to
+M9 mesh, or an M9 pin over the matching table, together with the denser
+macro straps. The change was not committed, since one check cannot judge a
+new layout.
