@@ -78,3 +78,9 @@ min    = 400
 [[goal]]
 figure = "bench_max_slot_latency"
 max    = 14
+
+# outline fixed at RTL freeze: 3:2 die of 240.570 x 160.380 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 38582
+max    = 38583
