@@ -43,6 +43,10 @@ set planned_halo        1.0
 set planned_chains      {core_clk 14 host_clk 2}
 set top_signal_layer    M7
 
+# Outline frozen at RTL freeze (run r06), as lower-left and upper-right corners
+set frozen_die          {0.000 0.000 240.570 160.380}
+set frozen_core         {1.620 1.080 238.950 159.300}
+
 # ---------------------------------------------------------------- utilization
 
 result [expr {abs($core_utilization - $planned_utilization) < 1e-6}] utilization_setting \
@@ -74,9 +78,9 @@ set core      [$block getCoreArea]
 set die       [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start_utilization [expr {$netlist_area / $core_area}]
-result [expr {$start_utilization <= $planned_utilization && $start_utilization > $planned_utilization - 0.01}] \
-    utilization_outline [format "netlist %.1f um2 over core %.1f um2 is %.2f%%" \
-                             $netlist_area $core_area [expr {100 * $start_utilization}]]
+result [expr {$start_utilization <= $planned_utilization + 0.01}] utilization_start \
+    [format "netlist %.1f um2 over core %.1f um2 is %.2f%%" \
+         $netlist_area $core_area [expr {100 * $start_utilization}]]
 
 # ---------------------------------------------------------------- outline
 
@@ -85,6 +89,16 @@ set die_height [microns [$die dy]]
 set aspect     [expr {$die_width / $die_height}]
 result [expr {abs($aspect - $planned_aspect) < 0.005}] outline_aspect \
     [format "die %.3f x %.3f um, %.4f to 1" $die_width $die_height $aspect]
+
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set die_box  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set outline_error 0.0
+foreach value [concat $core_box $die_box] frozen [concat $frozen_core $frozen_die] {
+    set outline_error [expr {max($outline_error, abs($value - $frozen))}]
+}
+result [expr {$outline_error < 0.0005}] outline_frozen \
+    [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
+         [microns [$core dx]] [microns [$core dy]]]
 
 # ---------------------------------------------------------------- macros
 

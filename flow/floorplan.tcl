@@ -17,7 +17,8 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- outline
 
-# Every plain flop is counted at the area of its scan twin.
+# The outline is the frozen one. Every plain flop is counted at the area of
+# its scan twin for the starting utilization that this netlist gives in it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,15 +34,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# An even row count keeps a 3:2 core on the site grid.
-set core_height_target [expr {sqrt($core_target / $outline_aspect)}]
-set rows               [expr {2 * int(ceil($core_height_target / $row_height / 2.0))}]
-set core_height        [expr {$rows * $row_height}]
-set core_width         [expr {$outline_aspect * $core_height}]
-set die_width          [expr {$core_width + 2 * $core_margin_x}]
-set die_height         [expr {$core_height + 2 * $core_margin_y}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan \
     -site      $site_name \
@@ -54,7 +50,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set figures [open $report_dir/outline.rpt w]
 puts $figures [format "scan netlist cells %10.1f um2" $cell_area]
 puts $figures [format "macros             %10.1f um2" $macro_area]
-puts $figures [format "utilization        %10.2f" $core_utilization]
+puts $figures [format "start utilization  %10.2f %%" [expr {100 * $start_utilization}]]
 puts $figures [format "core               %10.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $figures [format "die                %10.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 close $figures

@@ -153,6 +153,7 @@ check-floorplan-case: $(FLOW_DIR)/$(CHECK_STAGE).odb
 	grep '^FAIL  orientation_u_voq_store_lo' $(FLOW_LOG_DIR)/check_floorplan_case.log
 	grep '^FAIL  pin_sides' $(FLOW_LOG_DIR)/check_floorplan_case.log
 	grep '^FAIL  routing_layers' $(FLOW_LOG_DIR)/check_floorplan_case.log
+	grep '^FAIL  outline_frozen' $(FLOW_LOG_DIR)/check_floorplan_case.log
 
 # The DEF of the placed stage has its scan ports stitched and buffered.
 early-place: $(FLOW_DIR)/5_3_place.odb

@@ -41,6 +41,11 @@ set outline_aspect      1.5
 set site_name           asap7sc7p5t
 set row_height          0.270
 
+# The outline was fixed at RTL freeze (run r06): 586 rows at 3:2 from the
+# netlist of that freeze at 54% starting utilization. Later netlists keep it.
+set core_rows           586
+set core_width          237.330
+
 # The die is 3:2 only if the side margins are 1.5 times the top and bottom ones.
 set core_margin_y       1.08
 set core_margin_x       1.62

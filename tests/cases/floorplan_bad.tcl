@@ -15,3 +15,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # One uplink pin moved to the west edge
 place_pin -pin_name up0_valid -layer M4 -location {0 40} -force_to_die_boundary
+
+# Die one row taller than the frozen outline
+set die [[ord::get_db_block] getDieArea]
+[ord::get_db_block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
