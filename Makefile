@@ -136,8 +136,13 @@ picture-doc: $(FLOW_DIR)/9_final.odb
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # The command judges the layout; the own scripts cover what it does not.
+# SIGNOFF_ARGS takes --record for a run that records its figures.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_ARGS   ?=
+
 signoff: handoff
-	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/voqtx || status=$$?; \
-	$(MAKE) checks; exit $$status
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/voqtx \
+		|| status=$$?; \
+	$(MAKE) checks || status=1; exit $$status
 
 .PHONY: views handoff picture-doc signoff

@@ -115,7 +115,11 @@ set setup_margin        0
 set hold_margin         10
 set max_utilization     80
 set port_buffer         BUFx2_ASAP7_75t_$main_flavour
-set routed_hold_margin  2
+# After routing, hold is repaired to 10 ps, because a parent's flat timing
+# reads hold inside a block 4 to 6 ps worse. At the fast corner of r06, 202
+# of the 203 endpoints under 10 ps were scan inputs (SI), so the added
+# buffers sit on shift paths.
+set routed_hold_margin  10
 
 # ----------------------------------------------------------------- clock tree
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
