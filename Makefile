@@ -110,21 +110,58 @@ ci: signoff-ci synth early equiv flow-ci
 VIEW_DIR       := $(FLOW_DIR)/views
 HANDOFF_DIR    := $(BUILD_DIR)/handoff
 VIEW_CORNERS   := slow typical fast
+VIEW_SUFFIXES  := SS TT FF
+RUN_NAME       ?= local
 
-# One session for each corner's view
-$(VIEW_DIR)/voqtx_%.stamp: $(FLOW_DIR)/9_final.odb $(call stamps,flow/views.tcl constraints/voqtx_view.sdc) \
-                           $(FLOW_COMMON)
+# A hand-off from a tree with uncommitted changes says so beside the commit.
+HANDOFF_COMMIT  = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),+changes)
+HANDOFF_NOTE    = voqtx hand-off, run $(RUN_NAME), commit $(HANDOFF_COMMIT)
+SRAM_ESTIMATE   = the SRAMs have a typical view only, so the periods and arcs through them are estimates here
+
+$(FLOW_DIR)/voqtx_final.spef: $(FLOW_DIR)/9_final.odb
+	$(call written_with,$<)
+
+# One session for each corner's Liberty; the slow one also writes the
+# abstract and both netlists.
+$(VIEW_DIR)/voqtx_%.stamp: $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/voqtx_final.spef \
+                           $(call stamps,flow/views.tcl constraints/voqtx_view.sdc) $(FLOW_COMMON)
 	mkdir -p $(VIEW_DIR) $(FLOW_LOG_DIR)
-	$(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOG_DIR)/views_$*.log 2>&1
+	$(FLOW_ENV) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(FLOW_LOG_DIR)/views_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_LOG_DIR)/views_$*.log; exit 1; }
 	touch $@
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/voqtx_$(corner).stamp)
 
-handoff: gds views
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/voqtx_final.gds $(FLOW_DIR)/voqtx_final.v $(FLOW_DIR)/voqtx_final.spef $(HANDOFF_DIR)/
-	cp $(VIEW_DIR)/voqtx.lef $(VIEW_DIR)/voqtx_*.lib $(HANDOFF_DIR)/
-	cp constraints/voqtx.sdc constraints/voqtx_func.sdc constraints/voqtx_shift.sdc $(HANDOFF_DIR)/
+# Every file gets a comment line with the run and commit where its format has
+# one; the GDS goes unchanged, as sign-off judged it, and the manifest names
+# its run, commit and checksum with those of the rest.
+handoff: $(FLOW_DIR)/voqtx_final.gds views
+	test -n "$(shell git rev-parse --short HEAD)"
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(FLOW_DIR)/voqtx_final.gds $(HANDOFF_DIR)/voqtx.gds
+	sed '1i # $(HANDOFF_NOTE)' $(VIEW_DIR)/voqtx.lef > $(HANDOFF_DIR)/voqtx.lef
+	sed '1i // $(HANDOFF_NOTE), without taps, fill and decap' $(VIEW_DIR)/voqtx.v > $(HANDOFF_DIR)/voqtx.v
+	sed '1i // $(HANDOFF_NOTE), with taps, fill, decap and supplies' $(VIEW_DIR)/voqtx_physical.v \
+		> $(HANDOFF_DIR)/voqtx_physical.v
+	sed '1a // $(HANDOFF_NOTE), one extraction for every corner' $(FLOW_DIR)/voqtx_final.spef \
+		> $(HANDOFF_DIR)/voqtx.spef
+	sed -e '1i /* $(HANDOFF_NOTE), functional mode */' -e 's|^  comment : "";|  comment : "$(HANDOFF_NOTE)";|' \
+		$(VIEW_DIR)/voqtx_TT.lib > $(HANDOFF_DIR)/voqtx_TT.lib
+	for suffix in SS FF; do \
+		sed -e '1i /* $(HANDOFF_NOTE), functional mode; $(SRAM_ESTIMATE) */' \
+			-e 's|^  comment : "";|  comment : "$(HANDOFF_NOTE)";|' \
+			$(VIEW_DIR)/voqtx_$$suffix.lib > $(HANDOFF_DIR)/voqtx_$$suffix.lib; \
+	done
+	for file in voqtx.sdc voqtx_func.sdc voqtx_shift.sdc; do \
+		sed '1i # $(HANDOFF_NOTE)' constraints/$$file > $(HANDOFF_DIR)/constraints/$$file; \
+	done
+	sed '1i # $(HANDOFF_NOTE)' $(FLOW_DIR)/scan_chains.txt > $(HANDOFF_DIR)/voqtx_scan_chains.txt
+	for suffix in $(VIEW_SUFFIXES); do \
+		grep -q '^  comment : "$(HANDOFF_NOTE)";' $(HANDOFF_DIR)/voqtx_$$suffix.lib; \
+	done
+	cd $(HANDOFF_DIR) && { echo "# $(HANDOFF_NOTE)"; find . -type f ! -name voqtx_manifest.txt | sort | xargs sha256sum; } > voqtx_manifest.txt
+	cat $(HANDOFF_DIR)/voqtx_manifest.txt
 
 # The small picture of the README, from the final DEF
 picture-doc: $(FLOW_DIR)/9_final.odb

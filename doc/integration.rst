@@ -1,0 +1,466 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst : hand-off views and rules for the parent
+.. ----------------------------------------------------------------------------
+
+================================
+Mattoon-VOQTX integration notes
+================================
+
+1 Block
+=======
+
+``voqtx`` is a flat hard block on ASAP7 with nine SRAM macros, two
+asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
+descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
+interface, section 2.1). Every port is registered inside the block. Figures
+taken from the views in this document come from the layout of run r06 and
+are replaced by those of the release run. The block is not yet signed off
+(Mattoon-VOQTX, section 1).
+
+1.1 Outline
+-----------
+
+The outline has been fixed since RTL freeze. Coordinates in this document count in
+um from the south-west corner of the die.
+
++--------------------+-----------------------------+---------------+
+| Item               | Size                        | Area          |
++====================+=============================+===============+
+| Die (LEF SIZE)     | 240.570 x 160.380 um        | 38,582.6 um2  |
++--------------------+-----------------------------+---------------+
+| Core               | 237.330 x 158.220 um, inset | 37,550.4 um2  |
+|                    | 1.62 um east and west and   |               |
+|                    | 1.08 um north and south     |               |
++--------------------+-----------------------------+---------------+
+
+The Liberty views give the die area as the cell area, so that a parent's
+area report counts the footprint.
+
+1.2 Pins
+--------
+
+Signal pins stand on M4 on the east and west edges and on M5 on the north and
+south edges, as the table below lists. Each pin is 0.084 um deep and 0.024 um
+wide, on a 0.096 um pitch. The clock pins are marked USE CLOCK in the abstract.
+
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Interface       | Edge  | Layer | Ports, in order                     | Span (um)           |
++=================+=======+=======+=====================================+=====================+
+| Clocks, resets  | west  | M4    | core_clk, core_rst_n, host_clk      | y 38.412 to 38.604  |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Host stream     | west  | M4    | host_desc_data[127:0],              | y 38.700 to 51.180  |
+|                 |       |       | host_desc_ready, host_desc_valid,   |                     |
+|                 |       |       | host_rst_n                          |                     |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Slot strobe     | north | M5    | slot_index[5:0], slot_strobe        | x 122.700 to 123.276|
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Receive stream  | north | M5    | rx_data[63:0], rx_first, rx_last,   | x 134.124 to 140.652|
+|                 |       |       | rx_ready, rx_relay_ready, rx_valid  |                     |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Uplink 0        | east  | M4    | up0_cmd, up0_ready, up0_valid       | y 96.780 to 106.092 |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Uplink 1        | east  | M4    | up1_*                               | y 80.364 to 89.676  |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Uplink 2        | east  | M4    | up2_*                               | y 66.252 to 75.564  |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Uplink 3        | east  | M4    | up3_*                               | y 54.252 to 63.564  |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Scan chains     | south | M5    | scan_in[15:0], scan_out[15:0],      | x 4.044 to 226.572  |
+|                 |       |       | spread along the edge               |                     |
++-----------------+-------+-------+-------------------------------------+---------------------+
+| Test controls   | south | M5    | test_mode, scan_en                  | x 113.292, 127.212  |
++-----------------+-------+-------+-------------------------------------+---------------------+
+
+The abstract (voqtx.lef) gives the exact place of every pin.
+
+1.3 Blockages
+-------------
+
+The block's signals use M1 to M7, and its power grid uses M1, M2 and M5 to
+M9. Its abstract therefore covers M1 to M8 over the whole die, and M9 holds
+only the supply pins. A parent may route across the block on M9 between the
+supply straps, and on no lower layer.
+
+The M4 cover stops 0.2 um short of the east and west edges and the M5 cover
+0.2 um short of the north and south edges, which leaves the pin depth
+(0.084 um) and more than the wide-metal spacing (0.072 um). In that band
+each pin keeps a channel as wide as the pin and one minimum spacing
+(0.024 um) on either side, and the pieces between channels are obstructions
+of minimum width (DESIGNRULEWIDTH 0.024 um). A parent wire reaches a pin
+along its own layer from outside the die.
+
+1.4 Supply
+----------
+
+VDD and VSS are M9 straps, 1.6 um wide, that run north to south from y 1.071
+to 159.309 um. Each net has 11 straps on a 21.6 um pitch: VDD at x = 8.02 +
+21.6 k um and VSS at x = 4.82 + 21.6 k um (k = 0 to 10), each a pin of its
+net. A parent connects to them on M9 only.
+
+The static IR drop inside the block, from its M9 pins to the cells, may be at
+most 2% of the supply on each rail (Mattoon-VOQTX specification, section 9).
+The parent's drop to those pins adds to it, so the parent must keep its own
+drop within the chip's limit less the block's share. The block's drop is
+analysed with 1.5 mW for each fakeram_256x64 and 0.3 mW for the
+fakeram7_64x28, 12.3 mW in all, which are assumed figures and hence
+estimates. The drops are listed below.
+
++------+----------------+-----------------------------------+----------------------------------------+
+| Rail | Block's share  | r06                               | Release run                            |
++======+================+===================================+========================================+
+| VDD  | 2% at most     | 2.60% (18.2 mV), a miss           | **placeholder: to be filled from the   |
+|      |                |                                   | release run**                          |
++------+----------------+-----------------------------------+----------------------------------------+
+| VSS  | 2% at most     | within 2%, figure not recorded    | **placeholder: to be filled from the   |
+|      |                |                                   | release run**                          |
++------+----------------+-----------------------------------+----------------------------------------+
+
+In r06 the worst drop lies at the supply pin of the matching table's SRAM
+(110.755, 156.384), between two M9 straps near the north edge (Mattoon-VOQTX
+runs, section 2.6).
+
+The standard cells draw 7.920 mW at full load and 1.268 mW in idle at the
+typical corner (Mattoon-VOQTX, section 1), without the SRAMs.
+
+1.5 Memories
+------------
+
+The block holds eight fakeram_256x64 in two descriptor stores and one
+fakeram7_64x28 for the matching table, all of the ASAP7 platform. Each store
+that was planned on two fakeram_256x128 is rebanked onto four fakeram_256x64,
+a low half (bits 63:0) and a high half (bits 127:64) for each withdrawn
+macro, as the table below gives.
+
++--------+-----------------+------------------------------------+----------------------+-------------+
+| Store  | Withdrawn macro | New fakeram_256x64 instance        | Origin (um)          | Orientation |
++========+=================+====================================+======================+=============+
+| VOQ    | bank 0,         | u_voq_store.u_b0_lo.u_macro        | 134.064, 1.104       | MY          |
+|        | fakeram_256x128 +------------------------------------+----------------------+-------------+
+|        |                 | u_voq_store.u_b0_hi.u_macro        | 181.488, 1.104       | MY          |
++--------+-----------------+------------------------------------+----------------------+-------------+
+| VOQ    | bank 1,         | u_voq_store.u_b1_lo.u_macro        | 162.768, 1.104       | R0          |
+|        | fakeram_256x128 +------------------------------------+----------------------+-------------+
+|        |                 | u_voq_store.u_b1_hi.u_macro        | 210.192, 1.104       | R0          |
++--------+-----------------+------------------------------------+----------------------+-------------+
+| Relay  | bank 0,         | u_relay_store.u_b0_lo.u_macro      | 134.064, 117.264     | MY          |
+|        | fakeram_256x128 +------------------------------------+----------------------+-------------+
+|        |                 | u_relay_store.u_b0_hi.u_macro      | 181.488, 117.264     | MY          |
++--------+-----------------+------------------------------------+----------------------+-------------+
+| Relay  | bank 1,         | u_relay_store.u_b1_lo.u_macro      | 162.768, 117.264     | R0          |
+|        | fakeram_256x128 +------------------------------------+----------------------+-------------+
+|        |                 | u_relay_store.u_b1_hi.u_macro      | 210.192, 117.264     | R0          |
++--------+-----------------+------------------------------------+----------------------+-------------+
+
+The matching table, u_match_table.u_sram.u_macro (fakeram7_64x28), stands at
+103.440, 153.264 um in R0.
+
+The read latency is that of the withdrawn macro. A read presents its address
+in cycle t, and the bank mux output is registered at the end of cycle t+1.
+The clock-to-output of fakeram_256x64 is 218 ps in its typical view and
+240 ps with the 10% derate that the constraints apply, because the SRAMs
+have no slow or fast view. Every SRAM figure at the slow and fast corners is
+therefore an estimate.
+
+The SRAM cells of the GDS are empty: the cells fakeram_256x64 and
+fakeram7_64x28 are kept by name and placed, but hold no shapes, because their
+abstracts streamed as layout put the M4 pins 24 nm from the supply stripes
+(Mattoon-VOQTX runs, section 2.5). Chip integration merges the layouts of
+fakeram_256x64 and fakeram7_64x28 of the ASAP7 platform into these cells.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other, and the parent must constrain
+them so. core_clk must stay the faster clock, because the FIFO's reset
+argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
+uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
+nets and 10% on the SRAMs. The insertion delays and shortest periods below
+are read from the views of the r06 layout at the smallest input transition,
+and the release run's views replace them. The shortest period includes the
+uncertainty and the derates.
+
++----------+--------------+------------+--------+---------------------+--------------------+
+| Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
+|          | period       | period     |        | early to late       | inside the block   |
++==========+==============+============+========+=====================+====================+
+| core_clk | 1250 ps      | 10 ns      | SS     | 233 to 355 ps       | 1214 ps (estimate) |
+|          | (800 MHz)    |            +--------+---------------------+--------------------+
+|          |              |            | TT     | 175 to 263 ps       | 926 ps             |
+|          |              |            +--------+---------------------+--------------------+
+|          |              |            | FF     | 139 to 210 ps       | 784 ps (estimate)  |
++----------+--------------+------------+--------+---------------------+--------------------+
+| host_clk | 1666 ps      | 10 ns      | SS     | 144 to 159 ps       | 726 ps (estimate)  |
+|          | (600 MHz)    |            +--------+---------------------+--------------------+
+|          |              |            | TT     | 108 to 120 ps       | 489 ps             |
+|          |              |            +--------+---------------------+--------------------+
+|          |              |            | FF     | 88 to 98 ps         | 359 ps (estimate)  |
++----------+--------------+------------+--------+---------------------+--------------------+
+
+host_clk clocks the host input register, the FIFO storage and its write
+pointer, and core_clk clocks the rest.
+
+2.2 Crossings
+-------------
+
+No port path crosses between the clocks. Inside the block the only crossings
+are the host FIFO's Gray write and read pointers, each through a two-stage
+synchronizer, and the FIFO words, which the core side takes only once the
+synchronized write pointer shows them. The raw resets enter each domain
+through a reset synchronizer. Each crossing is bounded to one core_clk
+period (1.25 ns) without a hold check (Mattoon-VOQTX specification, section
+4.3).
+
+2.3 Resets
+----------
+
+core_rst_n and host_rst_n are active low and asynchronous. Each is
+synchronized for assertion and release in every domain that it reaches, and
+nothing is cleared asynchronously. Each must be held low for at least 6.7 ns,
+four host_clk periods, because both resets reach both domains through the
+FIFO. The table below gives what a reset of one domain alone does and the
+first access that is legal after it (Mattoon-VOQTX interface, section 6).
+
++-------------+-------------------------------------+------------------------------------------+
+| Reset       | Alone it clears                     | First legal access after release         |
++=============+=====================================+==========================================+
+| host_rst_n  | the host input register and the     | A host descriptor at the first host_clk  |
+|             | FIFO, whose descriptors are lost.   | edge with host_desc_ready high, which    |
+|             | Queues, tables, registers and the   | rises within 16 host_clk edges after     |
+|             | slot in progress are kept.          | both resets are high.                    |
++-------------+-------------------------------------+------------------------------------------+
+| core_rst_n  | the host input register and the     | A receive packet starting with rx_first, |
+|             | FIFO, every queue and free list,    | at the first core_clk edge with rx_ready |
+|             | the rack tables, the ranking, the   | high, within 16 core_clk edges after     |
+|             | matching table's written flags, the | release; a host descriptor as for        |
+|             | configuration registers, the        | host_rst_n. A strobe that is high at     |
+|             | parser, the slot decision and the   | release is seen at the third core_clk    |
+|             | packers. Every queued descriptor is | edge after it.                           |
+|             | lost.                               |                                          |
++-------------+-------------------------------------+------------------------------------------+
+
+host_desc_ready is low from the third host_clk edge after either reset falls.
+rx_ready, rx_relay_ready and every upN_valid are low from the third core_clk
+edge after core_rst_n falls. Transfers at the first two edges after the fall
+are taken and then lost. After a core reset every matching-table entry reads
+as four idle uplinks until it is written, the configuration registers hold
+their reset values (own_rack 0, slot_cells 512, spray_threshold 16), and
+every peer credit is zero until an offer arrives, so nothing is sprayed
+before then.
+
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+Each budget is the share of the period that lies outside the block. It is
+set as an input or output delay against the mean arrival of the clock at
+the block's port registers, with a least delay of 0. Sign-off drives every
+port, clocks included, with BUFx2_ASAP7_75t_L and loads every output with
+4 fF. The budgets are listed below.
+
++----------------+----------------------------------+-----------+-----------+-------+
+| Interface      | Ports                            | Clock     | Budget    | Share |
++================+==================================+===========+===========+=======+
+| Host stream    | host_desc_valid, host_desc_data, | host_clk  | 700 ps    | 42%   |
+|                | host_desc_ready                  |           |           |       |
++----------------+----------------------------------+-----------+-----------+-------+
+| Receive stream | rx_valid, rx_data, rx_first,     | core_clk  | 560 ps    | 45%   |
+|                | rx_last, rx_ready,               |           |           |       |
+|                | rx_relay_ready                   |           |           |       |
++----------------+----------------------------------+-----------+-----------+-------+
+| Slot strobe    | slot_strobe, slot_index          | core_clk  | 680 ps    | 54%   |
++----------------+----------------------------------+-----------+-----------+-------+
+| Uplinks        | upN_valid, upN_cmd, upN_ready    | core_clk  | 625 ps    | 50%   |
++----------------+----------------------------------+-----------+-----------+-------+
+| Scan           | scan_in, scan_out, scan_en       | core_clk  | 500 ps    | 40%   |
+|                | (chains 0 to 13, scan_en)        |           | (func),   |       |
+|                |                                  |           | 4 ns      |       |
+|                |                                  |           | (shift)   |       |
++----------------+----------------------------------+-----------+-----------+-------+
+| Scan           | scan_in, scan_out, scan_en       | host_clk  | 500 ps    | 30%   |
+|                | (chains 14 and 15, scan_en)      |           | (func),   | (func)|
+|                |                                  |           | 4 ns      |       |
+|                |                                  |           | (shift)   |       |
++----------------+----------------------------------+-----------+-----------+-------+
+| Test mode      | test_mode                        | both      | 0 ps      | static|
++----------------+----------------------------------+-----------+-----------+-------+
+
+Shift mode keeps the functional budgets of the data ports. The scan ports
+reach only scan inputs that scan_en holds off in functional mode.
+
+3.2 What the parent provides
+----------------------------
+
+For the host, receive, strobe and uplink budgets (42%, 45%, 54% and 50%) to
+hold, the parent must provide the following.
+
+- Its part of each path within the budget: for an input, the parent's clock
+  arrival, clock-to-output, logic and wire up to the pin, and for an output,
+  the wire and logic from the pin and the setup time of its register, each
+  at most the budget after the block's mean clock arrival.
+- Its registers at the other end of each path clocked at the block's mean
+  arrival at its port registers, which the clock tree paths of the Liberty
+  views give (section 2.1). Any skew between the parent's registers and the
+  block's is taken from the budget.
+- Shortest paths that change no input before the block's mean clock arrival
+  and that meet the hold time of the parent's registers on the outputs,
+  since the least delays are 0 on both sides.
+- Inputs driven no weaker than BUFx2_ASAP7_75t_L over a short wire, and
+  outputs loaded with at most 4 fF. The Liberty views are written without a
+  driving cell on any port, so that the parent's timer counts its own driver
+  once.
+- test_mode and scan_en at 0 in functional mode, and test_mode steady in
+  every mode.
+
+4 Rules for the neighbours
+==========================
+
+The block relies on the three rules below, which its neighbours must keep.
+
++---------------------+---------------------------------------------+--------------------------------------+
+| Neighbour           | Rule                                        | Result of a breach                   |
++=====================+=============================================+======================================+
+| Receive engine      | Sends no first beat of a relay-descriptor   | The descriptor is held in the parser |
+|                     | packet in a cycle in which rx_relay_ready   | with rx_ready low until the relay    |
+|                     | is low. rx_relay_ready is high while the    | store has room, which blocks the     |
+|                     | relay store has at least 8 free entries.    | configuration packets that would     |
+|                     | Every other packet may be sent at any time. | drain it.                            |
++---------------------+---------------------------------------------+--------------------------------------+
+| Time-sync block     | Spaces rising edges of slot_strobe at least | A rising edge less than 16 edges     |
+|                     | 16 core_clk edges apart, and holds          | after the last accepted one is       |
+|                     | slot_index valid at the edge that samples   | ignored, so that slot is lost.       |
+|                     | the rising edge (edge 0 of the slot).       |                                      |
++---------------------+---------------------------------------------+--------------------------------------+
+| DMA fetch engine    | Takes a command only at an edge where       | A command taken after its withdrawal |
+|                     | upN_valid and upN_ready are both high, and  | is a cell that the block sends again |
+|                     | lets a slot start withdraw an unaccepted    | later.                               |
+|                     | command: upN_valid may fall without a       |                                      |
+|                     | transfer from edge 1 of the new slot.       |                                      |
++---------------------+---------------------------------------------+--------------------------------------+
+
+A strobe held high for several cycles counts once. The last transfer of the
+old slot can happen at edge 1 of the new slot, and a withdrawn cell stays at
+the head of its queue. Each uplink has at most one transfer in any four
+consecutive edges (Mattoon-VOQTX interface, section 4.2).
+
+5 Slot-start latency
+====================
+
+Latency is counted in core_clk edges, from the edge that samples the rising
+edge of slot_strobe (edge 0) to the edge that launches the first upN_valid
+of the slot, on every uplink that has cells to send. The bound is 14 edges.
+The testbench reports the worst of each run (FIGURE slot_latency). The
+design edges are those of the pipeline in the Mattoon-VOQTX specification,
+section 6.
+
++------------------------------------------+-------------+---------------------------------+-------+
+| Case                                     | Design edge | Measured                        | Bound |
++==========================================+=============+=================================+=======+
+| Worst over all twelve runs               | 12          | 12 (r06)                        | 14    |
++------------------------------------------+-------------+---------------------------------+-------+
+| Relay or direct first, first read of its | 8           | **placeholder: from the release | 14    |
+| store                                    |             | run**                           |       |
++------------------------------------------+-------------+---------------------------------+-------+
+| Four first reads on one store            | 11          | **placeholder: from the release | 14    |
+|                                          |             | run**                           |       |
++------------------------------------------+-------------+---------------------------------+-------+
+| Spray first                              | 12          | **placeholder: from the release | 14    |
+|                                          |             | run**                           |       |
++------------------------------------------+-------------+---------------------------------+-------+
+
+6 Scan
+======
+
+Full scan uses 16 chains, stitched by location after the first global
+placement. Chains 0 to 13 shift on core_clk and chains 14 and 15 on
+host_clk, chain N from scan_in[N] to scan_out[N]. No chain mixes clocks, and
+none ends on the first stage of a synchronizer. The reset synchronizers are
+the only flip-flops off the chains. The chains hold 20,858 flip-flops, as
+listed below.
+
++------------------------+----------+--------+-------------------+
+| Chains                 | Clock    | Length | scan_out inverted |
++========================+==========+========+===================+
+| 0, 1, 2, 4, 5, 7, 8, 9,| core_clk | 1406   | no                |
+| 11, 12                 |          |        |                   |
++------------------------+----------+--------+-------------------+
+| 3, 6, 10, 13           | core_clk | 1407   | yes               |
++------------------------+----------+--------+-------------------+
+| 14, 15                 | host_clk | 585    | yes               |
++------------------------+----------+--------+-------------------+
+
+The ASAP7 scan flip-flop has only an inverted output, so each flip-flop
+passes on the inverse of its bit, and a chain of odd length inverts. The
+order file voqtx_scan_chains.txt gives each chain's clock, length and inversion,
+then every flip-flop from scan_in to scan_out with its position and a 1 where
+it holds the inverse of the bit that entered the chain.
+
+In shift mode scan_en and test_mode are 1, and both clocks run at 10 ns
+(100 MHz). test_mode opens every clock gate and holds the synchronized
+resets released. A load of the longest chain takes 1407 shift cycles.
+
+7 Hand-off views
+================
+
+``make handoff RUN_NAME=NAME`` builds every view from a clean checkout into
+build/handoff. Each Liberty view is written in a session of its own with one
+corner loaded, from constraints/voqtx_view.sdc, which is the functional mode
+without a driving cell on any port. The views and what each rests on are
+listed below.
+
++----------------------------------+------------------------------------+------------------------------------+
+| File                             | View                               | Rests on                           |
++==================================+====================================+====================================+
+| voqtx.gds                        | routed layout, SRAM cells empty    | final layout, the platform's cell  |
+|                                  | (section 1.5)                      | layouts                            |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx.lef                        | abstract: pins, cover of M1 to M8, | final layout, technology LEF       |
+|                                  | supply pins on M9                  |                                    |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx_SS.lib, voqtx_TT.lib,      | functional-mode timing model at    | final layout, voqtx.spef, the      |
+| voqtx_FF.lib                     | 0.63 V 100 C, 0.70 V 25 C and      | corner's cell Liberty, the SRAMs'  |
+|                                  | 0.77 V 0 C                         | typical view (estimates at SS and  |
+|                                  |                                    | FF)                                |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx.v                          | final netlist without taps, fill   | final layout                       |
+|                                  | and decap                          |                                    |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx_physical.v                 | final netlist with taps, fill,     | final layout                       |
+|                                  | decap and supply connections       |                                    |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx.spef                       | parasitics, one for every corner   | extraction of the final layout     |
++----------------------------------+------------------------------------+------------------------------------+
+| constraints/voqtx_func.sdc,      | SDC of the functional and shift    | constraints/voqtx.sdc              |
+| constraints/voqtx_shift.sdc      | modes                              |                                    |
++----------------------------------+------------------------------------+------------------------------------+
+| constraints/voqtx.sdc            | SDC of the layout flow, with       | the sign-off command's SDC         |
+|                                  | scan_en and test_mode free         | procedures                         |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx_scan_chains.txt            | scan order (section 6)             | scan stitch of the layout          |
++----------------------------------+------------------------------------+------------------------------------+
+| voqtx_manifest.txt               | run, commit and SHA-256 of every   |                                    |
+|                                  | other file                         |                                    |
++----------------------------------+------------------------------------+------------------------------------+
+
+Every file but the GDS carries at its head a comment line that names the run
+and the commit that made it (``voqtx hand-off, run NAME, commit HASH``), with
+``+changes`` after the commit when the tree held uncommitted changes. The
+Liberty views also carry it in their ``comment`` attribute, and those of the
+slow and fast corners say that their figures through the SRAMs are
+estimates. The GDS has no comment record and is the flow's GDS unchanged,
+the file that sign-off judges, so the manifest names its run, commit and
+checksum.
+
+The ASAP7 platform has one set of extraction rules, and sign-off extracts
+ASAP7 with that one set too. The corners therefore differ in the cell
+libraries alone, so the one SPEF serves all three, and each Liberty session
+reads it.
+
+The SDC files are read from build/handoff as the working folder, because the
+mode files source constraints/voqtx.sdc. That file sources the sign-off
+command's SDC procedures (/opt/signoff/sdc.tcl), which set the port budgets
+against the mean clock arrival at the port registers.
