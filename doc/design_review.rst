@@ -12,10 +12,11 @@ Mattoon-VOQTX design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it: ordinary operation, limits and errors,
 mode changes and resets, and the area, pin and timing budgets. A second
-review of the plan added four cases (R13 to R16). Each row gives the failing
-case, its severity, the fix now in the specification, and the testbench run
-or flow step that covers it. Runs are named by their plusargs
-(``+test=NAME``).
+review of the plan added four cases (R13 to R16), and two more (R17 and
+R18) were worked through against the specification with a directed check
+each. Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run or flow step that covers it. Runs are
+named by their plusargs (``+test=NAME``).
 
 2 Findings
 ==========
@@ -103,4 +104,19 @@ The findings and their fixes are listed below.
 | R16 | high     | A command held over a slot change is | A slot start withdraws an unaccepted | strobe                      |
 |     |          | taken for the new peer, and its      | command, and offsets, backlogs and   |                             |
 |     |          | queue offset has already advanced.   | credit advance only on acceptance.   |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R17 | high     | An offer lowers a peer's credit      | Spray cells stop at the live credit, | spray (directed check,      |
+|     |          | while it is sprayed (credit 100 at   | which an offer replaces. Cells taken | passes). Exactly 5 spray    |
+|     |          | slot start, an offer of 5 after 10   | from edge w + 2 of the offer count   | cells follow the offer, and |
+|     |          | spray cells). A quota fixed at the   | against the new value, and the       | the next slot without an    |
+|     |          | decision sprays on, or the credit    | credit never goes below 0.           | offer sprays none.          |
+|     |          | wraps and sprays without bound.      |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R18 | medium   | spray_threshold or own_rack is       | A register value is used from the    | config (directed check,     |
+|     |          | written while the ranker's clock is  | next slot decision on, at most five  | passes). VOQ 9 gets 4 spray |
+|     |          | stopped and no depth changes (VOQ 9  | edges after the write, whether or    | cells after the threshold   |
+|     |          | at 10 cells, threshold lowered from  | not a depth has changed.             | falls to 5, none after it   |
+|     |          | 20 to 5, no other traffic). The      |                                      | rises to 20 or with own     |
+|     |          | eligibility computed before the      |                                      | rack 9, and 4 once own rack |
+|     |          | write stays in force.                |                                      | is 40 again.                |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+

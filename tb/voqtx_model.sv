@@ -44,6 +44,13 @@ package voqtx_model_pkg;
 
   typedef enum int {KIND_DIRECT = 0, KIND_SPRAY = 1, KIND_RELAY = 2} kind_t;
 
+  // slot-start latency cases
+  localparam int CASE_RELAY  = 0;
+  localparam int CASE_DIRECT = 1;
+  localparam int CASE_FOUR   = 2;
+  localparam int CASE_SPRAY  = 3;
+  localparam int CASES       = 4;
+
   // ==========================================================================
   // Random numbers
   // ==========================================================================
@@ -138,6 +145,8 @@ package voqtx_model_pkg;
     int        spray_owner[RACKS];
     bit        launched[4];
     int        latency[4];
+    int        first_kind[4];
+    bit        latency_noted;
     bit        ready_high[4];
     bit        snapshot_done;
     bit        bound_usable;
@@ -226,6 +235,8 @@ package voqtx_model_pkg;
     bit        strobe_previous;
     int        last_accept;
     int        worst_latency;
+    int        case_worst[CASES];
+    int        case_count[CASES];
     int        slots_started;
     int        slots_launched;
 
@@ -275,6 +286,10 @@ package voqtx_model_pkg;
       period_ns = 1.25;
       armed   = 0;
       worst_latency = 0;
+      foreach (case_worst[c]) begin
+        case_worst[c] = -1;
+        case_count[c] = 0;
+      end
       slots_started = 0;
       slots_launched = 0;
       slot_number = 0;
@@ -343,8 +358,10 @@ package voqtx_model_pkg;
       threshold_edge     = -100000;
       in_packet          = 0;
       beats.delete();
-      if (slot != null)
+      if (slot != null) begin
         slot.aborted = 1;
+        note_latency(slot);
+      end
       if (previous_slot != null)
         previous_slot.aborted = 1;
       slot               = null;
@@ -613,8 +630,10 @@ package voqtx_model_pkg;
       int        cells_list[$];
       int        thresholds[$];
 
-      if (slot != null)
+      if (slot != null) begin
         slot.edge_end = edge_count;
+        note_latency(slot);
+      end
       previous_slot = slot;
       slot = new(slot_number++, edge_count, $realtime);
       slots_started++;
@@ -766,6 +785,40 @@ package voqtx_model_pkg;
       if (last_depth_change >= s.edge0)
         s.picks_known = 0;
       s.snapshot_done = 1;
+    endfunction
+
+    // Worst latency by case. An uplink that starts with spray cells is its
+    // own case; four uplinks that start with relay cells, or four with direct
+    // cells, make four first reads on one store.
+    function void note_latency(voqtx_slot s);
+      int relay_first;
+      int direct_first;
+      int kind_case;
+      if (s.latency_noted)
+        return;
+      s.latency_noted = 1;
+      relay_first  = 0;
+      direct_first = 0;
+      for (int u = 0; u < 4; u++)
+        if (s.launched[u] && s.first_kind[u] == KIND_RELAY)
+          relay_first++;
+        else if (s.launched[u] && s.first_kind[u] == KIND_DIRECT)
+          direct_first++;
+      for (int u = 0; u < 4; u++) begin
+        if (!s.launched[u])
+          continue;
+        if (s.first_kind[u] == KIND_SPRAY)
+          kind_case = CASE_SPRAY;
+        else if (relay_first == 4 || direct_first == 4)
+          kind_case = CASE_FOUR;
+        else if (s.first_kind[u] == KIND_RELAY)
+          kind_case = CASE_RELAY;
+        else
+          kind_case = CASE_DIRECT;
+        case_count[kind_case]++;
+        if (s.latency[u] > case_worst[kind_case])
+          case_worst[kind_case] = s.latency[u];
+      end
     endfunction
 
     function bit must_launch(voqtx_slot s, int u);
@@ -1075,6 +1128,7 @@ package voqtx_model_pkg;
       s.launched[u] = 1;
       lat = edge_count - 1 - s.edge0;
       s.latency[u] = lat;
+      s.first_kind[u] = int'(command[77:76]);
       slots_launched++;
       if (lat > worst_latency)
         worst_latency = lat;
@@ -1313,6 +1367,8 @@ package voqtx_model_pkg;
     function void close();
       if (slot != null && slot.edge_end < 0)
         slot.edge_end = edge_count;
+      if (slot != null)
+        note_latency(slot);
       finish_slot(previous_slot);
       finish_slot(slot);
       previous_slot = null;

@@ -124,6 +124,11 @@ module voqtx_tb;
   bit host_taken = 0;
   bit rx_taken = 0;
 
+  // spray cells taken at the ports, for the directed credit and threshold checks
+  int spray_edge[$];
+  int spray_uplink[$];
+  int spray_rack[$];
+
   // +corrupt=N flips one address bit of the N-th command on uplink 0 on its
   // way to the scoreboard, to show that the scoreboard fails.
   int corrupt_at = 0;
@@ -147,7 +152,34 @@ module voqtx_tb;
     model.core_edge(core_rst_n, slot_strobe, slot_index,
                     rx_valid, rx_ready, rx_data, rx_first, rx_last, rx_relay_ready,
                     up_valid, up_ready, up0_seen, up_cmd[1], up_cmd[2], up_cmd[3]);
+    for (int u = 0; u < 4; u++)
+      if (up_valid[u] === 1'b1 && up_ready[u] === 1'b1 && up_cmd[u][77:76] == 2'(KIND_SPRAY)) begin
+        spray_edge.push_back(model.edge_count);
+        spray_uplink.push_back(u);
+        spray_rack.push_back(int'(up_cmd[u][75:70]));
+      end
   end
+
+  // ==========================================================================
+  // Spray cells seen at the ports
+  // ==========================================================================
+
+  function automatic void spray_clear();
+    spray_edge.delete();
+    spray_uplink.delete();
+    spray_rack.delete();
+  endfunction
+
+  // spray cells on one uplink (or any, -1) of one VOQ (or any, -1) in [first, last]
+  function automatic int sprays(int uplink, int rack, int first, int last);
+    int count;
+    count = 0;
+    foreach (spray_edge[i])
+      if ((uplink < 0 || spray_uplink[i] == uplink) && (rack < 0 || spray_rack[i] == rack) &&
+          spray_edge[i] >= first && spray_edge[i] <= last)
+        count++;
+    return count;
+  endfunction
 
   always @(negedge host_clk) begin
     #(host_half_ns - SAMPLE_NS);
@@ -581,10 +613,17 @@ module voqtx_tb;
   // Results
   // ==========================================================================
 
+  string case_names[CASES] = '{"relay_first", "direct_first", "four_reads_one_store", "spray_first"};
+
   task automatic finish_run();
     model.close();
     if (model.slots_started > 0)
       $display("FIGURE slot_latency %0d", model.worst_latency);
+    for (int c = 0; c < CASES; c++)
+      if (model.case_count[c] > 0)
+        $display("slot latency %s worst %0d (%0d first commands)", case_names[c], model.case_worst[c], model.case_count[c]);
+      else
+        $display("slot latency %s worst none", case_names[c]);
     $display("cells %0d (relay %0d, direct %0d, spray %0d), slots %0d, first commands %0d",
              model.transfers, model.transfers_kind[KIND_RELAY], model.transfers_kind[KIND_DIRECT],
              model.transfers_kind[KIND_SPRAY], model.slots_started, model.slots_launched);
@@ -600,7 +639,7 @@ module voqtx_tb;
 
   initial begin
     realtime limit_ns;
-    limit_ns = 60000.0;
+    limit_ns = 120000.0;
     #(limit_ns);
     $display("BENCH FAIL: watchdog after %0.0f ns in %s", limit_ns, test_name);
     $finish;
@@ -868,6 +907,54 @@ module voqtx_tb;
   // config: table write against the slot read, offers, peers, own rack
   // --------------------------------------------------------------------------
 
+  // Spray cells of one VOQ in a slot to a peer with credit, against the count due
+  task automatic spray_slot(int index, int peer, int credit, int voq, int due, string setting);
+    int seen;
+    if (credit > 0)
+      peer_offer(peer, credit);
+    rx_wait_idle();
+    edges(8);
+    spray_clear();
+    slot(index, 120);
+    seen = sprays(-1, voq, 0, 1 << 30);
+    $display("%s: %0d spray cells of VOQ %0d, %0d due", setting, seen, voq, due);
+    if (seen != due || sprays(-1, -1, 0, 1 << 30) != seen)
+      model.error($sformatf("%s: %0d spray cells of VOQ %0d and %0d of others, %0d due",
+                            setting, seen, voq, sprays(-1, -1, 0, 1 << 30) - seen, due));
+  endtask
+
+  // Writes to spray_threshold and own_rack while no depth changes: VOQ 9 at
+  // 10 cells is the only queue with cells, and every write is followed by a
+  // slot to peer 22 with a credit of 4.
+  task automatic threshold_without_traffic();
+    register_write(0, OWN_RACK);
+    register_write(1, 512);
+    register_write(2, 20);
+    table_write(12, entry4(22, -1, -1, -1));
+    host_push(9, 640);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(1100);
+    spray_slot(12, 22, 4, 9, 0, "threshold 20, VOQ 9 at 10 cells");
+
+    register_write(2, 5);
+    spray_slot(12, 22, 0, 9, 4, "threshold lowered to 5");
+
+    host_push(9, 256);
+    host_wait_idle();
+    edges(1100);
+    register_write(2, 20);
+    spray_slot(12, 22, 4, 9, 0, "threshold raised to 20");
+
+    register_write(2, 5);
+    register_write(0, 9);
+    spray_slot(12, 22, 0, 9, 0, "threshold 5, own rack 9");
+
+    register_write(0, OWN_RACK);
+    spray_slot(12, 22, 0, 9, 4, "own rack back to 40");
+    close_slot();
+  endtask
+
   task automatic run_config();
     string offsets;
     start();
@@ -989,6 +1076,12 @@ module voqtx_tb;
     register_write(2, 16);
     rx_wait_idle();
     drain();
+
+    // threshold and own rack written with the ranking at rest
+    threshold_without_traffic();
+    register_write(2, 16);
+    rx_wait_idle();
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1061,6 +1154,21 @@ module voqtx_tb;
     for (int s = 0; s < 6; s++)
       slot(s % 2, 600);
     ready_all(100);
+
+    // The relay store fills again from its free lists and drains through one
+    // uplink, one free every four cycles with no append between, twice.
+    drain();
+    table_write(13, entry4(9, -1, -1, -1));
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < STORE_ENTRIES - RELAY_SPACE; i++)
+        relay_push(9, 64);
+      rx_wait_idle();
+      if (model.relay_count < STORE_ENTRIES - RELAY_SPACE)
+        model.error($sformatf("relay store took only %0d descriptors on refill %0d", model.relay_count, round));
+      edges(8);
+      slot(13, 2100);
+    end
+    close_slot();
 
     // random appends and frees on a few racks, then four heads at once
     for (int i = 0; i < 300; i++)
@@ -1180,9 +1288,198 @@ module voqtx_tb;
   // spray: drained picks, spray-first and four first reads on one store
   // --------------------------------------------------------------------------
 
+  // An offer of 5 after 10 spray cells from a credit of 100: the spray cells
+  // taken from edge w + 2 of the offer stop at 5 (4 when the cell at w + 1
+  // counted against the new credit), and a later slot with no offer sprays
+  // none, so the credit neither wrapped nor kept its old value.
+  task automatic offer_while_spraying(int peer, int index);
+    int offer_at;
+    int early;
+    int late;
+    bit slot_done;
+    for (int r = 34; r <= 35; r++)
+      for (int i = 0; i < 3; i++)
+        host_push(r, 4096);
+    table_write(index, entry4(peer, -1, -1, -1));
+    peer_offer(peer, 100);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(1100);
+    spray_clear();
+    slot_done = 0;
+    fork
+      begin
+        slot(index, 700);
+        slot_done = 1;
+      end
+      begin
+        offer_at = -1;
+        while (!slot_done && sprays(0, -1, 0, 1 << 30) < 10)
+          @(negedge core_clk);
+        if (slot_done) begin
+          model.error($sformatf("peer %0d: %0d spray cells from a credit of 100", peer, sprays(0, -1, 0, 1 << 30)));
+        end else begin
+          peer_offer(peer, 5);
+          rx_wait_idle();
+          offer_at = model.offer_edge[peer];
+          while (!slot_done && sprays(0, -1, offer_at + 2, 1 << 30) <= 5)
+            @(negedge core_clk);
+          if (!slot_done)
+            model.error($sformatf("peer %0d: a sixth spray cell after an offer of 5 at edge %0d", peer, offer_at));
+        end
+      end
+    join
+    if (offer_at >= 0) begin
+      early = sprays(0, -1, offer_at + 1, offer_at + 1);
+      late  = sprays(0, -1, offer_at + 2, 1 << 30);
+      $display("offer of 5 at edge %0d after %0d spray cells: %0d at edge %0d, %0d after",
+               offer_at, sprays(0, -1, 0, offer_at), early, offer_at + 1, late);
+      if (!(late == 5 || (early == 1 && late == 4)))
+        model.error($sformatf("peer %0d: %0d spray cells after an offer of 5 at edge %0d (%0d at edge %0d), 5 due",
+                              peer, late, offer_at, early, offer_at + 1));
+    end
+    spray_clear();
+    slot(index, 300);
+    if (sprays(0, -1, 0, 1 << 30) != 0)
+      model.error($sformatf("peer %0d: %0d spray cells in a slot with no credit left", peer, sprays(0, -1, 0, 1 << 30)));
+    close_slot();
+  endtask
+
+  // Each peer, on each uplink in turn, has one direct cell and a credit of
+  // one, so exactly one spray cell follows the direct cell. A second pass
+  // with no offer sprays nothing, since the credit is spent.
+  task automatic credit_rotation(int sources[$], int peers[$]);
+    int groups;
+    int fields[4];
+    int index;
+    // sources deep over the ranking's age, so that the model knows the quota
+    foreach (sources[i])
+      host_push(sources[i], 4096);
+    host_wait_idle();
+    edges(1100);
+    groups = (peers.size() + 3) / 4;
+    for (int turn = 0; turn < 4; turn++)
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (peers[i]) begin
+          host_push(peers[i], 64);
+          if (pass == 0)
+            peer_offer(peers[i], 1);
+        end
+        host_wait_idle();
+        rx_wait_idle();
+        edges(30);
+        for (int g = 0; g < groups; g++) begin
+          for (int u = 0; u < 4; u++) begin
+            index = 4*g + u;
+            fields[(u + turn) % 4] = index < peers.size() ? peers[index] : -1;
+          end
+          table_write(63, entry4(fields[0], fields[1], fields[2], fields[3]));
+          rx_wait_idle();
+          edges(4);
+          slot(63, 44);
+        end
+      end
+    close_slot();
+  endtask
+
+  // One slot with the VOQs of a settled ranking at given depths, place 0
+  // deepest, and the peer of each field taken from a place (-1 for an
+  // invalid field). A peer is never sprayed, wherever it stands.
+  task automatic peers_in_ranking(int racks[$], int depths[$], int places[4]);
+    int need;
+    int fields[4];
+    foreach (racks[i]) begin
+      need = depths[i] - model.voq_backlog[racks[i]];
+      while (need > 0) begin
+        host_push(racks[i], 64 * (need > 64 ? 64 : need));
+        need -= 64;
+      end
+    end
+    foreach (places[u])
+      fields[u] = places[u] >= 0 ? racks[places[u]] : -1;
+    table_write(60, entry4(fields[0], fields[1], fields[2], fields[3]));
+    foreach (fields[u])
+      if (fields[u] >= 0 && fields[u] != OWN_RACK)
+        peer_offer(fields[u], 32);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(300);
+    slot(60, 260);
+  endtask
+
+  // top a VOQ up to a depth in cells
+  function automatic void fill_to(int rack, int cells);
+    int need;
+    need = cells - model.voq_backlog[rack];
+    while (need > 0) begin
+      host_push(rack, 64 * (need > 64 ? 64 : need));
+      need -= 64;
+    end
+  endfunction
+
+  function automatic logic [27:0] single_field(int uplink, int peer);
+    int fields[4];
+    foreach (fields[u])
+      fields[u] = u == uplink ? peer : -1;
+    return entry4(fields[0], fields[1], fields[2], fields[3]);
+  endfunction
+
+  // Two spray-first slots back to back on one uplink, with a credit of 3
+  // and then 40 for peer 27 and VOQ 31 deep: the second sprays 40 cells.
+  task automatic spray_first_twice(int uplink);
+    int edge0;
+    fill_to(31, 64);
+    table_write(45, single_field(uplink, 27));
+    peer_offer(27, 3);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(150);
+    slot(45, 40);
+    peer_offer(27, 40);
+    rx_wait_idle();
+    edges(8);
+    spray_clear();
+    edge0 = model.edge_count + 1;
+    slot(45, 200);
+    if (sprays(uplink, -1, edge0, 1 << 30) != 40)
+      model.error($sformatf("uplink %0d: %0d spray cells after a spray-first slot of 3, 40 due",
+                            uplink, sprays(uplink, -1, edge0, 1 << 30)));
+  endtask
+
+  // Slot A drains VOQ 26 (3 cells) as its peer, and slot B starts a few
+  // edges later with a credit of 2 for peer 27. VOQ 26 may still stand
+  // first in the ranking with no cells left, and VOQ 28 (2 cells) is the
+  // only other VOQ at the threshold of 2, so B sprays 2 cells whichever
+  // pick holds them.
+  task automatic drained_first_pick(int uplink, int gap);
+    int edge0;
+    fill_to(26, 3);
+    fill_to(28, 2);
+    table_write(46, single_field(uplink, 26));
+    table_write(47, single_field(uplink, 27));
+    peer_offer(26, 0);
+    peer_offer(27, 2);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(150);
+    spray_clear();
+    @(negedge core_clk);
+    edge0 = model.edge_count + 3;
+    strobe_at(edge0, 46);
+    strobe_at(edge0 + gap, 47);
+    edges(80);
+    if (sprays(uplink, -1, edge0 + gap, 1 << 30) != 2)
+      model.error($sformatf("uplink %0d: %0d spray cells %0d edges after its first pick was drained, 2 due",
+                            uplink, sprays(uplink, -1, edge0 + gap, 1 << 30), gap));
+  endtask
+
   task automatic run_spray();
     int peers[$];
+    int spray_sources[$];
     int spray_peers[4];
+    int ranked[$];
+    int depths[$];
+    int places[4];
     start();
     register_write(0, OWN_RACK);
 
@@ -1362,6 +1659,78 @@ module voqtx_tb;
     rx_wait_idle();
     edges(40);
     slot(22, 300);
+
+    // spray quotas that become known after the slot's first cycles
+    drain();
+    register_write(2, 2);
+    for (int u = 0; u < 4; u++)
+      spray_first_twice(u);
+    close_slot();
+    drain();
+    for (int u = 0; u < 4; u++)
+      for (int gap = 16; gap <= 18; gap++)
+        drained_first_pick(u, gap);
+    close_slot();
+
+    // Peers at each of the first twelve places of the ranking, on each
+    // field. Past place 7 the own rack and the other three peers stand
+    // above, so a peer there still comes within the eight picks if it is
+    // taken for a candidate.
+    drain();
+    register_write(2, 2);
+    rx_wait_idle();
+    ranked.delete();
+    depths.delete();
+    for (int i = 0; i < 8; i++) begin
+      ranked.push_back(30 + i);
+      depths.push_back(9 - i);
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int u = 0; u < 4; u++)
+        places[u] = (j + 2 * u) % 8;
+      peers_in_ranking(ranked, depths, places);
+    end
+    ranked = '{OWN_RACK, 30, 31, 32, 33, 34, 35, 36, 37, 38, 39, 41, 42};
+    depths.delete();
+    for (int i = 0; i < ranked.size(); i++)
+      depths.push_back(14 - i);
+    for (int k = 8; k < 12; k++)
+      for (int f = 0; f < 4; f++) begin
+        for (int u = 0; u < 4; u++)
+          places[u] = u == f ? k : 1 + (u + 4 - f - 1) % 4;
+        peers_in_ranking(ranked, depths, places);
+      end
+    close_slot();
+    register_write(2, 16);
+    rx_wait_idle();
+
+    // credit spent by spray cells alone, every peer on every uplink
+    drain();
+    register_write(0, OWN_RACK);
+    register_write(1, 512);
+    peers.delete();
+    spray_sources.delete();
+    for (int r = 0; r < NUM_VOQ; r++)
+      if (r != OWN_RACK && !(r inside {[30:37]}))
+        peers.push_back(r);
+    for (int r = 30; r <= 37; r++)
+      spray_sources.push_back(r);
+    credit_rotation(spray_sources, peers);
+    drain();
+    edges(1100);
+    peers.delete();
+    spray_sources.delete();
+    for (int r = 0; r < 8; r++) begin
+      peers.push_back(30 + r);
+      spray_sources.push_back(r);
+    end
+    credit_rotation(spray_sources, peers);
+
+    // an offer that lowers the credit while the peer is sprayed
+    drain();
+    register_write(1, 512);
+    rx_wait_idle();
+    offer_while_spraying(27, 29);
     drain();
   endtask
 
@@ -1519,6 +1888,44 @@ module voqtx_tb;
       for (int s = 0; s < 3; s++)
         slot(63, 40);
     end
+    drain();
+
+    // Each relay queue and VOQ sends a last cell on each uplink in turn. A
+    // fifth turn shows a backlog or head that a cell of the fourth left wrong.
+    register_write(1, 2);
+    for (int turn = 0; turn < 5; turn++) begin
+      for (int r = 0; r < NUM_VOQ; r++)
+        if (r != OWN_RACK) begin
+          relay_push(r, 64);
+          host_push(r, 64);
+        end
+      host_wait_idle();
+      rx_wait_idle();
+      edges(30);
+      for (int g = 0; g < 12; g++) begin
+        for (int u = 0; u < 4; u++) begin
+          queue_peers[(u + turn) % 4] = 4*g + u < OWN_RACK ? 4*g + u : 4*g + u + 1;
+          if (queue_peers[(u + turn) % 4] >= NUM_VOQ)
+            queue_peers[(u + turn) % 4] = -1;
+        end
+        table_write(63, entry4(queue_peers[0], queue_peers[1], queue_peers[2], queue_peers[3]));
+        rx_wait_idle();
+        edges(4);
+        slot(63, 40);
+      end
+    end
+    close_slot();
+    register_write(1, 512);
+
+    // The relay store turns over three times behind deep queues, so that
+    // entries are freed and linked again while their queues wait.
+    table_write(2, entry4(5, 6, 7, 8));
+    for (int i = 0; i < 1600; i++)
+      relay_push(5 + i % 4, 128);
+    wait_relay_held();
+    while (rx_queue.size() > 0)
+      slot(2, 2100);
+    slot(2, 2100);
     drain();
 
     // After a core reset the relay store fills before the table arrives,
