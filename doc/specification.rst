@@ -407,10 +407,90 @@ the chains invert; the stitch script records the order.
 ============
 
 The grid has rails on M1 and M2, straps on M5 and M6 across cells and
-macros, and a mesh on M7, M8 and M9, with M8 and M9 for power alone and the
-block's supply pins on M9. The static IR drop limit of 2% of the supply
-applies to each rail, with 1.5 mW for each fakeram_256x64 and 0.3 mW for the
-fakeram7_64x28.
+macros, and a mesh on M7, M8 and M9. M8 and M9 carry power alone, and the
+block's supply pins are its M9 straps, so each rail is fed along every M9
+strap. The static drop on each rail must stay within 2% of the 0.7 V supply
+(14 mV). The grid is sized for 1.6% (11.2 mV), which leaves room for changes
+of activity and placement.
+
+9.1 Currents
+------------
+
+The currents below are those of the workload at TT. Each SRAM draws its
+Liberty power at the workload's activity (2.28 mW) plus the array power that
+sign-off adds to it (1.5 mW for each fakeram_256x64, 0.3 mW for the
+fakeram7_64x28).
+
++------------------------------+-----------+----------+------------+--------------+
+| Region                       | Power     | Current  | Area       | Density      |
++==============================+===========+==========+============+==============+
+| Standard cells               | 7.0 mW    | 10.0 mA  | 31,845 um2 | 0.32 uA/um2  |
++------------------------------+-----------+----------+------------+--------------+
+| fakeram_256x64, each of 8    | 3.78 mW   | 5.4 mA   | 702 um2    | 7.7 uA/um2   |
++------------------------------+-----------+----------+------------+--------------+
+| fakeram7_64x28 (matching     | 2.58 mW   | 3.7 mA   | 88 um2     | 42 uA/um2    |
+| table)                       |           |          |            |              |
++------------------------------+-----------+----------+------------+--------------+
+| Block                        | 39.9 mW   | 57.0 mA  | 37,550 um2 |              |
++------------------------------+-----------+----------+------------+--------------+
+
+The matching table's SRAM draws 130 times the current density of the logic
+and stands against the north edge, so it sets the grid.
+
+9.2 Grid
+--------
+
+The grid is given below. Each pitch holds one VDD and one VSS strap, so
+every rail has a strap at each pitch. Offsets count from the core's edge,
+and the share is that of the layer's tracks taken by both rails.
+
++--------+------------+------------+------------+----------+------------+-------+
+| Layer  | Direction  | Width (um) | Pitch (um) | Gap (um) | Offset (um)| Share |
++========+============+============+============+==========+============+=======+
+| M1, M2 | rows       | 0.018      | 0.54       |          |            |       |
++--------+------------+------------+------------+----------+------------+-------+
+| M5     | vertical   | 0.12       | 5.4        | 0.072    | 0.300      | 4%    |
++--------+------------+------------+------------+----------+------------+-------+
+| M6     | horizontal | 0.288      | 5.4        | 0.096    | 0.513      | 11%   |
++--------+------------+------------+------------+----------+------------+-------+
+| M7     | vertical   | 0.544      | 10.8       | 0.544    | 2.0        | 10%   |
++--------+------------+------------+------------+----------+------------+-------+
+| M8     | horizontal | 1.6        | 10.8       | 1.6      | 1.5        | 30%   |
++--------+------------+------------+------------+----------+------------+-------+
+| M9     | vertical   | 1.6        | 10.8       | 1.6      | 2.7        | 30%   |
++--------+------------+------------+------------+----------+------------+-------+
+
+Vias join M2 to M5 at every crossing, M6 to M7 at a 0.078 um cut pitch and
+M8 to M9 at a 0.114 um cut pitch, because the default via arrays there break
+the kit's cut spacing rules. The SRAMs take their supply on M4 rails, which
+the M5 straps cross with two-cut vias. Each rail has 22 supply pins on M9.
+
+9.3 Derivation
+--------------
+
+Because every M9 strap is a source, the drop at a pin is the drop from the
+nearest M9 strap of its rail: across M8 and M7, down the via stacks, along
+M5 and through the rails or the SRAM's own M4 pins. The kit gives 0.401 ohm
+a square on M7 to M9, 0.38 on M6 and 0.463 on M5. A cut has 11.8 ohm on V4
+and V5, 8.2 ohm on V6 and V7 and 6.3 ohm on V8. An M8 or M9 strap thus has
+0.25 ohm/um, an M7 strap 0.74 ohm/um and an M5 strap 3.9 ohm/um.
+
+The M8 pitch decides the drop at the north edge. At a 21.6 um pitch the top
+VDD strap of M8 lies 21 um below the north edge, and the matching table's
+3.7 mA climbs to it on two or three M7 straps, which costs about 10 mV. At a
+10.8 um pitch with an offset of 1.5 um, a pair of M8 straps runs over the
+north row of macros (VSS at y = 153.0 um, VDD at 156.2 um), no pin is much
+more than 5.4 um from an M8 strap of its rail, and the M7 share falls to about
+1 mV. M9 at the same pitch puts at least one supply pin of each rail across
+every macro.
+
+The matching table's own connection remains. Its M4 rails and its 24
+two-cut vias a rail to M5 add about 1.7 mV, and its current then runs up to
+2.7 um along three M5 straps a rail to the M6 straps, for about 4.5 mV. With
+2 to 3 mV in the mesh, its pins see about 9 mV (1.3%). A 10.8 um mesh cell
+of logic draws 37 uA, and no standard cell sees more than about 3 mV. M5 to
+M7 keep the straps they had, so the grid takes no more signal tracks than
+before.
 
 10 Targets
 ==========

@@ -84,14 +84,16 @@ set m7_width            0.544
 set m7_spacing          0.544
 set m7_pitch            10.8
 set m7_offset           2.0
+# The M8 offset lays one pair over the north row of macros, where the
+# matching table draws the densest current.
 set m8_width            1.6
 set m8_spacing          1.6
-set m8_pitch            21.6
-set m8_offset           4.0
+set m8_pitch            10.8
+set m8_offset           1.5
 set m9_width            1.6
 set m9_spacing          1.6
-set m9_pitch            21.6
-set m9_offset           4.0
+set m9_pitch            10.8
+set m9_offset           2.7
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
 
