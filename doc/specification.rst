@@ -257,11 +257,11 @@ first cells are sprayed learns its queue one edge later, so the worst case is
 +------+------------------------------------------------------------------------+
 | Edge | Step                                                                   |
 +======+========================================================================+
-| 0    | slot_strobe and slot_index registered at the port                     |
+| 0    | slot_strobe and slot_index registered at the port                      |
 +------+------------------------------------------------------------------------+
-| 1    | rising edge accepted; matching-table read; old-slot commands withdrawn|
+| 1    | rising edge accepted; matching-table read; old-slot commands withdrawn |
 +------+------------------------------------------------------------------------+
-| 2    | entry registered and qualified by its written flag, peers decoded to  |
+| 2    | entry registered and qualified by its written flag, peers decoded to   |
 |      | one-hot; last old-slot updates settled                                 |
 +------+------------------------------------------------------------------------+
 | 3    | per-uplink selection of backlogs, credit, queue heads and offsets;     |
@@ -384,8 +384,10 @@ flavour, and its load 4 fF.
 =============================
 
 Both trees are built on LVT buffers, with clock wires estimated on M5. The
-SRAM clock pins are taken off the macro tree and hung on the register tree, so
-the macros are clocked with the flip-flops around them.
+SRAM clock pins are kept off the clock nets while the trees are built. Each
+is then driven by a buffer of its own at the pin, fed from the SRAM's clock
+gate, which is a sink of the register tree, so the macros are clocked one
+gate and one buffer delay after the flip-flops around them.
 
 Clock gating has two levels. Gates at register groups (link-array rows,
 rack-table entries, FIFO entries, packers, parser, ranker, slot-decision
@@ -396,6 +398,18 @@ registered, because gates near the root would put wide enables on the root's
 timing. In idle the tree reaches a few dozen gates, the slot decision runs
 only for the 16 cycles after each strobe, and the ranker runs only after a
 depth has changed.
+
+The SRAM clocks are gated too. Each bank pair of a store and the matching
+table has a gate enabled by its chip enable, so a macro is clocked only in
+a cycle in which it reads or writes, and a stopped macro holds its output.
+The data registers that used to run on the ungated clock are gated by the
+condition of their load: the host input register by host_desc_valid, the
+core-side FIFO output register by a non-empty FIFO, and the parser's head
+register by a waiting skid beat or rx_valid. These enables come from ports
+or from registers next to the gate and have over a third of the period to
+spare, so they need no register of their own. This change was made after
+RTL freeze, for the idle power of run r06 (Mattoon-VOQTX idle power of r06,
+sections 4 and 5).
 
 Full scan uses 16 chains, 14 on core_clk and 2 on host_clk. No chain mixes
 clocks, and none ends on a synchronizer's first stage. Scan flip-flops are

@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 # The SRAM clock pins leave the clock nets during tree building: left on, the
 # macros got a tree of their own and were clocked about 200 ps ahead of the
 # registers around them. Each remembers the register and clock gate pins that
-# shared its clock net; an SRAM alone on a net keeps it.
+# shared its clock net; an SRAM alone on a gated net goes back to it.
 set macro_clocks {}
+set macros_alone {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -29,7 +30,9 @@ foreach inst [$block getInsts] {
         }
     }
     if {[llength $sinks] == 0} {
-        puts "[$inst getName] stays on [$net getName], which clocks no register"
+        puts "[$inst getName] leaves [$net getName], which clocks no register, until the tree is built"
+        lappend macros_alone [list $inst $net]
+        $clock_pin disconnect
         continue
     }
     lappend macro_clocks [list $inst $sinks]
@@ -69,6 +72,30 @@ foreach entry $macro_clocks {
     puts "[$inst getName] clocked from [$leaf_net getName], [expr {$best / 1000.0}] um away"
     incr index
 }
+
+# ---------------------------------------------------------------- gated macro clocks
+
+# An SRAM behind its own clock gate also leaves its net during tree building:
+# left on, the tree builder balanced the registers against the macros and
+# spread core_clk over 163 to 369 ps. The gate is a sink of the register
+# tree. Each of its macros gets a clock buffer at its pin, as above, because
+# the gate alone drove two macro pins with a slew of 750 ps; the SRAM is then
+# clocked one gate delay later than with a buffer on a leaf net.
+foreach entry $macros_alone {
+    lassign $entry inst net
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    set buffer_net [odb::dbNet_create $block sram_clock_$index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    [$inst findITerm clk] connect $buffer_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "[$inst getName] clocked from its gate's net [$net getName]"
+    incr index
+}
+
 detailed_placement
 repair_clock_nets
 

@@ -18,6 +18,10 @@ module voqtx_desc_store (
   logic        bank1_read;
   logic        bank0_write;
   logic        bank1_write;
+  logic        bank0_enable;
+  logic        bank1_enable;
+  logic        bank0_clk;
+  logic        bank1_clk;
   logic [7:0]  bank0_address;
   logic [7:0]  bank1_address;
   logic [63:0] bank0_low;
@@ -39,10 +43,29 @@ module voqtx_desc_store (
   assign bank1_write   = write_enable & write_address[8];
   assign bank0_address = bank0_write ? write_address[7:0] : read_address[7:0];
   assign bank1_address = bank1_write ? write_address[7:0] : read_address[7:0];
+  assign bank0_enable  = bank0_read | bank0_write;
+  assign bank1_enable  = bank1_read | bank1_write;
+
+  // The macro clock stops while its pair is idle. The macro then holds its
+  // last output, which nothing reads, since read data is taken only in the
+  // cycle after a read.
+  voqtx_clock_gate u_b0_gate (
+    .clk       (clk),
+    .enable    (bank0_enable),
+    .test_mode (test_mode),
+    .gated_clk (bank0_clk)
+  );
+
+  voqtx_clock_gate u_b1_gate (
+    .clk       (clk),
+    .enable    (bank1_enable),
+    .test_mode (test_mode),
+    .gated_clk (bank1_clk)
+  );
 
   voqtx_sram_256x64 u_b0_lo (
-    .clk          (clk),
-    .chip_enable  (bank0_read | bank0_write),
+    .clk          (bank0_clk),
+    .chip_enable  (bank0_enable),
     .write_enable (bank0_write),
     .address      (bank0_address),
     .write_data   (write_data[63:0]),
@@ -50,8 +73,8 @@ module voqtx_desc_store (
   );
 
   voqtx_sram_256x64 u_b0_hi (
-    .clk          (clk),
-    .chip_enable  (bank0_read | bank0_write),
+    .clk          (bank0_clk),
+    .chip_enable  (bank0_enable),
     .write_enable (bank0_write),
     .address      (bank0_address),
     .write_data   (write_data[127:64]),
@@ -59,8 +82,8 @@ module voqtx_desc_store (
   );
 
   voqtx_sram_256x64 u_b1_lo (
-    .clk          (clk),
-    .chip_enable  (bank1_read | bank1_write),
+    .clk          (bank1_clk),
+    .chip_enable  (bank1_enable),
     .write_enable (bank1_write),
     .address      (bank1_address),
     .write_data   (write_data[63:0]),
@@ -68,8 +91,8 @@ module voqtx_desc_store (
   );
 
   voqtx_sram_256x64 u_b1_hi (
-    .clk          (clk),
-    .chip_enable  (bank1_read | bank1_write),
+    .clk          (bank1_clk),
+    .chip_enable  (bank1_enable),
     .write_enable (bank1_write),
     .address      (bank1_address),
     .write_data   (write_data[127:64]),

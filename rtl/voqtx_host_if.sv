@@ -67,6 +67,7 @@ module voqtx_host_if (
   logic         full;
   logic         full_next;
   logic         write;
+  logic         input_clk;
 
   assign host_desc_ready = ready_q & ~host_reset;
   assign push            = host_desc_valid & host_desc_ready;
@@ -97,7 +98,16 @@ module voqtx_host_if (
   end
 
   // Input register
-  always_ff @(posedge host_clk) begin
+  // A push needs host_desc_valid, so the port enables the clock. Its input
+  // delay leaves the gate more than half the host period.
+  voqtx_clock_gate u_input_gate (
+    .clk       (host_clk),
+    .enable    (host_desc_valid),
+    .test_mode (test_mode),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (push) begin
       input_data <= host_desc_data;
     end
@@ -157,6 +167,7 @@ module voqtx_host_if (
   logic [3:0] read_pointer_next;
   logic       empty;
   logic       load;
+  logic       output_clk;
 
   voqtx_sync #(
     .WIDTH (4)
@@ -185,7 +196,15 @@ module voqtx_host_if (
   end
 
   // Output register
-  always_ff @(posedge core_clk) begin
+  // A load needs a word in the FIFO, and the empty flag comes from registers alone
+  voqtx_clock_gate u_output_gate (
+    .clk       (core_clk),
+    .enable    (~empty),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (load) begin
       desc_data <= storage[read_pointer[2:0]];
     end

@@ -16,6 +16,8 @@ module voqtx_match_table (
 );
 
   logic        write_accept;
+  logic        macro_enable;
+  logic        macro_clk;
   logic [27:0] macro_data;
   logic        flag_clk;
   logic [63:0] written;
@@ -24,10 +26,19 @@ module voqtx_match_table (
   // Slot read has priority
   assign write_ready  = ~read_enable;
   assign write_accept = write_valid & ~read_enable;
+  assign macro_enable = read_enable | write_valid;
+
+  // Macro clock, stopped between slot reads and table writes
+  voqtx_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (macro_enable),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
 
   voqtx_sram_64x28 u_sram (
-    .clk          (clk),
-    .chip_enable  (read_enable | write_valid),
+    .clk          (macro_clk),
+    .chip_enable  (macro_enable),
     .write_enable (write_accept),
     .address      (read_enable ? read_index : write_index),
     .write_data   (write_entry),

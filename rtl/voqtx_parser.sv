@@ -68,6 +68,7 @@ module voqtx_parser (
   logic        stall;
   logic        pop;
 
+  logic        beat_clk;
   logic        packet_clk;
   logic [33:0] relay_upper;
   logic [97:0] relay_word;
@@ -118,7 +119,17 @@ module voqtx_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Head register
+  // A load takes the skid beat or a beat offered on the port, so the clock
+  // runs only while either is present.
+  voqtx_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (skid_valid | rx_valid),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (head_load) begin
       head_data  <= skid_valid ? skid_data : rx_data;
       head_first <= skid_valid ? skid_first : rx_first;
