@@ -280,7 +280,8 @@ proc is_scan_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
 }
 
-# Follows a net through buffers and inverters to the next scan input, or to
+# Follows a net through buffers and inverters (the repair also uses the
+# clock inverters CKINVDC on data) to the next scan input, or to
 # a scan output, and counts the inverters on the way. Only the chain's own
 # link is a scan input or scan port behind a flop output.
 proc next_link {net {inversions 0}} {
@@ -297,9 +298,9 @@ proc next_link {net {inversions 0}} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set output [[$inst findITerm Y] getNet]
-            set inverted [expr {$inversions + [string match INV* $master]}]
+            set inverted [expr {$inversions + [regexp {^(CK)?INV} $master]}]
             if {$output ne "NULL"} {
                 set found [next_link $output $inverted]
                 if {[llength $found] > 0} {

@@ -32,6 +32,14 @@ DRC the detailed router's violation count. Area is standard-cell area.
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 | r07 | (5)      | GDS, IR trial            | +66.1     | 0       | +5.5     |          | 0    | 93,928  | 15,701      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r08 | c9432f6  | GDS, hold margin (6)     | +36.3     | 0       | +12.0    | 68       | 0    | 96,199  | 15,771      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r08g| (7)      | GDS, grid trial          | +37.3     | 0       | +6.4     | 80       | 0    | 94,018  |             |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r09 | dae4007  | GDS, gated netlist (6)   | +20.6     | 0       | +12.7    | 22       | 0    | 97,396  | 15,891      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r10 | 0eb14dd  | whole sign-off (8)       | R10_WNS   | 0       | R10_HOLD | 22       | 0    | 97,396  | 15,891      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 
 (1) Ideal clocks and no buffering of the high-fanout nets, before any
 layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
@@ -50,6 +58,15 @@ and mutants on the RTL. Slacks from sign-off.
 
 (5) c70f57a with M5 straps at a 1.08 um pitch added to the macro grid, in a
 scratch copy; not committed. Slacks from the flow's own timer.
+
+(6) Flow at eight threads in the working build; r08 rebuilt the layout of
+r06 with the outline frozen and the routed hold margin raised to 10 ps.
+
+(7) a8e0f48 with the grid of f7401f7 (M8 and M9 at 10.8 um) and the RTL of
+660d1cc, flow at four threads; runs/ir_drop.rst, section 4.
+
+(8) ``make signoff`` from a clean checkout of 0eb14dd, at eight threads
+(flow and sign-off jobs); its layout is that of r09. Slacks from sign-off.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option.
 It holds the figures of the testbench, size and placement checks of r06, to
@@ -229,3 +246,90 @@ two M9 pins 21.6 um apart at the north edge. The next trial is a finer M7 to
 M9 mesh, or an M9 pin over the matching table, together with the denser
 macro straps. The change was not committed, since one check cannot judge a
 new layout.
+
+2.7 Layout review of r06: empty pockets and the dense centre
+------------------------------------------------------------
+
+The placed database of r06 was cut into 12 x 8 bins of 19.8 x 19.8 um, and
+each bin's standard-cell density and largest unit were read (macro bins
+left out). The pockets in the north-west quarter are white space left by
+the global placer, not a region, blockage or padding: the layout holds no
+placement blockage, no cell padding is set, and the only regions are the
+four bank channels. At 57% utilization under a target density of 62%, the
+placer packs each strongly connected unit to about 60% and leaves the
+spare area between them, here between the relay queue manager (north-west),
+the ranker (north centre) and the VOQ queue manager (south-west).
+
++----------------------------+-----------------------+-----------+
+| Area                       | Largest unit          | Density   |
++============================+=======================+===========+
+| north-west corner          | relay queue manager   | 10 %      |
++----------------------------+-----------------------+-----------+
+| west edge, middle row      | relay queue manager   | 3 %       |
++----------------------------+-----------------------+-----------+
+| south, west of the stores  | VOQ queue manager     | 11 %      |
++----------------------------+-----------------------+-----------+
+| centre (slot decision)     | slot decision         | 58-64 %   |
++----------------------------+-----------------------+-----------+
+| centre east (rack tables)  | rack tables           | 47-62 %   |
++----------------------------+-----------------------+-----------+
+| north centre (ranker)      | ranker                | 35-61 %   |
++----------------------------+-----------------------+-----------+
+
+The dense centre is the 192-value network that the specification places
+there (Mattoon-VOQTX specification, section 7.2): the slot decision's
+selection stages in the middle, the rack tables east of them toward the
+packers, and the ranker north of them. No bin exceeds 65%. The 59 overfull
+gcell edges that global routing left in r06 (68 in r08, 22 in r09)
+lie between (140, 66) and (175, 77) um, where the slot decision meets the
+rack tables, on M2 and M4, and cover 0.1% of the die; detailed routing
+cleared them with no violation. Moving logic would not help there: the
+rack tables and the slot decision exchange all 192 values every slot, and
+the pockets sit west of the queue managers, away from that traffic. The
+pockets are therefore left as spare area for repair and hold buffers.
+
+2.8 r08: hold margin after routing
+----------------------------------
+
+Hold at the fast corner was +3.8 ps in r06, on scan_in[6] into a link-array
+row. At the fast corner of the rebuilt layout, 202 of the 203 endpoints with
+less than 12 ps of hold were scan inputs (SI pins), so a larger margin for
+the repair after routing puts its buffers on shift paths and not on
+functional ones. The routed hold margin was raised from 2 to 10 ps, which a
+parent needs because flat timing reads hold inside a block 4 to 6 ps worse.
+The router's repair added 2,240 delay cells and the worst hold rose from
+3.6 to 12.0 ps in the flow's timer; setup stayed at +36.3 ps and routing
+stayed free of violations. Of all 6,404 hold buffers in r08, 4,618 drive SI
+pins, 1,180 drive other hold buffers and 308 drive D pins.
+
+2.9 r09: gated netlist on the new grid
+--------------------------------------
+
+r09 is the first layout of the RTL change after freeze (dae4007) with the
+grid of f7401f7. The records of its parts are separate: the grid in
+runs/ir_drop.rst, the idle power and the clock gating in
+runs/idle_power.rst, and the surviving mutants in runs/mutants.rst. Two
+attempts at clocking the gated SRAMs came first. With the macros left on the
+gates' nets during tree building, core_clk spread over 163 to 369 ps; with
+each gate's clock pin moved one tree level up, the store SRAMs were clocked
+at 132 ps against 300 to 390 ps at their registers, and a gate driving two
+macro pins had a slew of 750 ps. The flow now builds the tree without them
+and drives each macro from a buffer at its pin fed by its gate.
+
++------------------------------+-----------------+-----------------+
+| Figure (flow's timer)        | r08             | r09             |
++==============================+=================+=================+
+| Setup, SS                    | +36.3 ps        | +20.6 ps        |
++------------------------------+-----------------+-----------------+
+| Hold, FF                     | +12.0 ps        | +12.7 ps        |
++------------------------------+-----------------+-----------------+
+| core_clk tree latency        |                 | 273 to 311 ps   |
++------------------------------+-----------------+-----------------+
+| Overfull gcell edges         | 68              | 22              |
++------------------------------+-----------------+-----------------+
+| Cells                        | 96,199          | 97,396          |
++------------------------------+-----------------+-----------------+
+| Idle power check             |                 | 8.2% of full    |
+|                              |                 | load            |
++------------------------------+-----------------+-----------------+
+
