@@ -38,7 +38,7 @@ DRC the detailed router's violation count. Area is standard-cell area.
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 | r09 | dae4007  | GDS, gated netlist (6)   | +20.6     | 0       | +12.7    | 22       | 0    | 97,396  | 15,891      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
-| r10 | 0eb14dd  | whole sign-off (8)       | R10_WNS   | 0       | R10_HOLD | 22       | 0    | 97,396  | 15,891      |
+| r10 | da34054  | whole sign-off (8)       | +36.2     | 0       | +11.7    | 22       | 0    | 97,396  | 15,891      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 
 (1) Ideal clocks and no buffering of the high-fanout nets, before any
@@ -65,12 +65,13 @@ r06 with the outline frozen and the routed hold margin raised to 10 ps.
 (7) a8e0f48 with the grid of f7401f7 (M8 and M9 at 10.8 um) and the RTL of
 660d1cc, flow at four threads; runs/ir_drop.rst, section 4.
 
-(8) ``make signoff`` from a clean checkout of 0eb14dd, at eight threads
-(flow and sign-off jobs); its layout is that of r09. Slacks from sign-off.
+(8) ``make signoff`` from a clean checkout of da34054, at eight threads
+(flow and sign-off jobs); its layout is that of r09, byte for byte in the
+DEF. Slacks from sign-off.
 
 runs/signoff.csv is written by the sign-off command's ``--record`` option.
-It holds the figures of the testbench, size and placement checks of r06, to
-which later runs are compared.
+It holds the figures of r10 (testbench, size, placement, timing and power),
+to which later runs are compared.
 
 2 Records
 =========
@@ -332,4 +333,53 @@ and drives each macro from a buffer at its pin fed by its gate.
 | Idle power check             |                 | 8.2% of full    |
 |                              |                 | load            |
 +------------------------------+-----------------+-----------------+
+
+2.10 r10: release run
+---------------------
+
+``make signoff`` ran once from a clean checkout of da34054, at eight threads
+for the flow and eight sign-off jobs, through synthesis, layout, the
+hand-off views, the whole sign-off with ``--record`` and the project's own
+checks, in 60 minutes. Its DEF is byte for byte that of r09. The verdict and
+the project checks were:
+
+.. code-block:: text
+
+   SIGNOFF PASS voqtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS scan_shift: 16 chains, 20858 flops, every bit out as shifted in
+   PASS xprop: 6 control outputs known in 402 core and 301 host samples after reset
+   PASS idle_power: 8.2% of full load (idle 0.630 mW, full load 7.692 mW, limit 15%)
+   PASS slvt_share 5.11% (limit 32%)
+   PASS outline_clocks: die 240.57 x 160.38 um, core 586 rows, utilization 57.9 % final,
+        54.0 % start (plan 54 %)
+
+The table compares it with r06.
+
++------------------------------+-----------------+-----------------+
+| Figure (sign-off)            | r06             | r10             |
++==============================+=================+=================+
+| Setup, func SS               | +57.2 ps        | +36.2 ps        |
++------------------------------+-----------------+-----------------+
+| Setup, shift SS              | +861.9 ps       | +858.3 ps       |
++------------------------------+-----------------+-----------------+
+| Hold, FF                     | +3.8 ps         | +11.7 ps        |
++------------------------------+-----------------+-----------------+
+| Static drop, VDD / VSS       | 2.60 / 1.40 %   | 0.23 / 0.23 %   |
++------------------------------+-----------------+-----------------+
+| Idle power (own check)       | 16.0 %          | 8.2 %           |
++------------------------------+-----------------+-----------------+
+| Block power at TT (workload) | 39.9 mW         | 20.7 mW         |
++------------------------------+-----------------+-----------------+
+| Mutants caught, all/control  | 27/30, 15/20    | 29/30, 18/20    |
++------------------------------+-----------------+-----------------+
+| Placed cells                 | 93,959          | 97,396          |
++------------------------------+-----------------+-----------------+
+| SLVT share                   | 6.5 %           | 5.1 %           |
++------------------------------+-----------------+-----------------+
+
+Setup at SS lost 21 ps, because each SRAM is now clocked through its gate
+and a buffer, one gate delay later than in r06; the worst path is now a
+packer's queue to a rack table's count. The worst hold at FF is a scan
+input in the slot decision. The sign-off verdict lines and excerpts of its
+ir, power, slack and clocks reports are in runs/r10_signoff.txt.
 

@@ -10,23 +10,25 @@ Mattoon-VOQTX mutation check
 ========
 
 The sign-off mutation check draws 30 mutants over all modules and 20 in
-control logic, and the testbench must catch 26 and 14 of them. An earlier run
-on the current RTL (tb2/mutants2) left eight survivors. The testbench was
-sharpened against each of them, and the same draw was run again on the same
-RTL (build/mut_1), then once more together with the bench and coverage
-checks (build/final), after the checks of section 2.8 were added. In every
+control logic, and the testbench must catch 26 and 14 of them. The mutation
+check of the r06 sign-off, on the RTL of 660d1cc, left eight survivors. The
+testbench was sharpened against each of them, and the same draw was run again
+on the same RTL (first rerun), then once more together with the bench and
+coverage checks (second rerun), after the checks of section 2.8 were added.
+The whole sign-off of release run r10, on the RTL after the clock-gating
+change, drew the same mutants and left the same three survivors. In every
 run one further mutant of the first draw (number 0) was replaced as proved
 equivalent.
 
 The counts of caught mutants are listed below.
 
-+--------------+------+------------------------+----------------+----------------+
-| Draw         | Bar  | Before (tb2/mutants2)  | After (mut_1)  | Final (final)  |
-+==============+======+========================+================+================+
-| All modules  | 26   | 27 of 30               | 29 of 30       | 29 of 30       |
-+--------------+------+------------------------+----------------+----------------+
-| Control      | 14   | 15 of 20               | 18 of 20       | 18 of 20       |
-+--------------+------+------------------------+----------------+----------------+
++--------------+------+------------------------+----------------+----------------+----------------+
+| Draw         | Bar  | Before (r06)           | First rerun    | Second rerun   | r10            |
++==============+======+========================+================+================+================+
+| All modules  | 26   | 27 of 30               | 29 of 30       | 29 of 30       | 29 of 30       |
++--------------+------+------------------------+----------------+----------------+----------------+
+| Control      | 14   | 15 of 20               | 18 of 20       | 18 of 20       | 18 of 20       |
++--------------+------+------------------------+----------------+----------------+----------------+
 
 Three survivors remain, and each is equivalent in function (sections 2.1,
 2.6 and 2.8). The twelve runs of the bench took 25.2 s of simulation
@@ -46,9 +48,12 @@ only in the cycle of its ``return_valid``, which rises at the edge that
 loads the register after the read, and it has stored the word by the next
 edge. A later load therefore changes no word that is used, and only power
 differs. The mutant is equivalent in function and no check at the ports can
-catch it. The argument must be repeated once the store's SRAM clocks are
-gated while the store is idle, because the register's enable changes with
-that.
+catch it. The argument was repeated for the RTL of the clock-gating change,
+in which the store's SRAM clocks stop while a bank pair is idle: the read
+register's own gate and its enable are unchanged, and with the mutant the
+register loads the held macro output in the other cycles, which no packer
+takes, so the mutant stays equivalent. The r10 run drew it again and it
+survived again.
 
 2.2 Mutant 23: link row 324 of the relay queue
 ----------------------------------------------
