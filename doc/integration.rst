@@ -12,10 +12,13 @@ Mattoon-VOQTX integration notes
 ``voqtx`` is a flat hard block on ASAP7 with nine SRAM macros, two
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
-interface, section 2.1). Every port is registered inside the block. Figures
-taken from the views in this document come from the layout of run r06 and
-are replaced by those of the release run. The block is not yet signed off
-(Mattoon-VOQTX, section 1).
+interface, section 2.1). Every port is registered inside the block. The
+figures in this document come from run r10, the release run built from
+commit da34054, unless another run is named beside them.
+
+The block is signed off: ``make signoff`` from a clean checkout of that
+commit ended in SIGNOFF PASS, and every project check passed (Mattoon-VOQTX,
+sections 1 and 2).
 
 1.1 Outline
 -----------
@@ -41,27 +44,28 @@ area report counts the footprint.
 
 Signal pins stand on M4 on the east and west edges and on M5 on the north and
 south edges, as the table below lists. Each pin is 0.084 um deep and 0.024 um
-wide, on a 0.096 um pitch. The clock pins are marked USE CLOCK in the abstract.
+wide, on a 0.096 um pitch. Spans are given between pin centres. The clock
+pins are marked USE CLOCK in the abstract.
 
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Interface       | Edge  | Layer | Ports, in order                     | Span (um)           |
 +=================+=======+=======+=====================================+=====================+
-| Clocks, resets  | west  | M4    | core_clk, core_rst_n, host_clk      | y 38.412 to 38.604  |
+| Clocks, resets  | west  | M4    | core_clk, core_rst_n, host_clk      | y 39.468 to 39.660  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Host stream     | west  | M4    | host_desc_data[127:0],              | y 38.700 to 51.180  |
+| Host stream     | west  | M4    | host_desc_data[127:0],              | y 39.756 to 52.236  |
 |                 |       |       | host_desc_ready, host_desc_valid,   |                     |
 |                 |       |       | host_rst_n                          |                     |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Slot strobe     | north | M5    | slot_index[5:0], slot_strobe        | x 122.700 to 123.276|
+| Slot strobe     | north | M5    | slot_index[5:0], slot_strobe        | x 122.988 to 123.564|
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Receive stream  | north | M5    | rx_data[63:0], rx_first, rx_last,   | x 134.124 to 140.652|
 |                 |       |       | rx_ready, rx_relay_ready, rx_valid  |                     |
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Uplink 0        | east  | M4    | up0_cmd, up0_ready, up0_valid       | y 96.780 to 106.092 |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Uplink 1        | east  | M4    | up1_*                               | y 80.364 to 89.676  |
+| Uplink 1        | east  | M4    | up1_*                               | y 80.844 to 90.156  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Uplink 2        | east  | M4    | up2_*                               | y 66.252 to 75.564  |
+| Uplink 2        | east  | M4    | up2_*                               | y 65.964 to 75.276  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Uplink 3        | east  | M4    | up3_*                               | y 54.252 to 63.564  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
@@ -93,34 +97,40 @@ along its own layer from outside the die.
 ----------
 
 VDD and VSS are M9 straps, 1.6 um wide, that run north to south from y 1.071
-to 159.309 um. Each net has 11 straps on a 21.6 um pitch: VDD at x = 8.02 +
-21.6 k um and VSS at x = 4.82 + 21.6 k um (k = 0 to 10), each a pin of its
-net. A parent connects to them on M9 only.
+to 159.309 um. Each net has 22 straps on a 10.8 um pitch, and each strap is
+a pin of its net. Their west edges lie at x = 6.72 + 10.8 k um for VDD and
+at x = 3.52 + 10.8 k um for VSS (k = 0 to 21). Under them, M8 straps run
+east to west in pairs on the same pitch. A parent connects to the supply on
+M9 only.
 
 The static IR drop inside the block, from its M9 pins to the cells, may be at
-most 2% of the supply on each rail (Mattoon-VOQTX specification, section 9).
-The parent's drop to those pins adds to it, so the parent must keep its own
-drop within the chip's limit less the block's share. The block's drop is
-analysed with 1.5 mW for each fakeram_256x64 and 0.3 mW for the
-fakeram7_64x28, 12.3 mW in all, which are assumed figures and hence
-estimates. The drops are listed below.
+most 2% of the 0.7 V supply on each rail (Mattoon-VOQTX specification,
+section 9). The parent's drop to those pins adds to it, so the parent must
+keep its own drop within the chip's limit less the block's share. The drop
+is analysed at the block's workload power, in which each fakeram_256x64
+carries 1.5 mW and the fakeram7_64x28 0.3 mW on top of its Liberty power
+(12.3 mW in all). These are assumed figures, so the drops are estimates.
+The worst drop of each rail is listed below.
 
-+------+----------------+-----------------------------------+----------------------------------------+
-| Rail | Block's share  | r06                               | Release run                            |
-+======+================+===================================+========================================+
-| VDD  | 2% at most     | 2.60% (18.2 mV), a miss           | **placeholder: to be filled from the   |
-|      |                |                                   | release run**                          |
-+------+----------------+-----------------------------------+----------------------------------------+
-| VSS  | 2% at most     | within 2%, figure not recorded    | **placeholder: to be filled from the   |
-|      |                |                                   | release run**                          |
-+------+----------------+-----------------------------------+----------------------------------------+
++------+----------------+-----------------------------+-----------------------------+
+| Rail | Block's share  | r06                         | r10                         |
++======+================+=============================+=============================+
+| VDD  | 2% at most     | 2.60% (18.2 mV), a miss     | 0.23% (1.58 mV)             |
++------+----------------+-----------------------------+-----------------------------+
+| VSS  | 2% at most     | 1.40% (9.8 mV)              | 0.23% (1.58 mV)             |
++------+----------------+-----------------------------+-----------------------------+
 
-In r06 the worst drop lies at the supply pin of the matching table's SRAM
-(110.755, 156.384), between two M9 straps near the north edge (Mattoon-VOQTX
-runs, section 2.6).
+The r06 figures were read before the grid and clock gating changes (Static
+IR drop: grid rework, section 5), and the r10 figures come from the ir check
+of its sign-off. On both rails the worst drop lies at the supply pins of the
+matching table's SRAM (110.755, 156.384 um on VDD), near the north edge.
 
-The standard cells draw 7.920 mW at full load and 1.268 mW in idle at the
-typical corner (Mattoon-VOQTX, section 1), without the SRAMs.
+The power check of the r10 sign-off gives 20.72 mW for the block at the
+typical corner on the workload, of which 13.98 mW are in the nine SRAMs,
+the assumed 12.3 mW included. The project's idle power check of r10 gives
+the standard cells alone, without the SRAMs, at the typical corner. They
+draw 7.692 mW at full load and 0.630 mW in idle, which is 8.2% of full load
+against a limit of 15%.
 
 1.5 Memories
 ------------
@@ -178,29 +188,38 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the views of the r06 layout at the smallest input transition,
-and the release run's views replace them. The shortest period includes the
-uncertainty and the derates.
+are read from the Liberty views of r10 at the smallest input transition
+(the clock tree path and minimum period of each clock pin). The shortest
+period includes the uncertainty and the derates.
 
 +----------+--------------+------------+--------+---------------------+--------------------+
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1250 ps      | 10 ns      | SS     | 233 to 355 ps       | 1214 ps (estimate) |
+| core_clk | 1250 ps      | 10 ns      | SS     | 230 to 453 ps       | 1231 ps (estimate) |
 |          | (800 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 175 to 263 ps       | 926 ps             |
+|          |              |            | TT     | 175 to 330 ps       | 956 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 139 to 210 ps       | 784 ps (estimate)  |
+|          |              |            | FF     | 144 to 260 ps       | 811 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 144 to 159 ps       | 726 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 124 to 139 ps       | 726 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 108 to 120 ps       | 489 ps             |
+|          |              |            | TT     | 93 to 105 ps        | 495 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 88 to 98 ps         | 359 ps (estimate)  |
+|          |              |            | FF     | 76 to 86 ps         | 371 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
-pointer, and core_clk clocks the rest.
+pointer, and core_clk clocks the rest. The SRAM clocks are gated, with one
+gate for each bank pair of a store and one for the matching table, each
+enabled by its chip enable. The host input register, the FIFO output
+register and the parser head register are gated by their load conditions.
+Each SRAM clock pin is driven by a buffer of its own after its gate.
+
+Hold inside the block is repaired after routing to a margin of 10 ps,
+because flat timing in the parent reads hold inside a block 4 to 6 ps worse
+than the block's own timing (Mattoon-VOQTX runs, section 2.8). Sign-off of
+r10 reads a worst hold slack of 11.7 ps, at the fast corner.
 
 2.2 Crossings
 -------------
@@ -357,20 +376,26 @@ The testbench reports the worst of each run (FIGURE slot_latency). The
 design edges are those of the pipeline in the Mattoon-VOQTX specification,
 section 6.
 
-+------------------------------------------+-------------+---------------------------------+-------+
-| Case                                     | Design edge | Measured                        | Bound |
-+==========================================+=============+=================================+=======+
-| Worst over all twelve runs               | 12          | 12 (r06)                        | 14    |
-+------------------------------------------+-------------+---------------------------------+-------+
-| Relay or direct first, first read of its | 8           | **placeholder: from the release | 14    |
-| store                                    |             | run**                           |       |
-+------------------------------------------+-------------+---------------------------------+-------+
-| Four first reads on one store            | 11          | **placeholder: from the release | 14    |
-|                                          |             | run**                           |       |
-+------------------------------------------+-------------+---------------------------------+-------+
-| Spray first                              | 12          | **placeholder: from the release | 14    |
-|                                          |             | run**                           |       |
-+------------------------------------------+-------------+---------------------------------+-------+
++--------------------------------+-------------+----------+-------+
+| Case                           | Design edge | Measured | Bound |
++================================+=============+==========+=======+
+| Worst over all twelve runs     | 12          | 12       | 14    |
++--------------------------------+-------------+----------+-------+
+| Relay first                    | 8 to 10     | 10       | 14    |
++--------------------------------+-------------+----------+-------+
+| Direct first                   | 8 to 10     | 10       | 14    |
++--------------------------------+-------------+----------+-------+
+| Four first reads on one store  | 11          | 11       | 14    |
++--------------------------------+-------------+----------+-------+
+| Spray first                    | 12          | 12       | 14    |
++--------------------------------+-------------+----------+-------+
+
+The relay-first and direct-first cases count every uplink whose first cells
+come from that store, so they include slots in which two or three uplinks
+read one store. The second and third of those reads launch at edges 9 and
+10, which is why both cases reach 10. The worst of 12 is a spray-first
+uplink in the spray run. The idle run sends no cell in its six slots, so
+it reports 0.
 
 6 Scan
 ======
