@@ -383,3 +383,12 @@ packer's queue to a rack table's count. The worst hold at FF is a scan
 input in the slot decision. The sign-off verdict lines and excerpts of its
 ir, power, slack and clocks reports are in runs/r10_signoff.txt.
 
+The command was then run once more with ``--release`` on the same checkout
+and build, at six jobs, in 55 minutes. It compared the 19 recorded figures
+with runs/signoff.csv and ended in:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS voqtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
