@@ -146,6 +146,17 @@ Setup uncertainty is 38 ps and hold uncertainty 8 ps in both modes, with 5%
 OCV derates on cells and nets, and 10% on the SRAMs, which have only a typical
 view.
 
+The layout repairs hold to a margin of 5 ps. The margin covers the
+difference between the block's own timing and the flat timing of a parent
+that instantiates it. That difference was measured on the release 1.0
+layout at every endpoint, corner and mode, with the block's clock ports
+driven by a parent leaf of BUFx16f, BUFx12f or BUFx4 at 10 to 60 um (the
+project's flat hold script). Paths between registers of the block read the
+same within 0.2 ps, because common path pessimism removal takes out the
+parent's part of the clock. Registers behind input ports read up to 4.5 ps
+worse with the weak leaf at SS, because their input delay counts from the
+parent's early clock and their capture from its late clock.
+
 4.2 Modes
 ---------
 
@@ -383,17 +394,53 @@ flavour, and its load 4 fF.
 8 Clock tree, gating and scan
 =============================
 
+8.1 Clock tree
+--------------
+
 Both trees are built on LVT buffers, with clock wires estimated on M5. The
-SRAM clock pins are kept off the clock nets while the trees are built. Each
-is then driven by a buffer of its own at the pin, fed from the SRAM's clock
-gate, which is a sink of the register tree, so the macros are clocked one
-gate and one buffer delay after the flip-flops around them.
+leaves aim at a slew of 65 ps at the registers at SS, which leaves room
+under the limit of 60 ps at TT. The tree builder's own aim of 37.5 ps gave
+leaves of 10.5 sinks on average and 1,214 tree buffers in release 1.0; at
+65 ps the leaves serve about twice as many sinks.
+
+8.2 SRAM clocks
+---------------
+
+The SRAM clock pins are kept off the clock nets while the trees are built.
+Each SRAM then gets a gate of its own at its clock pin, a copy of its bank
+pair's gate with the same enable, and the gate takes its clock from the
+core_clk trunk net whose arrival puts the SRAM's clock pin nearest its
+target. The targets, at SS and late, are given below.
+
++------------------------------+-------------+---------------------------------------------+
+| SRAM                         | Target      | Reason                                      |
++==============================+=============+=============================================+
+| Descriptor stores (8 macros) | 320 ps      | Reads have two cycles, so a late clock      |
+|                              |             | gains nothing there. The address and write  |
+|                              |             | data need their hold at FF, which a clock   |
+|                              |             | later than their registers pays for in      |
+|                              |             | delay cells on those same paths.            |
++------------------------------+-------------+---------------------------------------------+
+| Matching table               | 260 ps      | The read is used in its own cycle and binds |
+|                              |             | (25 ps at SS in release 1.0), while the     |
+|                              |             | address has over 500 ps to spare.           |
++------------------------------+-------------+---------------------------------------------+
+
+The registers around the stores are clocked at about 300 ps at SS. In
+release 1.0 the store SRAMs were clocked at 440 to 510 ps, one gate and one
+buffer after their registers. Their address and write paths had 110 to 170
+ps of setup slack at SS, but hold at FF took 730 delay cells on their pins,
+up to 230 ps of which lay on the address paths themselves. The figures of
+each macro at both corners are given in the integration notes.
+
+8.3 Clock gating
+----------------
 
 Clock gating has two levels. Gates at register groups (link-array rows,
 rack-table entries, FIFO entries, packers, parser, ranker, slot-decision
 stages) carry the fine enables, and one gate above each large group (each
-link array, the rack tables, the FIFO storage, the packers, the ranker, the
-slot decision) carries a single registered enable. The enables above are
+queue manager, the rack tables, the FIFO storage, the packers, the ranker,
+the slot decision) carries a single registered enable. The enables above are
 registered, because gates near the root would put wide enables on the root's
 timing. In idle the tree reaches a few dozen gates, the slot decision runs
 only for the 16 cycles after each strobe, and the ranker runs only after a
@@ -411,11 +458,21 @@ spare, so they need no register of their own. This change was made after
 RTL freeze, for the idle power of run r06 (Mattoon-VOQTX idle power of r06,
 sections 4 and 5).
 
+8.4 Scan
+--------
+
 Full scan uses 16 chains, 14 on core_clk and 2 on host_clk. No chain mixes
 clocks, and none ends on a synchronizer's first stage. Scan flip-flops are
 swapped in after the floorplan and stitched by location after the first
-global placement. The ASAP7 scan flip-flop has only an inverted output, so
-the chains invert; the stitch script records the order.
+global placement. Once the clock tree stands, each clock's chains are
+stitched again along the tree: the walk goes depth first, takes a leaf's
+flip-flops together in nearest-neighbour order, and visits later subtrees
+before earlier ones, and equal shares of it make the chains. A shift link
+then crosses between leaves only where a leaf ends, and mostly from a later
+to an earlier clock, which helps its hold. In release 1.0, 15,555 of the
+20,858 shift links crossed leaves and carried 5,247 hold buffers. The ASAP7
+scan flip-flop has only an inverted output, so the chains invert; the clock
+tree step records the final order.
 
 9 Power grid
 ============

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source flow/stage.tcl
+source flow/scan_common.tcl
 open_stage 5_3_place
 
 set block [ord::get_db_block]
@@ -41,7 +42,9 @@ foreach inst [$block getInsts] {
 
 # ---------------------------------------------------------------- trees
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+# The leaves aim at the slew that the clock limit leaves room for, not at the
+# libraries' own pace, which gave leaves of nine registers on average.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_leaf_slew
 
 # Each SRAM gets a clock buffer at its clock pin, fed from the leaf net of the
 # nearest register or clock gate that shared its clock, so that it is clocked
@@ -77,23 +80,124 @@ foreach entry $macro_clocks {
 
 # An SRAM behind its own clock gate also leaves its net during tree building:
 # left on, the tree builder balanced the registers against the macros and
-# spread core_clk over 163 to 369 ps. The gate is a sink of the register
-# tree. Each of its macros gets a clock buffer at its pin, as above, because
-# the gate alone drove two macro pins with a slew of 750 ps; the SRAM is then
-# clocked one gate delay later than with a buffer on a leaf net.
+# spread core_clk over 163 to 369 ps. Each such SRAM then gets a gate of its
+# own at its clock pin, a copy of the bank pair's gate with the same enable,
+# because one gate drove two macros 96 um apart with a slew of 173 ps.
+set sram_gates {}
 foreach entry $macros_alone {
     lassign $entry inst net
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]: [$net getName] has no clock gate"
+    }
+    set gate_net $net
+    if {[lsearch -exact -index 0 $sram_gates $gate] >= 0} {
+        set original $gate
+        set gate [odb::dbInst_create $block [$original getMaster] "[$original getName]_copy_[llength $sram_gates]"]
+        set gate_net [odb::dbNet_create $block sram_gate_clock_[llength $sram_gates]]
+        $gate_net setSigType CLOCK
+        foreach iterm [$original getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                [$gate findITerm $pin] connect [$iterm getNet]
+            }
+        }
+        [$gate findITerm GCLK] connect $gate_net
+    }
+    regsub {^ICGx[0-9]+(p[0-9]+)?(DC)?_} [[$gate getMaster] getName] ${sram_clock_gate}_ master_name
+    $gate swapMaster [[ord::get_db] findMaster $master_name]
+    [$inst findITerm clk] connect $gate_net
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-    set buffer_net [odb::dbNet_create $block sram_clock_$index]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    [$inst findITerm clk] connect $buffer_net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    puts "[$inst getName] clocked from its gate's net [$net getName]"
-    incr index
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    lappend sram_gates [list $gate $inst]
+    puts "[$inst getName] clocked by [$gate getName] at its pin"
+}
+detailed_placement
+
+# ---------------------------------------------------------------- scan order
+
+source flow/scan_reorder.tcl
+
+# ---------------------------------------------------------------- SRAM clock arrival
+
+# Each SRAM gate takes its clock from the trunk net whose arrival puts the
+# macro's clock pin nearest its target at the slow corner. Trunk nets are
+# those of core_clk ahead of every gate; a far net costs 0.25 ps a micron.
+proc trunk_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]
+                || [string match ICG* [$master getName]]} {
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found [list [$out getNet] $out]
+                lappend found {*}[trunk_nets [$out getNet]]
+            }
+        }
+    }
+    return $found
+}
+set trunk [trunk_nets [[$block findBTerm core_clk] getNet]]
+
+proc sram_target {name} {
+    foreach {pattern target} $::sram_clock_arrival {
+        if {[string match $pattern $name]} {
+            return $target
+        }
+    }
+    error "$name has no clock arrival target"
+}
+
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    set moves {}
+    foreach entry $sram_gates {
+        lassign $entry gate inst
+        set target [sram_target [$inst getName]]
+        set macro_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        set gate_arrival  [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+        set want [expr {$gate_arrival - ($macro_arrival - $target)}]
+        lassign [$gate getLocation] gate_x gate_y
+        set best ""
+        set best_cost 1e18
+        foreach candidate $trunk {
+            lassign $candidate net driver
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+            set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+            set cost [expr {abs($arrival + 0.25 * $distance - $want) + 0.25 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $net
+            }
+        }
+        puts [format "pass %d %-34s target %.0f ps, now %.0f ps, gate %.0f ps, wanted %.0f ps: %s" \
+                  $pass [$inst getName] $target $macro_arrival $gate_arrival $want [$best getName]]
+        lappend moves $gate $best
+    }
+    foreach {gate net} $moves {
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne $net} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        }
+    }
+}
+estimate_parasitics -placement
+foreach entry $sram_gates {
+    lassign $entry gate inst
+    puts [format "%-34s clock arrival %.1f ps (target %.0f)" [$inst getName] \
+              [get_property [get_pins [$inst getName]/clk] arrival_max_rise] [sram_target [$inst getName]]]
 }
 
 detailed_placement

@@ -89,7 +89,8 @@ $(FLOW_DIR)/5_3_place.v: $(FLOW_DIR)/5_3_place.odb
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/6_cts.odb: $(call stage_inputs,cts,clock_tree repair) $(FLOW_DIR)/5_3_place.odb
+$(FLOW_DIR)/6_cts.odb: $(call stage_inputs,cts,clock_tree repair scan) $(FLOW_SCAN) $(call stamps,flow/scan_reorder.tcl) \
+                       $(FLOW_DIR)/5_3_place.odb
 	$(call run_stage,cts,6_cts)
 
 $(FLOW_DIR)/7_global_route.odb: $(call stage_inputs,global_route,routing repair) $(FLOW_DIR)/6_cts.odb
@@ -158,6 +159,34 @@ check-floorplan-case: $(FLOW_DIR)/$(CHECK_STAGE).odb
 # The DEF of the placed stage has its scan ports stitched and buffered.
 early-place: $(FLOW_DIR)/5_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_3_place.def --out $(BUILD_DIR)/signoff_early_place
+
+# ----------------------------------------------------------------------------
+# Hold in a parent
+# ----------------------------------------------------------------------------
+# Hold at every endpoint of the signed-off block, alone and flat in a parent
+# whose clock leaf is strong, nominal or weak, at each corner and mode. It
+# reads the parasitics and constraints that sign-off wrote.
+FLAT_SIGNOFF   ?= $(BUILD_DIR)/signoff/voqtx
+FLAT_DIR       ?= $(BUILD_DIR)/flat_hold
+FLAT_LEAVES    := BUFx16f_ASAP7_75t_L:10:10 BUFx12f_ASAP7_75t_L:30:20 BUFx4_ASAP7_75t_L:60:40
+
+flat-hold: $(FLOW_DIR)/voqtx_final.v
+	mkdir -p $(FLAT_DIR)
+	for corner in FF TT SS; do for mode in func shift; do \
+		$(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=block FLAT_CORNER=$$corner \
+			FLAT_MODE=$$mode $(PNR_RUN) flow/flat_hold.tcl > $(FLAT_DIR)/block_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(FLAT_DIR)/block_$${mode}_$$corner.log; exit 1; }; \
+		for leaf in $(FLAT_LEAVES); do \
+			IFS=: read cell wire slew <<< "$$leaf"; \
+			$(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=parent FLAT_CORNER=$$corner \
+				FLAT_MODE=$$mode FLAT_LEAF=$$cell FLAT_LEAF_WIRE=$$wire FLAT_LEAF_SLEW=$$slew \
+				$(PNR_RUN) flow/flat_hold.tcl > $(FLAT_DIR)/parent_$${cell}_$${mode}_$$corner.log 2>&1 \
+				|| { tail -5 $(FLAT_DIR)/parent_$${cell}_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+	done; done
+	grep -H -E '^(case|mode, corner|worst hold|under 30 ps)' $(FLAT_DIR)/compare_*.txt
+
+.PHONY: flat-hold
 
 # ----------------------------------------------------------------------------
 # Continuous integration of the layout

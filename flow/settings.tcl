@@ -113,20 +113,23 @@ set reset_ports         {core_rst_n host_rst_n}
 set place_density       0.62
 
 # ----------------------------------------------------------------- repair
+# Hold is repaired to 5 ps at every stage. Flat in a parent, hold inside the
+# block read at most 4.5 ps worse than alone (port registers behind a weak
+# parent leaf at SS); paths between registers lost under 0.2 ps.
 set setup_margin        0
-set hold_margin         10
+set hold_margin         5
 set max_utilization     80
 set port_buffer         BUFx2_ASAP7_75t_$main_flavour
-# After routing, hold is repaired to 10 ps, because a parent's flat timing
-# reads hold inside a block 4 to 6 ps worse. At the fast corner of r06, 202
-# of the 203 endpoints under 10 ps were scan inputs (SI), so the added
-# buffers sit on shift paths.
-set routed_hold_margin  10
+set routed_hold_margin  5
 
 # ----------------------------------------------------------------- clock tree
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
+set clock_leaf_slew     65
+set sram_clock_gate     ICGx4
+# SRAM clock pin arrival at SS, late, in ps
+set sram_clock_arrival  {u_match_table.* 260 * 320}
 
 # ----------------------------------------------------------------- routing
 set route_threads       8
