@@ -436,15 +436,26 @@ each macro at both corners are given in the integration notes.
 8.3 Clock gating
 ----------------
 
-Clock gating has two levels. Gates at register groups (link-array rows,
-rack-table entries, FIFO entries, packers, parser, ranker, slot-decision
-stages) carry the fine enables, and one gate above each large group (each
-queue manager, the rack tables, the FIFO storage, the packers, the ranker,
-the slot decision) carries a single registered enable. The enables above are
-registered, because gates near the root would put wide enables on the root's
-timing. In idle the tree reaches a few dozen gates, the slot decision runs
-only for the 16 cycles after each strobe, and the ranker runs only after a
-depth has changed.
+Clock gating has two levels, and three in the link arrays of the queue
+managers. Gates at register groups (link-array rows, rack-table entries,
+FIFO entries, packers, parser, ranker, slot-decision stages) carry the fine
+enables, and one gate above each large group (each queue manager, the rack
+tables, the FIFO storage, the packers, the ranker, the slot decision)
+carries a single registered enable. The enables above are registered,
+because gates near the root would put wide enables on the root's timing. In
+idle the tree reaches a few dozen gates, the slot decision runs only for the
+16 cycles after each strobe, and the ranker runs only after a depth has
+changed.
+
+A queue manager's gate is open in most busy cycles, while at most one of
+its 512 link rows is written in a cycle. Between the manager's gate and the
+row gates, a gate for each group of 64 rows opens only when that group is
+written, so the tree below it and the row gates' clock pins stay still in
+the other cycles. Its enable is the row enables' own write strobe and row
+decode, with fewer levels of logic. This level was added after RTL freeze,
+for the power of release 1.0 (Mattoon-VOQTX cost breakdown of release 1.0,
+sections 3 and 4), where the trees under the two managers' gates ran in 66%
+and 83% of cycles and took 2.07 mW of the 6.75 mW of standard cells.
 
 The SRAM clocks are gated too. Each bank pair of a store and the matching
 table has a gate enabled by its chip enable, so a macro is clocked only in

@@ -53,6 +53,9 @@ module voqtx_queue_mgr
   localparam int BANK_ENTRIES = 256;
   localparam int FREE_DEPTH   = 8;
   localparam int FREE_LIMIT   = 4;
+  localparam int LINK_GROUPS  = 8;
+  localparam int GROUP_BITS   = $clog2(LINK_GROUPS);
+  localparam int GROUP_SHIFT  = ENTRY_BITS - GROUP_BITS;
 
   // ---------------------------------------------------------------- state
   logic [ENTRY_BITS-1:0]                link       [ENTRIES];
@@ -80,6 +83,7 @@ module voqtx_queue_mgr
 
   logic                                 busy;
   logic                                 manager_clk;
+  logic                                 link_group_clk [LINK_GROUPS];
   logic                                 link_clk   [ENTRIES];
   logic                                 queue_clk  [NUM_VOQ];
   logic                                 free_clk;
@@ -277,9 +281,22 @@ module voqtx_queue_mgr
   );
 
   // ---------------------------------------------------------------- link array
+  // The manager clock runs in most busy cycles, while one link row at most is
+  // written. A gate for each group of 64 rows, enabled by a write to that
+  // group, keeps the tree below it and the row gates' clock pins still in the
+  // other cycles.
+  for (genvar g = 0; g < LINK_GROUPS; g++) begin : g_link_group
+    voqtx_clock_gate u_group_gate (
+      .clk       (manager_clk),
+      .enable    ((link_write & (link_write_row[ENTRY_BITS-1:GROUP_SHIFT] == GROUP_BITS'(g))) | reset),
+      .test_mode (test_mode),
+      .gated_clk (link_group_clk[g])
+    );
+  end
+
   for (genvar r = 0; r < ENTRIES; r++) begin : g_link
     voqtx_clock_gate u_row_gate (
-      .clk       (manager_clk),
+      .clk       (link_group_clk[r >> GROUP_SHIFT]),
       .enable    ((link_write & (link_write_row == ENTRY_BITS'(r))) | reset),
       .test_mode (test_mode),
       .gated_clk (link_clk[r])
