@@ -147,3 +147,21 @@ reason = "test_mode holds every synchronized reset released in shift mode, so th
 module = "voqtx_ranker"
 text   = ["(int'(refresh_voq) < NUM_VOQ)"]
 reason = "the refresh counter wraps at NUM_VOQ, so the out-of-range arm of the read guard is never taken"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# Power and area recovered from the layout of release 1.0, with every limit of
+# that release kept.
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 6.10
+
+[[goal]]
+figure = "placed_cells"
+max    = 93000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 15891
