@@ -161,6 +161,18 @@ early-place: $(FLOW_DIR)/5_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_3_place.def --out $(BUILD_DIR)/signoff_early_place
 
 # ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+# Clock arrival of each SRAM and the slack of its address, write and read
+# paths at SS and FF, on sign-off's parasitics where they exist.
+sram-clocks: $(FLOW_DIR)/9_final.odb
+	$(FLOW_ENV) SRAM_SIGNOFF=$(BUILD_DIR)/signoff/voqtx $(PNR_RUN) flow/sram_clocks.tcl \
+		> $(FLOW_LOG_DIR)/sram_clocks.log 2>&1 || { tail -5 $(FLOW_LOG_DIR)/sram_clocks.log; exit 1; }
+	cat $(FLOW_DIR)/reports/sram_clocks.txt
+
+.PHONY: sram-clocks
+
+# ----------------------------------------------------------------------------
 # Hold in a parent
 # ----------------------------------------------------------------------------
 # Hold at every endpoint of the signed-off block, alone and flat in a parent
