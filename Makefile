@@ -41,7 +41,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: all platform synth equiv equiv-place early signoff-ci ci clean-synth
+.PHONY: all platform synth equiv equiv-place equiv-final early signoff-ci ci clean-synth
 
 all: synth
 
@@ -84,6 +84,14 @@ equiv-place: EQUIV_DIR := $(BUILD_DIR)/equiv_place
 equiv-place: $(FLOW_DIR)/5_3_place.v $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
 	$(EQUIV_ENV) $(EQUIV_JOB) $(SYNTH_DIR) $(PLATFORM_DIR) "$(SYNTH_VT)" $(EQUIV_REAL_DIR) \
 		$(FLOW_DIR)/5_3_place.v
+	$(EQUIV_RUN)
+
+# The final netlist, after the clock tree stage has stitched the chains again
+# and the repairs after routing.
+equiv-final: EQUIV_DIR := $(BUILD_DIR)/equiv_final
+equiv-final: $(FLOW_DIR)/voqtx_final.v $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
+	$(EQUIV_ENV) $(EQUIV_JOB) $(SYNTH_DIR) $(PLATFORM_DIR) "$(SYNTH_VT)" $(EQUIV_REAL_DIR) \
+		$(FLOW_DIR)/voqtx_final.v
 	$(EQUIV_RUN)
 
 # ----------------------------------------------------------------------------

@@ -400,17 +400,19 @@ flavour, and its load 4 fF.
 Both trees are built on LVT buffers, with clock wires estimated on M5. The
 leaves aim at a slew of 65 ps at the registers at SS, which leaves room
 under the limit of 60 ps at TT. The tree builder's own aim of 37.5 ps gave
-leaves of 10.5 sinks on average and 1,214 tree buffers in release 1.0; at
-65 ps the leaves serve about twice as many sinks.
+968 leaf buffers on core_clk and 1,214 tree buffers in all in release 1.0;
+at 65 ps release 1.1 has 583 leaf buffers on core_clk and 793 tree buffers,
+the gated link-row groups of section 8.3 included.
 
 8.2 SRAM clocks
 ---------------
 
 The SRAM clock pins are kept off the clock nets while the trees are built.
-Each SRAM then gets a gate of its own at its clock pin, a copy of its bank
-pair's gate with the same enable, and the gate takes its clock from the
-core_clk trunk net whose arrival puts the SRAM's clock pin nearest its
-target. The targets, at SS and late, are given below.
+Each SRAM then gets a clock buffer at its pin, fed by its gate, which is
+sized up to ICGx4 because it drives both macros of a bank pair, 96 um
+apart. The gate takes its clock from the core_clk trunk net whose arrival
+puts its macros' clock pins nearest their target on average. The targets,
+at SS and late, are given below.
 
 +------------------------------+-------------+---------------------------------------------+
 | SRAM                         | Target      | Reason                                      |

@@ -80,9 +80,10 @@ foreach entry $macro_clocks {
 
 # An SRAM behind its own clock gate also leaves its net during tree building:
 # left on, the tree builder balanced the registers against the macros and
-# spread core_clk over 163 to 369 ps. Each such SRAM then gets a gate of its
-# own at its clock pin, a copy of the bank pair's gate with the same enable,
-# because one gate drove two macros 96 um apart with a slew of 173 ps.
+# spread core_clk over 163 to 369 ps. Each such SRAM then gets a clock buffer
+# at its pin, fed by the gate, because a gate drives both macros of a bank
+# pair, 96 um apart. The gate is sized up from the RTL's ICGx1, whose edge
+# reached the far buffer with a slew of 173 ps.
 set sram_gates {}
 foreach entry $macros_alone {
     lassign $entry inst net
@@ -95,28 +96,22 @@ foreach entry $macros_alone {
     if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
         error "[$inst getName]: [$net getName] has no clock gate"
     }
-    set gate_net $net
-    if {[lsearch -exact -index 0 $sram_gates $gate] >= 0} {
-        set original $gate
-        set gate [odb::dbInst_create $block [$original getMaster] "[$original getName]_copy_[llength $sram_gates]"]
-        set gate_net [odb::dbNet_create $block sram_gate_clock_[llength $sram_gates]]
-        $gate_net setSigType CLOCK
-        foreach iterm [$original getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                [$gate findITerm $pin] connect [$iterm getNet]
-            }
-        }
-        [$gate findITerm GCLK] connect $gate_net
+    if {[lsearch -exact -index 0 $sram_gates $gate] < 0} {
+        regsub {^ICGx[0-9]+(p[0-9]+)?(DC)?_} [[$gate getMaster] getName] ${sram_clock_gate}_ master_name
+        $gate swapMaster [[ord::get_db] findMaster $master_name]
     }
-    regsub {^ICGx[0-9]+(p[0-9]+)?(DC)?_} [[$gate getMaster] getName] ${sram_clock_gate}_ master_name
-    $gate swapMaster [[ord::get_db] findMaster $master_name]
-    [$inst findITerm clk] connect $gate_net
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $gate setPlacementStatus PLACED
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+    set buffer_net [odb::dbNet_create $block sram_clock_$index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    [$inst findITerm clk] connect $buffer_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
     lappend sram_gates [list $gate $inst]
-    puts "[$inst getName] clocked by [$gate getName] at its pin"
+    puts "[$inst getName] clocked by [$gate getName] through sram_clock_buffer_$index"
+    incr index
 }
 detailed_placement
 
@@ -158,15 +153,19 @@ proc sram_target {name} {
     error "$name has no clock arrival target"
 }
 
+# A gate of a bank pair aims at the mean of its two macros.
 foreach pass {1 2} {
     estimate_parasitics -placement
-    set moves {}
+    set wanted [dict create]
     foreach entry $sram_gates {
         lassign $entry gate inst
-        set target [sram_target [$inst getName]]
         set macro_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
         set gate_arrival  [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
-        set want [expr {$gate_arrival - ($macro_arrival - $target)}]
+        dict lappend wanted $gate [expr {$gate_arrival - ($macro_arrival - [sram_target [$inst getName]])}]
+    }
+    set moves {}
+    dict for {gate wants} $wanted {
+        set want [expr {[tcl::mathop::+ {*}$wants] / [llength $wants]}]
         lassign [$gate getLocation] gate_x gate_y
         set best ""
         set best_cost 1e18
@@ -181,8 +180,7 @@ foreach pass {1 2} {
                 set best $net
             }
         }
-        puts [format "pass %d %-34s target %.0f ps, now %.0f ps, gate %.0f ps, wanted %.0f ps: %s" \
-                  $pass [$inst getName] $target $macro_arrival $gate_arrival $want [$best getName]]
+        puts [format "pass %d %-34s clock wanted at %.0f ps: %s" $pass [$gate getName] $want [$best getName]]
         lappend moves $gate $best
     }
     foreach {gate net} $moves {

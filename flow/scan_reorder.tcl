@@ -54,27 +54,39 @@ proc reorder_follow {net tail depth} {
     return [list "" {}]
 }
 
-# The scan-out path, traced back from the port: its first cell after the last
-# flop (none if the port hangs on the flop's output) and the port.
+# The scan-out path, traced back from the port over nets that serve it alone:
+# its first cell after the last flop, none if the port's net is the flop's
+# output or is shared with logic, the port, and the inverters on the path. A
+# register-output inverter that also drives logic is not part of it.
 proc reorder_tail {port_name} {
     set bterm [[ord::get_db_block] findBTerm $port_name]
     set net [$bterm getNet]
     set first ""
+    set inverters 0
     while {1} {
+        set sinks [llength [$net getBTerms]]
         set driver ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            } elseif {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
+        }
+        if {$sinks > 1} {
+            return [list $first $bterm $inverters]
         }
         if {$driver eq ""} {
             error "$port_name: [$net getName] has no driver"
         }
         if {[string match SDFH* [[$driver getMaster] getName]]} {
-            return [list $first $bterm]
+            return [list $first $bterm $inverters]
         }
         if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
             error "$port_name: [$driver getName] stands on the scan-out path"
+        }
+        if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+            incr inverters
         }
         set first $driver
         set net [[$driver findITerm A] getNet]
@@ -274,7 +286,7 @@ dict for {chain flops} $chain_flops {
     foreach inst $flops {
         [$inst findITerm SI] disconnect
     }
-    lassign [lindex $tails $chain] first bterm
+    lassign [lindex $tails $chain] first bterm inverters
     if {$first ne ""} {
         [$first findITerm A] disconnect
     } else {
@@ -301,12 +313,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     # The scan-out path starts at the last flop; a buffer stands there if the
     # port hung on the old last flop's output.
-    lassign [lindex $tails $chain] first bterm
+    lassign [lindex $tails $chain] first bterm inverters
     if {$first eq ""} {
         set first [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] scan_out_buffer_$chain]
         set port_net [odb::dbNet_create $block "[$bterm getName]_chain"]
         $bterm connect $port_net
         [$first findITerm Y] connect $port_net
+    }
+
+    # The chain list counts no inverter after the last flop, so a path that
+    # kept an odd number of them gets one more.
+    if {$inverters % 2} {
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_inverter] scan_out_inverter_$chain]
+        set inverter_net [odb::dbNet_create $block scan_out_inverter_$chain]
+        [$inverter findITerm A] connect $previous_net
+        [$inverter findITerm Y] connect $inverter_net
+        lassign [[lindex $order end] getLocation] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        set previous_net $inverter_net
     }
     [$first findITerm A] connect $previous_net
     if {[string match scan_out_buffer* [$first getName]]} {

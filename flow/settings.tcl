@@ -107,6 +107,7 @@ set scan_enable_buffer  BUFx4f_ASAP7_75t_$main_flavour
 set scan_enable_root    BUFx12f_ASAP7_75t_$main_flavour
 set scan_enable_fanout  32
 set scan_out_buffer     BUFx2_ASAP7_75t_$main_flavour
+set scan_out_inverter   INVx1_ASAP7_75t_$main_flavour
 set reset_ports         {core_rst_n host_rst_n}
 
 # ----------------------------------------------------------------- placement
