@@ -40,6 +40,18 @@ DRC the detailed router's violation count. Area is standard-cell area.
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 | r10 | da34054  | whole sign-off (8)       | +36.2     | 0       | +11.7    | 22       | 0    | 97,396  | 15,891      |
 +-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r11 | f8b3496  | GDS, tree and scan (9)   | +28.9     | 0       | +11.9    | 33       | 0    | 90,930  | 15,405      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r12 | (10)     | GDS, leaf slew trial     | +30.7     | 0       | +7.0     | 23       | 0    | 91,241  | 15,418      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r13 | af6c729  | GDS, grouped rows (11)   | +28.3     | 0       | +7.2     | 50       | 0    | 89,973  | 15,455      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r14 | 76be6ea  | sign-off, failed (12)    | +47.1     | 0       | +7.1     | 50       | 0    | 89,973  | 15,455      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r15 | 4f05025  | GDS, scan-out fix (13)   | +46.4     | 0       | +7.6     | 45       | 0    | 89,871  | 15,452      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
+| r16 | 4f05025  | whole sign-off (14)      | +61.7     | 0       | +7.4     | 45       | 0    | 89,871  | 15,452      |
++-----+----------+--------------------------+-----------+---------+----------+----------+------+---------+-------------+
 
 (1) Ideal clocks and no buffering of the high-fanout nets, before any
 layout; the synthesis estimate with wires and buffers met 1250 ps by 4 ps
@@ -69,9 +81,33 @@ r06 with the outline frozen and the routed hold margin raised to 10 ps.
 (flow and sign-off jobs); its layout is that of r09, byte for byte in the
 DEF. Slacks from sign-off.
 
+(9) The flow of f8b3496 on the RTL of dae4007, in the working build at
+eight threads, with both hold margins still at 10 ps. Slacks from the flow's
+own timer; sign-off's slack and power checks ran on the layout.
+
+(10) r11 with both hold margins at 5 ps and the leaf slew aim at 78 ps, in a
+copy of the working build; not committed.
+
+(11) The flow and RTL of af6c729 in the working build at eight threads.
+Slacks from the flow's own timer; sign-off's slack, power, coverage and
+mutant checks and the project checks ran on it.
+
+(12) ``make signoff`` from a clean checkout of 76be6ea, stopped after its
+equiv check failed; its DEF is that of r13, byte for byte. Slacks from
+sign-off.
+
+(13) The flow and RTL of 4f05025 in the working build at eight threads.
+Slacks from the flow's own timer; sign-off's logic checks and the project
+checks ran on it.
+
+(14) ``make signoff`` from a clean checkout of 4f05025, at eight threads
+(flow and sign-off jobs), release 1.1; its layout is that of r15, byte for
+byte in the DEF. Slacks from sign-off.
+
 runs/signoff.csv is written by the sign-off command's ``--record`` option.
-It holds the figures of r10 (testbench, size, placement, timing and power),
-to which later runs are compared.
+It holds the figures of r16 (testbench, size, placement, timing and power),
+to which later runs are compared; those of r10 are in its history at
+da34054.
 
 2 Records
 =========
@@ -392,3 +428,311 @@ with runs/signoff.csv and ended in:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS voqtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+2.11 Cost breakdown of release 1.0
+----------------------------------
+
+Before any change for release 1.1, the layout and the sign-off power of r10
+were read apart into the cells that the layout adds and the power of each
+group and unit (runs/costs.rst). Of 6.75 mW of standard cells, the clock
+took 5.31 mW with the flip-flops' clock pins. The trees under the two queue
+managers' top gates clocked 1,122 row and queue gates in 66% and 83% of
+cycles (2.07 mW), and 81% of the 6,476 hold buffers sat on scan shift
+paths, 5,247 of them on the 15,555 links that crossed between clock leaves.
+The store SRAMs were clocked 150 to 200 ps after their registers, and 730
+hold buffers stood on their pins.
+
+2.12 Hold in a parent
+---------------------
+
+The routed hold margin of 10 ps rested on a figure from another design. It
+was measured on r10 instead, with flow/flat_hold.tcl (``make flat-hold``):
+hold at every endpoint of the block alone, on sign-off's parasitics and
+constraints, against the same block flat in a parent whose clock leaf is a
+BUFx16f at 10 um, a BUFx12f at 30 um or a BUFx4 at 60 um. The block alone
+read sign-off's worst hold within 0.03 ps at each corner. The largest
+losses in the parent, at endpoints with under 30 ps of hold, are listed
+below; func and shift gave the same figures.
+
++--------+------------------------+--------------+--------------+--------------+
+| Corner | Endpoints under 30 ps  | BUFx16f      | BUFx12f      | BUFx4        |
++========+========================+==============+==============+==============+
+| FF     | 16,299                 | 0.02 ps      | 0.55 ps      | 3.49 ps      |
++--------+------------------------+--------------+--------------+--------------+
+| TT     | 815                    | 0.00 ps      | 0.00 ps      | 3.76 ps      |
++--------+------------------------+--------------+--------------+--------------+
+| SS     | 1                      | 0.00 ps      | 0.00 ps      | 0.00 ps      |
++--------+------------------------+--------------+--------------+--------------+
+
+Between registers the parent lost at most 0.13 ps, because common path
+pessimism removal takes the parent's part of the clock out. Registers
+behind input ports lost up to 4.5 ps (weak leaf, SS, at 38 ps of slack),
+since their input delay counts from the parent's early clock and their
+capture from its late one. Both hold margins are now 5 ps. The parent view
+was not cross-checked with a second timer.
+
+2.13 r11: scan order, SRAM clocks and wider leaves
+--------------------------------------------------
+
+Three changes of the clock tree stage went into one run. The chains are
+stitched again along the built tree, leaf by leaf, so that 1,529 shift links
+cross between leaves instead of 15,349. Each SRAM gets a copy of its bank
+pair's gate at its pin, clocked from the trunk net that puts it at its
+target (320 ps for the stores, 260 ps for the matching table, at SS). The
+leaves aim at 65 ps of slew at SS instead of the tree builder's 37.5 ps,
+which halved the tree buffers. The log of the stage reads:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 271.7 - 313.8 ps, skew 42.2 ps, largest slew at a register 67.4 ps, wire 44351 um
+   scan reorder: leaf crossings on shift links 15349 before, 1529 after; 143 link buffers removed
+   u_match_table.u_sram.u_macro       clock arrival 249.0 ps (target 260)
+   u_relay_store.u_b0_hi.u_macro      clock arrival 319.5 ps (target 320)
+
+Hold repair at the tree stage added 371 buffers, against 2,426 in r10, and
+the worst setup after it rose from +6.5 to +37.5 ps. Sign-off's slack check
+passed on the routed layout, and its power check gave the figures below.
+
++-----------------------------------+-----------+-----------+
+| Figure                            | r10       | r11       |
++===================================+===========+===========+
+| Placed cells                      | 97,396    | 90,930    |
++-----------------------------------+-----------+-----------+
+| Cells of the HB masters           | 7,522     | 1,877     |
++-----------------------------------+-----------+-----------+
+| Clock tree buffers                | 1,214     | 633       |
++-----------------------------------+-----------+-----------+
+| Tree buffer power                 | 3.013 mW  | 2.562 mW  |
++-----------------------------------+-----------+-----------+
+| Standard-cell power (TT)          | 6.748 mW  | 6.256 mW  |
++-----------------------------------+-----------+-----------+
+
+These figures carry the scan-out fault of record 2.17, which changed the
+logic behind one register. The clock gates were found close to their sinks
+already (median 1.0 um
+from the centre of their flip-flops), so their placement was left to the
+placer.
+
+2.14 r12: leaf slew and hold margin trial
+-----------------------------------------
+
+r12 repeated r11 with both hold margins at 5 ps and the leaf slew aim at
+78 ps. The tree builder then made 557 leaf buffers instead of 472 and 747
+tree buffers in all, and the cells of the HB masters fell only from 1,877 to
+1,839, because the remaining ones serve real hold (SRAM pins, leaf
+crossings). The aim went back to 65 ps; the 5 ps margins stayed (record
+2.12).
+
+2.15 Register-output inverters
+------------------------------
+
+Every register reaches its loads through QN, and 8,715 inverters of r10
+are driven by one (7,770 of them from synthesis). Two synthesis settings
+were tried (tools/README.rst): without the same-polarity rule the netlist
+did not change at all under the register policy that keeps the RTL's
+registers, and under the free policy no register stored its complement
+either, while timing got 32 ps worse and registers were joined, which the
+sign-off comparison with the RTL cannot follow. Neither was kept. The
+library's only flip-flop with a true output has no scan twin.
+
+2.16 r13: a gate for each group of link rows
+--------------------------------------------
+
+The RTL change after freeze af6c729 adds a gate for each group of 64 link
+rows between a queue manager's gate and its row gates (Mattoon-VOQTX
+specification, section 8.3). On r13 sign-off's power check gives the
+figures below. The layouts r11 to r13 carry the scan-out fault of record
+2.17, which changed the logic behind one register, so their power and
+slack are indicative only; r15 and the release run replace them.
+
++-----------------------------------+-----------+-----------+-----------+
+| Figure (sign-off power, TT)       | r10       | r11       | r13       |
++===================================+===========+===========+===========+
+| Clock tree buffers                | 3.013 mW  | 2.562 mW  | 1.580 mW  |
++-----------------------------------+-----------+-----------+-----------+
+| Clock gates                       | 0.504 mW  | 0.459 mW  | 0.249 mW  |
++-----------------------------------+-----------+-----------+-----------+
+| Flip-flops                        | 2.062 mW  | 2.078 mW  | 2.070 mW  |
++-----------------------------------+-----------+-----------+-----------+
+| Logic, inverters, buffers, hold   | 1.168 mW  | 1.155 mW  | 1.212 mW  |
++-----------------------------------+-----------+-----------+-----------+
+| Standard cells                    | 6.748 mW  | 6.256 mW  | 5.112 mW  |
++-----------------------------------+-----------+-----------+-----------+
+
+Sign-off's slack check read +47.1 ps of setup at SS and +7.1 ps of hold at
+FF. The bench, coverage and equivalence passed on the new RTL, and the
+mutants caught 29 of 30 and 18 of 20 with the three survivors of release
+1.0. The project's idle power check read 11.9% (0.692 of 5.832 mW): the
+full load fell by 1.86 mW and the idle power rose by 0.062 mW, of which
+0.042 mW is port buffers and logic that follow the bench's idle data and
+0.021 mW the clock, so the ratio rose from 8.2%.
+
+2.17 r14: the release run fails equivalence
+-------------------------------------------
+
+The first release run of the new flow, ``make signoff`` from a clean
+checkout of 76be6ea, failed sign-off's equiv check:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 994 s
+         fail registers: 4735 of 20895 registers' next states differ from the synthesised netlist:
+         u_packer0.current_next[0], u_packer0.current_next[1], ... and 4730 more
+
+The scan reorder had traced each chain's scan-out path back from the port
+through buffers and inverters, and took the cell nearest the last flop as
+the path's start. On chain 9 that cell was the inverter after
+u_voq_queue.g_queue[24].tail_entry[8], which also drives logic through a
+second inverter, and the reorder moved its input to the chain's new last
+flop. The flow's own checks did not see it: the scan shift check passed,
+since the port still followed a chain, and no equivalence ran after the
+placed netlist. The run was stopped, and the sign-off command's other
+checks until then had passed.
+
+The path is now traced back only over nets that serve it alone, and an
+inverter is added where the part kept has an odd number of them (none did
+on this layout). ``make equiv-final`` was added, which proves the final
+netlist equal to the RTL with the equivalence checker. On the first fixed
+layout it still failed, because the checker left the copies of the SRAM
+gates (one gate per macro) without a partner, so the macros' clock pins
+could not be proved. Each bank pair now keeps its one gate, sized up to
+ICGx4, with a buffer at each macro's pin (r15).
+
+2.18 r15: fixed scan-out path and SRAM gates
+--------------------------------------------
+
+On r15 the equivalence checker proved the final netlist equal to the RTL,
+and sign-off's size, structure, equiv and rtl checks passed. The project
+checks passed with idle power at 12.0% of full load (0.702 of 5.871 mW) and
+every chain shifting as listed. The SRAM clock pins came out as below at
+the tree stage, on placement estimates.
+
++-----------------------------------+-----------+-----------+
+| SRAM                              | Target    | Arrival   |
++===================================+===========+===========+
+| u_match_table.u_sram.u_macro      | 260 ps    | 273.5 ps  |
++-----------------------------------+-----------+-----------+
+| u_relay_store, bank 0, lo / hi    | 320 ps    | 311.0 /   |
+|                                   |           | 349.1 ps  |
++-----------------------------------+-----------+-----------+
+| u_relay_store, bank 1, lo / hi    | 320 ps    | 318.0 /   |
+|                                   |           | 342.5 ps  |
++-----------------------------------+-----------+-----------+
+| u_voq_store, bank 0, lo / hi      | 320 ps    | 322.4 /   |
+|                                   |           | 328.7 ps  |
++-----------------------------------+-----------+-----------+
+| u_voq_store, bank 1, lo / hi      | 320 ps    | 314.5 /   |
+|                                   |           | 322.8 ps  |
++-----------------------------------+-----------+-----------+
+
+The far macro of each relay bank pair is clocked 30 ps after the near one,
+because the two share a gate; the target holds for their mean.
+
+2.19 r16: release run of release 1.1
+------------------------------------
+
+``make signoff`` ran once from a clean checkout of 4f05025, at eight
+threads for the flow and eight sign-off jobs, through synthesis, layout,
+the hand-off views, the whole sign-off with ``--record`` and the project's
+own checks, in 65 minutes. Its DEF is byte for byte that of r15. The
+verdict and the project checks were:
+
+.. code-block:: text
+
+   SIGNOFF PASS voqtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS scan_shift: 16 chains, 20858 flops, every bit out as shifted in
+   PASS xprop: 6 control outputs known in 402 core and 301 host samples after reset
+   PASS idle_power: 12.0% of full load (idle 0.702 mW, full load 5.871 mW, limit 15%)
+   PASS slvt_share 7.31% (limit 32%)
+   PASS outline_clocks: die 240.57 x 160.38 um, core 586 rows, utilization 56.7 % final,
+        54.0 % start (plan 54 %)
+
+The table compares it with the release run of 1.0.
+
++--------------------------------------+-----------------+-----------------+
+| Figure (sign-off unless named)       | r10             | r16             |
++======================================+=================+=================+
+| Setup, func SS                       | +36.2 ps        | +61.7 ps        |
++--------------------------------------+-----------------+-----------------+
+| Setup, shift SS                      | +858.3 ps       | +858.7 ps       |
++--------------------------------------+-----------------+-----------------+
+| Hold, SS / TT / FF                   | +29.1 / +18.3 / | +20.1 / +11.8 / |
+|                                      | +11.7 ps        | +7.4 ps         |
++--------------------------------------+-----------------+-----------------+
+| Clock slew at TT (limit 60 ps)       | 27.9 ps         | 44.9 ps         |
++--------------------------------------+-----------------+-----------------+
+| Block power at TT (workload)         | 20.72 mW        | 19.12 mW        |
++--------------------------------------+-----------------+-----------------+
+| Standard cells (goal 6.10 mW)        | 6.75 mW         | 5.15 mW         |
++--------------------------------------+-----------------+-----------------+
+| Clock group of the power report      | 3.52 mW         | 1.83 mW         |
++--------------------------------------+-----------------+-----------------+
+| Placed cells (goal 93,000)           | 97,396          | 89,871          |
++--------------------------------------+-----------------+-----------------+
+| Cell area (goal 15,891 um2)          | 15,891 um2      | 15,452 um2      |
++--------------------------------------+-----------------+-----------------+
+| Cells of the HB masters, own count   | 7,522           | 1,415           |
+| (goal 3,400)                         |                 |                 |
++--------------------------------------+-----------------+-----------------+
+| Clock tree buffers                   | 1,214           | 802             |
++--------------------------------------+-----------------+-----------------+
+| Hold buffers on SRAM pins, own count | 1,184           | 147             |
++--------------------------------------+-----------------+-----------------+
+| Static drop, VDD / VSS               | 0.23 / 0.23 %   | 0.27 / 0.25 %   |
++--------------------------------------+-----------------+-----------------+
+| Idle power (own check)               | 8.2 %           | 12.0 %          |
++--------------------------------------+-----------------+-----------------+
+| SLVT share (own check)               | 5.1 %           | 7.3 %           |
++--------------------------------------+-----------------+-----------------+
+| Mutants caught, all/control          | 29/30, 18/20    | 29/30, 18/20    |
++--------------------------------------+-----------------+-----------------+
+
+The HB count is every cell of the HB masters in the final DEF, port
+buffers that the repair resized to HB included; 502 of the 1,415 were added
+as hold buffers by name. Traced from their loads, 56 hold buffers sit on
+scan inputs (16 on links between leaves and 40 after the scan-in ports),
+366 on data inputs and 147 on SRAM pins. The clock tree count holds the
+nine SRAM clock buffers. The power of the standard cells by group, from
+sign-off's per-instance table, is given below.
+
++-----------------------------------+-----------+-----------+
+| Group (sign-off power, TT)        | r10       | r16       |
++===================================+===========+===========+
+| Clock tree buffers                | 3.013 mW  | 1.579 mW  |
++-----------------------------------+-----------+-----------+
+| Clock gates                       | 0.504 mW  | 0.247 mW  |
++-----------------------------------+-----------+-----------+
+| Flip-flops                        | 2.062 mW  | 2.086 mW  |
++-----------------------------------+-----------+-----------+
+| Logic                             | 0.622 mW  | 0.593 mW  |
++-----------------------------------+-----------+-----------+
+| Inverters                         | 0.271 mW  | 0.267 mW  |
++-----------------------------------+-----------+-----------+
+| Buffers                           | 0.186 mW  | 0.317 mW  |
++-----------------------------------+-----------+-----------+
+| HB cells                          | 0.089 mW  | 0.056 mW  |
++-----------------------------------+-----------+-----------+
+| Standard cells                    | 6.748 mW  | 5.145 mW  |
++-----------------------------------+-----------+-----------+
+
+The worst setup path is again a packer's queue to a rack table's count, and
+the worst hold at FF a scan input in packer 1. The sign-off verdict lines
+and excerpts of its ir, power, slack, clocks and goals reports are in
+runs/r16_signoff.txt, and the SRAM clock figures in doc/integration.rst,
+section 2.2.
+
+``make flat-hold`` on the r16 build measured the margin again on the new
+layout. The block alone read sign-off's worst hold within 0.01 ps at FF.
+Between registers the parent lost at most 0.004 ps; registers behind ports
+lost up to 0.52 ps with the BUFx12f leaf and up to 3.78 ps with the BUFx4
+leaf, and the worst hold at FF in that parent reads +4.84 ps against +7.41
+ps alone, so the 5 ps margin holds it positive.
+
+The command was then run once more with ``--release`` on the same checkout
+and build, at eight jobs, in 60 minutes. It compared the recorded
+figures with runs/signoff.csv and ended in:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS voqtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
