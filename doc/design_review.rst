@@ -70,9 +70,13 @@ The findings and their fixes are listed below.
 |     |          | falls to about 394 Gb/s.             | accepted cell command.               |                             |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
 | R10 | high     | Row-level gates alone leave about    | Two-level gating with a registered   | idle and workload runs;     |
-|     |          | 1,100 gate clock pins and the slot   | enable above each large group; the   | idle-power script           |
-|     |          | decision switching in idle, near 47% | slot decision runs 16 cycles after a |                             |
+|     |          | 1,100 gate clock pins and the slot   | enable above each large group; the   | idle-power script; sign-off |
+|     |          | decision switching in idle, near 47% | slot decision runs 16 cycles after a | power                       |
 |     |          | of full-load power.                  | strobe, the ranker after a change.   |                             |
+|     |          |                                      | A gate for each group of 64 link     |                             |
+|     |          |                                      | rows sits between a queue manager's  |                             |
+|     |          |                                      | gate and its row gates (release      |                             |
+|     |          |                                      | 1.1).                                |                             |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
 | R11 | medium   | Link read ports, selection muxes and | The cell estimate is raised, the     | cell count at first         |
 |     |          | hold buffers exceed the planned      | count at first synthesis sets        | synthesis, runs/            |

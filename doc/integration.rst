@@ -13,8 +13,8 @@ Mattoon-VOQTX integration notes
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
 interface, section 2.1). Every port is registered inside the block. The
-figures in this document come from run r10, the release run built from
-commit da34054, unless another run is named beside them.
+figures in this document come from run r16, the run of release 1.1 built
+from commit 4f05025, unless another run is named beside them.
 
 The block is signed off: ``make signoff`` from a clean checkout of that
 commit ended in SIGNOFF PASS, and every project check passed (Mattoon-VOQTX,
@@ -113,24 +113,25 @@ carries 1.5 mW and the fakeram7_64x28 0.3 mW on top of its Liberty power
 The worst drop of each rail is listed below.
 
 +------+----------------+-----------------------------+-----------------------------+
-| Rail | Block's share  | r06                         | r10                         |
+| Rail | Block's share  | r10 (release 1.0)           | r16 (release 1.1)           |
 +======+================+=============================+=============================+
-| VDD  | 2% at most     | 2.60% (18.2 mV), a miss     | 0.23% (1.58 mV)             |
+| VDD  | 2% at most     | 0.23% (1.58 mV)             | 0.27% (1.89 mV)             |
 +------+----------------+-----------------------------+-----------------------------+
-| VSS  | 2% at most     | 1.40% (9.8 mV)              | 0.23% (1.58 mV)             |
+| VSS  | 2% at most     | 0.23% (1.58 mV)             | 0.25% (1.78 mV)             |
 +------+----------------+-----------------------------+-----------------------------+
 
-The r06 figures were read before the grid and clock gating changes (Static
-IR drop: grid rework, section 5), and the r10 figures come from the ir check
-of its sign-off. On both rails the worst drop lies at the supply pins of the
-matching table's SRAM (110.755, 156.384 um on VDD), near the north edge.
+Both figures come from the ir check of each run's sign-off. In r16 the worst
+drop of both rails lies at a leaf buffer of the core_clk tree
+(clkbuf_leaf_0_core_clk, 112.86, 87.21 um on VDD); in r10 it lay at the
+matching table's SRAM near the north edge.
 
-The power check of the r10 sign-off gives 20.72 mW for the block at the
+The power check of the r16 sign-off gives 19.12 mW for the block at the
 typical corner on the workload, of which 13.98 mW are in the nine SRAMs,
-the assumed 12.3 mW included. The project's idle power check of r10 gives
-the standard cells alone, without the SRAMs, at the typical corner. They
-draw 7.692 mW at full load and 0.630 mW in idle, which is 8.2% of full load
-against a limit of 15%.
+the assumed 12.3 mW included, and 5.15 mW in the standard cells (6.75 mW in
+release 1.0). The project's idle power check of r16 gives the standard
+cells alone, without the SRAMs, at the typical corner, from its own
+simulation window. They draw 5.871 mW at full load and 0.702 mW in idle,
+which is 12.0% of full load against a limit of 15%.
 
 1.5 Memories
 ------------
@@ -188,7 +189,7 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the Liberty views of r10 at the smallest input transition
+are read from the Liberty views of r16 at the smallest input transition
 (the clock tree path and minimum period of each clock pin). The shortest
 period includes the uncertainty and the derates.
 
@@ -196,17 +197,17 @@ period includes the uncertainty and the derates.
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1250 ps      | 10 ns      | SS     | 230 to 453 ps       | 1231 ps (estimate) |
+| core_clk | 1250 ps      | 10 ns      | SS     | 208 to 298 ps       | 1204 ps (estimate) |
 |          | (800 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 175 to 330 ps       | 956 ps             |
+|          |              |            | TT     | 155 to 228 ps       | 906 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 144 to 260 ps       | 811 ps (estimate)  |
+|          |              |            | FF     | 125 to 190 ps       | 762 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 124 to 139 ps       | 726 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 108 to 135 ps       | 619 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 93 to 105 ps        | 495 ps             |
+|          |              |            | TT     | 81 to 102 ps        | 427 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 76 to 86 ps         | 371 ps (estimate)  |
+|          |              |            | FF     | 65 to 84 ps         | 323 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
@@ -216,12 +217,58 @@ enabled by its chip enable. The host input register, the FIFO output
 register and the parser head register are gated by their load conditions.
 Each SRAM clock pin is driven by a buffer of its own after its gate.
 
-Hold inside the block is repaired after routing to a margin of 10 ps,
-because flat timing in the parent reads hold inside a block 4 to 6 ps worse
-than the block's own timing (Mattoon-VOQTX runs, section 2.8). Sign-off of
-r10 reads a worst hold slack of 11.7 ps, at the fast corner.
+Hold inside the block is repaired to a margin of 5 ps. Flat timing in a
+parent was measured on the release 1.0 layout against the block's own:
+paths between the block's registers read the same within 0.2 ps, and
+registers behind input ports read up to 4.5 ps worse when the parent drives
+the clock port from a weak leaf (a BUFx4 60 um away, at SS). The margin
+covers that (Mattoon-VOQTX specification, section 4.1); a parent that
+drives the clock ports harder loses less. Sign-off of r16 reads a worst
+hold slack of 7.4 ps, at the fast corner, and the same layout flat behind
+the weak leaf reads 4.8 ps (Mattoon-VOQTX runs, record 2.19).
 
-2.2 Crossings
+2.2 SRAM clocks
+---------------
+
+Each SRAM's clock pin is driven by a buffer of its own, fed by the gate of
+its bank pair (ICGx4), and each gate takes its clock from the core_clk trunk
+net that puts its macros nearest a target arrival at SS: 320 ps for the
+descriptor stores, close to their registers, and 260 ps for the matching
+table, whose read is used in the cycle it is made (Mattoon-VOQTX
+specification, section 8.2). The table below gives the arrival at each
+macro's clock pin, late at SS and early at FF, the worst setup slack of its
+address (with chip enable), write (data and write enable) and read paths at
+SS and FF, and the worst hold at its inputs at FF, from the final layout of
+r16 with sign-off's parasitics. Store reads have two cycles.
+
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| SRAM                             | Target  | Arrival (ps)  | Address       | Write         | Read          | Hold    |
+|                                  | at SS   | SS, FF        | setup (ps)    | setup (ps)    | setup (ps)    | FF (ps) |
+|                                  |         |               | SS, FF        | SS, FF        | SS, FF        |         |
++==================================+=========+===============+===============+===============+===============+=========+
+| u_match_table.u_sram.u_macro     | 260 ps  | 260.1, 132.5  | 528.3, 828.9  | 549.0, 836.1  | 84.2, 492.7   | 42.3    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_relay_store.u_b0_hi.u_macro    | 320 ps  | 305.0, 156.2  | 164.0, 584.2  | 317.2, 672.8  | 884.9, 931.2  | 24.9    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_relay_store.u_b0_lo.u_macro    | 320 ps  | 288.7, 142.4  | 155.5, 576.0  | 310.5, 666.7  | 888.9, 942.0  | 20.9    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_relay_store.u_b1_hi.u_macro    | 320 ps  | 306.4, 156.9  | 172.2, 581.4  | 260.7, 651.8  | 880.8, 929.6  | 23.6    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_relay_store.u_b1_lo.u_macro    | 320 ps  | 295.4, 145.4  | 168.2, 575.1  | 257.8, 646.9  | 879.5, 937.4  | 22.6    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_voq_store.u_b0_hi.u_macro      | 320 ps  | 309.1, 158.2  | 413.1, 765.9  | 492.4, 804.6  | 818.0, 905.0  | 25.8    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_voq_store.u_b0_lo.u_macro      | 320 ps  | 305.2, 154.7  | 421.5, 773.9  | 500.8, 812.1  | 831.5, 911.9  | 21.8    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_voq_store.u_b1_hi.u_macro      | 320 ps  | 305.2, 159.5  | 454.8, 792.4  | 503.1, 818.4  | 806.0, 894.0  | 32.5    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+| u_voq_store.u_b1_lo.u_macro      | 320 ps  | 301.3, 156.0  | 462.1, 799.0  | 510.4, 825.4  | 821.3, 901.3  | 19.6    |
++----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
+
+In release 1.0 the stores were clocked at 440 to 510 ps at SS, one gate and
+one buffer after their registers, and 730 hold buffers stood on their pins.
+
+2.3 Crossings
 -------------
 
 No port path crosses between the clocks. Inside the block the only crossings
@@ -232,7 +279,7 @@ through a reset synchronizer. Each crossing is bounded to one core_clk
 period (1.25 ns) without a hold check (Mattoon-VOQTX specification, section
 4.3).
 
-2.3 Resets
+2.4 Resets
 ----------
 
 core_rst_n and host_rst_n are active low and asynchronous. Each is
@@ -400,20 +447,22 @@ it reports 0.
 6 Scan
 ======
 
-Full scan uses 16 chains, stitched by location after the first global
-placement. Chains 0 to 13 shift on core_clk and chains 14 and 15 on
-host_clk, chain N from scan_in[N] to scan_out[N]. No chain mixes clocks, and
-none ends on the first stage of a synchronizer. The reset synchronizers are
-the only flip-flops off the chains. The chains hold 20,858 flip-flops, as
-listed below.
+Full scan uses 16 chains. They are stitched by location after the first
+global placement and stitched again along the clock tree once it is built,
+leaf by leaf, so that a shift link crosses between clock leaves at 1,582 of
+the 20,858 links (Mattoon-VOQTX specification, section 8.4). Chains 0 to 13
+shift on core_clk and chains 14 and 15 on host_clk, chain N from scan_in[N]
+to scan_out[N]. No chain mixes clocks, and none ends on the first stage of a
+synchronizer. The reset synchronizers are the only flip-flops off the
+chains. The chains hold 20,858 flip-flops, as listed below.
 
 +------------------------+----------+--------+-------------------+
 | Chains                 | Clock    | Length | scan_out inverted |
 +========================+==========+========+===================+
-| 0, 1, 2, 4, 5, 7, 8, 9,| core_clk | 1406   | no                |
-| 11, 12                 |          |        |                   |
+| 0, 2, 3, 4, 5, 8, 9,   | core_clk | 1406   | no                |
+| 11, 12, 13             |          |        |                   |
 +------------------------+----------+--------+-------------------+
-| 3, 6, 10, 13           | core_clk | 1407   | yes               |
+| 1, 6, 7, 10            | core_clk | 1407   | yes               |
 +------------------------+----------+--------+-------------------+
 | 14, 15                 | host_clk | 585    | yes               |
 +------------------------+----------+--------+-------------------+
@@ -465,7 +514,7 @@ listed below.
 | constraints/voqtx.sdc            | SDC of the layout flow, with       | the sign-off command's SDC         |
 |                                  | scan_en and test_mode free         | procedures                         |
 +----------------------------------+------------------------------------+------------------------------------+
-| voqtx_scan_chains.txt            | scan order (section 6)             | scan stitch of the layout          |
+| voqtx_scan_chains.txt            | scan order (section 6)             | scan order of the clock tree stage |
 +----------------------------------+------------------------------------+------------------------------------+
 | voqtx_manifest.txt               | run, commit and SHA-256 of every   |                                    |
 |                                  | other file                         |                                    |

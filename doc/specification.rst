@@ -400,9 +400,9 @@ flavour, and its load 4 fF.
 Both trees are built on LVT buffers, with clock wires estimated on M5. The
 leaves aim at a slew of 65 ps at the registers at SS, which leaves room
 under the limit of 60 ps at TT. The tree builder's own aim of 37.5 ps gave
-968 leaf buffers on core_clk and 1,214 tree buffers in all in release 1.0;
+968 leaf buffers on core_clk and 1,205 tree buffers in all in release 1.0;
 at 65 ps release 1.1 has 583 leaf buffers on core_clk and 793 tree buffers,
-the gated link-row groups of section 8.3 included.
+the trees behind the link-row group gates of section 8.3 included.
 
 8.2 SRAM clocks
 ---------------
