@@ -176,6 +176,10 @@ picture-doc: $(FLOW_DIR)/9_final.odb
 	$(FLOW_ENV) PICTURE_STAGE=9_final PICTURE_WIDTH=720 PICTURE_FILE=$(abspath doc/layout.png) \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash flow/picture.tcl \
 		> $(FLOW_LOG_DIR)/doc_picture.log 2>&1
+	$(FLOW_ENV) PICTURE_STAGE=9_final PICTURE_WIDTH=720 PICTURE_MARK='spare_*' PICTURE_FILE=$(abspath doc/spares.png) \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -gui -no_splash flow/picture.tcl \
+		> $(FLOW_LOG_DIR)/doc_spares_picture.log 2>&1
+	test -s doc/spares.png
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

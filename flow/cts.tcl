@@ -4,7 +4,7 @@
 
 source flow/stage.tcl
 source flow/scan_common.tcl
-open_stage 5_3_place
+open_stage 5_4_spares
 
 set block [ord::get_db_block]
 

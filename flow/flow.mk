@@ -34,11 +34,12 @@ FLOW_COMMON    := $(call stamps,flow/stage.tcl $(FLOW_SDC)) $(call setting_stamp
 FLOW_SCAN      := $(call stamps,flow/scan_common.tcl)
 stage_inputs    = $(call stamps,flow/$(1).tcl) $(call setting_stamps,$(2)) $(FLOW_COMMON)
 
-.PHONY: floorplan place cts route gds report-modes check-place check-place-case check-floorplan \
+.PHONY: floorplan place spares cts route gds report-modes check-place check-place-case check-floorplan \
         check-floorplan-case early-place flow-ci clean-flow
 
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/5_3_place.odb $(FLOW_DIR)/5_3_place.png
+spares: $(FLOW_DIR)/5_4_spares.odb
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/8_detail_route.odb
 gds: $(FLOW_DIR)/voqtx_final.gds $(FLOW_DIR)/9_final.png
@@ -87,10 +88,17 @@ $(FLOW_DIR)/5_3_place.v: $(FLOW_DIR)/5_3_place.odb
 	$(call written_with,$<)
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/5_4_spares.odb: $(call stage_inputs,spares,spares scan macros floorplan) $(FLOW_SCAN) \
+                            $(call stamps,flow/spare_islands.py) $(FLOW_DIR)/5_3_place.odb
+	$(call run_stage,spares,5_4_spares)
+
+# ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
 $(FLOW_DIR)/6_cts.odb: $(call stage_inputs,cts,clock_tree repair scan) $(FLOW_SCAN) $(call stamps,flow/scan_reorder.tcl) \
-                       $(FLOW_DIR)/5_3_place.odb
+                       $(FLOW_DIR)/5_4_spares.odb
 	$(call run_stage,cts,6_cts)
 
 $(FLOW_DIR)/7_global_route.odb: $(call stage_inputs,global_route,routing repair) $(FLOW_DIR)/6_cts.odb
@@ -169,8 +177,34 @@ sram-clocks: $(FLOW_DIR)/9_final.odb
 	$(FLOW_ENV) SRAM_SIGNOFF=$(BUILD_DIR)/signoff/voqtx $(PNR_RUN) flow/sram_clocks.tcl \
 		> $(FLOW_LOG_DIR)/sram_clocks.log 2>&1 || { tail -5 $(FLOW_LOG_DIR)/sram_clocks.log; exit 1; }
 	cat $(FLOW_DIR)/reports/sram_clocks.txt
+	grep -q '^PASS sram_clock_window' $(FLOW_DIR)/reports/sram_clocks.txt
 
-.PHONY: sram-clocks
+# The window check must fail where the window is shut.
+sram-clocks-case: $(FLOW_DIR)/9_final.odb
+	$(FLOW_ENV) SRAM_SIGNOFF=$(BUILD_DIR)/signoff/voqtx SRAM_CLOCK_WINDOW="* 0 0" $(PNR_RUN) flow/sram_clocks.tcl \
+		> $(FLOW_LOG_DIR)/sram_clocks_case.log 2>&1 || { tail -5 $(FLOW_LOG_DIR)/sram_clocks_case.log; exit 1; }
+	grep '^FAIL sram_clock_window' $(FLOW_DIR)/reports/sram_clocks.txt
+
+.PHONY: sram-clocks sram-clocks-case
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Count by master and island, reach from the control registers, and the ties
+# of every spare, on the final layout. The check must fail on the placed
+# stage, which has no spares yet.
+spare-report: $(FLOW_DIR)/9_final.odb
+	$(FLOW_ENV) $(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report.log 2>&1 \
+		|| { tail -5 $(FLOW_LOG_DIR)/spare_report.log; exit 1; }
+	cat $(FLOW_DIR)/reports/spare_report.txt
+	grep -q '^PASS spares' $(FLOW_DIR)/reports/spare_report.txt
+
+spare-report-case: $(FLOW_DIR)/5_3_place.odb
+	$(FLOW_ENV) SPARE_STAGE=5_3_place SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_case.txt $(PNR_RUN) \
+		flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_case.log 2>&1
+	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_case.txt
+
+.PHONY: spare-report spare-report-case
 
 # ----------------------------------------------------------------------------
 # Hold in a parent

@@ -18,8 +18,26 @@ read_def $flow_dir/$stage.def
 
 # Supply straps would hide the cells at this scale.
 set width   [setting_from_env PICTURE_WIDTH 1600]
+set mark    [setting_from_env PICTURE_MARK ""]
 
+if {$mark eq ""} {
+    save_image -width $width \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        $picture
+    exit
+}
+
+# Marked cells are highlighted over the bare placement. Selection needs the
+# viewer, so this picture runs with the GUI offscreen, over the whole die.
+select -type Inst -name $mark -highlight 0
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 save_image -width $width \
+    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     $picture
+exit

@@ -274,8 +274,11 @@ dict for {clock count} $scan_chains {
 
 # ---------------------------------------------------------------- stitching
 
+# Spare flops are dont_touch, which the odb refuses to rewire: the flag is
+# lifted while their scan inputs are restitched.
 set crossings_before 0
 set crossings_after 0
+set untouched {}
 dict for {chain flops} $chain_flops {
     for {set index 1} {$index < [llength $flops]} {incr index} {
         set previous [[[lindex $flops $index-1] findITerm CLK] getNet]
@@ -284,6 +287,10 @@ dict for {chain flops} $chain_flops {
         }
     }
     foreach inst $flops {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend untouched $inst
+        }
         [$inst findITerm SI] disconnect
     }
     lassign [lindex $tails $chain] first bterm inverters
@@ -341,6 +348,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 close $chain_file
+foreach inst $untouched {
+    $inst setDoNotTouch 1
+}
 
 # Buffers of the old links are left without loads, and go.
 set removed 0

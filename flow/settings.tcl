@@ -123,6 +123,25 @@ set max_utilization     80
 set port_buffer         BUFx2_ASAP7_75t_$main_flavour
 set routed_hold_margin  5
 
+# ----------------------------------------------------------------- spares
+# Islands reach every register of the control units within 25 um, with a kit
+# for each 450 registers served, three at most.
+set spare_units         {u_parser u_slot_decide u_rack_tables u_ranker u_packer? u_voq_queue u_relay_queue u_host_if}
+set spare_reach         25
+set spare_reach_tolerance 2
+set spare_per_kit       450
+set spare_max_kits      3
+set spare_kit           {INVx1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1
+                         OR2x2_ASAP7_75t_L 1 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1
+                         OAI22x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1
+                         HB1xp67_ASAP7_75t_R 2}
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_flops_per_kit 2
+# Spare flops of an island sit behind a gate of their own, shut by a tie
+set spare_clock_gate    ICGx2_ASAP7_75t_L
+set spare_tie_low       TIELOx1_ASAP7_75t_L
+set spare_tie_high      TIEHIx1_ASAP7_75t_L
+
 # ----------------------------------------------------------------- clock tree
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
@@ -137,3 +156,7 @@ set route_threads       8
 set layer_adjustment    {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells          {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+# ----------------------------------------------------------------- sram clock window
+# Routed arrival at SS against the target, early and late bound in ps
+set sram_clock_window   {u_match_table.* -20 20 * -40 20}

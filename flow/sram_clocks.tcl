@@ -19,6 +19,17 @@ foreach {corner suffix} $corner_suffix {
 
 # ---------------------------------------------------------------- pins by path
 
+proc sram_setting {setting name} {
+    foreach {pattern first second} $setting {
+        if {[string match $pattern $name]} {
+            return [list $first $second]
+        }
+    }
+    error "$name has no entry in $setting"
+}
+set window [setting_from_env SRAM_CLOCK_WINDOW $sram_clock_window]
+set outside {}
+
 set table [open $report_dir/sram_clocks.txt w]
 puts $table [format "%-32s %6s %6s | %-21s | %-21s | %-21s | %s" "SRAM" "SS" "FF" \
                  "address setup SS/FF" "write setup SS/FF" "read setup SS/FF" "input hold FF"]
@@ -76,9 +87,31 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
     }
     set clock_pin [get_pins $name/clk]
+    set arrival [get_property $clock_pin arrival_max_rise]
     puts $table [format "%-32s %6.1f %6.1f | %-21s | %-21s | %-21s | %.1f" $name \
-                     [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise] \
-                     {*}$figures $hold]
+                     $arrival [get_property $clock_pin arrival_min_rise] {*}$figures $hold]
+
+    set target ""
+    foreach {pattern value} $sram_clock_arrival {
+        if {[string match $pattern $name]} {
+            set target $value
+            break
+        }
+    }
+    lassign [sram_setting $window $name] early late
+    set deviation [expr {$arrival - $target}]
+    if {$deviation < $early || $deviation > $late} {
+        lappend outside [format "%s at %.1f ps, %+.1f ps from %d (window %+d to %+d)" \
+                             $name $arrival $deviation $target $early $late]
+    }
+}
+foreach line $outside {
+    puts $table "  $line"
+}
+if {[llength $outside]} {
+    puts $table "FAIL sram_clock_window: [llength $outside] SRAMs outside their window"
+} else {
+    puts $table "PASS sram_clock_window: every SRAM within its window"
 }
 close $table
 puts [exec cat $report_dir/sram_clocks.txt]

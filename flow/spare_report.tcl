@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# spare_report.tcl : spare cells and their reach on a layout
+# ----------------------------------------------------------------------------
+
+source flow/stage.tcl
+
+set stage  [setting_from_env SPARE_STAGE 9_final]
+set output [setting_from_env SPARE_REPORT $report_dir/spare_report.txt]
+read_libraries
+read_db $flow_dir/$stage.odb
+
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+proc unit_of {name} {
+    foreach unit $::spare_units {
+        if {[string match "$unit.*" $name]} {
+            return $unit
+        }
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------- spares
+
+# A spare must keep its place in the plan: inputs on its kit's tie net, or a
+# flop's clock, scan enable and scan input, and no load on its output but a
+# flop's scan link.
+set failures {}
+set by_master [dict create]
+set by_island [dict create]
+set island_x  [dict create]
+set island_y  [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_([0-9]+)_([0-9]+)_} $name - island_label kit]} {
+        continue
+    }
+    set island [scan $island_label %d]
+    set master [[$inst getMaster] getName]
+    dict incr by_master $master
+    dict incr by_island $island
+    set box [$inst getBBox]
+    dict lappend island_x $island [expr {[$box xCenter] / $dbu}]
+    dict lappend island_y $island [expr {[$box yCenter] / $dbu}]
+    if {![$inst isDoNotTouch]} {
+        lappend failures "$name is not dont_touch"
+    }
+    # Tied pins: every input of a gate, a flop's D and a clock gate's ENA
+    switch -glob $master {
+        SDFH*   { set tied {D} }
+        ICG*    { set tied {ENA} }
+        default { set tied * }
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                lappend failures "$name/$pin is open"
+            } elseif {($tied eq "*" || $pin in $tied)
+                      && ![string match spare_${island_label}_*_low [$net getName]]} {
+                lappend failures "$name/$pin is on [$net getName], not a tie net of its island"
+            }
+        } elseif {$net ne "NULL" && $tied eq "*" && ![string match TIE* $master]} {
+            lappend failures "$name/$pin drives [$net getName]"
+        }
+    }
+}
+
+# ---------------------------------------------------------------- reach
+
+set centres {}
+foreach island [lsort -integer [dict keys $by_island]] {
+    set xs [dict get $island_x $island]
+    set ys [dict get $island_y $island]
+    lappend centres [list $island [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set reach [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set unit [unit_of $name]
+    if {$unit eq "" || ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* $name]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {[$box xCenter] / $dbu}]
+    set y [expr {[$box yCenter] / $dbu}]
+    set best 1e18
+    foreach centre $centres {
+        lassign $centre - cx cy
+        set best [expr {min($best, abs($x - $cx) + abs($y - $cy))}]
+    }
+    dict lappend reach $unit $best
+}
+
+# ---------------------------------------------------------------- report
+
+set report [open $output w]
+set total [tcl::mathop::+ {*}[dict values $by_master]]
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+        incr placed
+    }
+}
+puts $report "stage            $stage"
+puts $report [format "spare cells      %d of %d placed cells (%.2f %%), %d islands" $total $placed \
+                  [expr {100.0 * $total / max($placed, 1)}] [dict size $by_island]]
+puts $report "by master"
+dict for {master count} [lsort -stride 2 -index 0 $by_master] {
+    puts $report [format "  %-24s %5d" $master $count]
+}
+puts $report "by island (centre in um, cells)"
+foreach centre $centres {
+    lassign $centre island x y
+    puts $report [format "  %3d  %7.1f %7.1f  %4d" $island $x $y [dict get $by_island $island]]
+}
+puts $report "reach from control registers to the nearest island centre (um, Manhattan)"
+set worst 0.0
+dict for {unit distances} $reach {
+    set unit_worst [tcl::mathfunc::max {*}$distances]
+    set worst [expr {max($worst, $unit_worst)}]
+    puts $report [format "  %-16s %6d registers  worst %5.1f  mean %5.1f" $unit [llength $distances] \
+                      $unit_worst [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
+}
+if {$total == 0} {
+    lappend failures "no spare cells"
+}
+if {$worst > $spare_reach + $spare_reach_tolerance} {
+    lappend failures [format "a control register lies %.1f um from the nearest island" $worst]
+}
+foreach failure [lrange $failures 0 19] {
+    puts $report "  $failure"
+}
+if {[llength $failures]} {
+    puts $report "FAIL spares: [llength $failures] faults"
+} else {
+    puts $report [format "PASS spares: %d cells tied and kept, worst reach %.1f um" $total $worst]
+}
+close $report
+
+set report [open $output r]
+puts [read $report]
+close $report
