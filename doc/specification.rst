@@ -304,9 +304,11 @@ The plan's estimate was 21,000 flip-flops (7,700 um2 as scan flops), 38,000
 other cells (4,000 um2) and 5,706 um2 of macros (eight 16.72 x 42.0 um
 fakeram_256x64 and one 14.63 x 6.0 um fakeram7_64x28), or about 50,000
 instances. The first synthesis at ``NUM_VOQ`` = 48 gave the figures below.
-About 14,000 of its cells are inverters after registers, because the ASAP7
+Many of its cells are inverters after registers, because the ASAP7
 flip-flops have only an inverted output and registers keep the polarity of
-the RTL.
+the RTL. The synthesized netlist of release 1.0 has 8,397 inverters driven
+by a QN pin, and its final layout (run r10) has 8,715 (Mattoon-VOQTX cost
+breakdown of release 1.0, section 2).
 
 +-------------------------------------------+-----------------+
 | Figure                                    | Value           |

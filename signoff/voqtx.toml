@@ -113,7 +113,7 @@ model = ["models/fakeram7_64x28.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first global placement, and restitched along the built clock tree"
 
 # ----------------------------------------------------------------------------
 # Crossings
