@@ -151,6 +151,12 @@ set sram_clock_gate     ICGx4
 # SRAM clock pin arrival at SS, late, in ps
 set sram_clock_arrival  {u_match_table.* 260 * 320}
 
+# ----------------------------------------------------------------- eco
+# A metal-only patch may change M1 to M4 and their vias alone, so the masks
+# from V4 up are kept; the rerouted nets stay on the layers below.
+set eco_route_layers    M2-M4
+set eco_threads         4
+
 # ----------------------------------------------------------------- routing
 set route_threads       8
 set layer_adjustment    {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -27,6 +27,7 @@ proc unit_of {name} {
 # flop's clock, scan enable and scan input, and no load on its output but a
 # flop's scan link.
 set failures {}
+set spare_area 0.0
 set by_master [dict create]
 set by_island [dict create]
 set island_x  [dict create]
@@ -39,6 +40,7 @@ foreach inst [$block getInsts] {
     set island [scan $island_label %d]
     set master [[$inst getMaster] getName]
     dict incr by_master $master
+    set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / ($dbu * $dbu)}]
     dict incr by_island $island
     set box [$inst getBBox]
     dict lappend island_x $island [expr {[$box xCenter] / $dbu}]
@@ -111,8 +113,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "stage            $stage"
-puts $report [format "spare cells      %d of %d placed cells (%.2f %%), %d islands" $total $placed \
-                  [expr {100.0 * $total / max($placed, 1)}] [dict size $by_island]]
+puts $report [format "spare cells      %d of %d placed cells (%.2f %%), %d islands, %.1f um2" $total $placed \
+                  [expr {100.0 * $total / max($placed, 1)}] [dict size $by_island] $spare_area]
 puts $report "by master"
 dict for {master count} [lsort -stride 2 -index 0 $by_master] {
     puts $report [format "  %-24s %5d" $master $count]

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------------
+# voqtx.common.toml : sign-off settings of the layout and its patches
+# ----------------------------------------------------------------------------
+design = "design.json"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/voqtx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/voqtx_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+# Every port, clocks included, is driven by the main flavour's BUFx2 and loads
+# 4 fF. Shift mode keeps the functional budgets, and the scan ports take 40% of
+# the 10 ns shift period.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name      = "host_desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "rx_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = "slot_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name      = "up*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+# In functional mode the scan ports only reach the scan inputs of flops that
+# scan_en holds off, and they keep 40% of the core period.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Platform and macros
+# ----------------------------------------------------------------------------
+# Every view comes from the run-time copy of the platform, from which the
+# withdrawn fakeram_256x128 has been removed.
+[platform]
+lef = [
+    "build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+    "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+gds = [
+    "build/platform/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+    "build/platform/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+    "build/platform/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+]
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "build/platform/asap7/lef/fakeram_256x64.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+lef   = "build/platform/asap7/lef/fakeram7_64x28.lef"
+lib   = { typical = "build/platform/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan, stitched by location after the first global placement, and restitched along the built clock tree"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_if.write_gray*", "u_host_if.read_gray*"]
+reason = "Gray-coded FIFO pointers, of which one bit changes for each write or read"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_if.g_entry*word*"]
+reason = "FIFO words are loaded into the core-side output register only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "host_rst_n"]
+modes  = ["func"]
+reason = "the raw resets reach only the first stages of the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "host_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds every synchronized reset released in shift mode, so the raw resets act on nothing"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "voqtx_ranker"
+text   = ["(int'(refresh_voq) < NUM_VOQ)"]
+reason = "the refresh counter wraps at NUM_VOQ, so the out-of-range arm of the read guard is never taken"
