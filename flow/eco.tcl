@@ -54,6 +54,7 @@ proc edit_iterm {block instance pin} {
 proc apply_edits {block edits} {
     set touched [dict create]
     set new_nets {}
+    set held {}
     foreach edit $edits {
         lassign $edit number verb first second third
         switch $verb {
@@ -74,8 +75,25 @@ proc apply_edits {block edits} {
             }
         }
     }
+    # Spare cells are dont_touch, and so may be the nets they are on. The mark
+    # is lifted for each edit and put back afterwards, so that later repair
+    # still leaves them alone.
     foreach edit $edits {
         lassign $edit number verb first second third
+        set objects {}
+        if {$verb ne "create_net"} {
+            set iterm [edit_iterm $block $first $second]
+            lappend objects [$iterm getInst] [$iterm getNet]
+        }
+        if {$verb eq "connect"} {
+            lappend objects [$block findNet $third]
+        }
+        foreach object $objects {
+            if {$object ne "NULL" && [$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend held $object
+            }
+        }
         switch $verb {
             create_net {
                 odb::dbNet_create $block $first
@@ -100,6 +118,9 @@ proc apply_edits {block edits} {
             }
         }
         puts "edit $number: $verb $first $second $third"
+    }
+    foreach object $held {
+        $object setDoNotTouch 1
     }
     return [dict keys $touched]
 }

@@ -153,8 +153,9 @@ set sram_clock_arrival  {u_match_table.* 260 * 320}
 
 # ----------------------------------------------------------------- eco
 # A metal-only patch may change M1 to M4 and their vias alone, so the masks
-# from V4 up are kept; the rerouted nets stay on the layers below.
-set eco_route_layers    M2-M4
+# from V4 up are kept. The rerouted nets keep to M2 and M3, because new M4
+# wire made the router slide a neighbour's V4 via out of its way.
+set eco_route_layers    M2-M3
 set eco_threads         4
 
 # ----------------------------------------------------------------- routing
