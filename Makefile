@@ -100,6 +100,7 @@ equiv-final: $(FLOW_DIR)/voqtx_final.v $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
 # Each partial run keeps its own folder
 signoff-ci:
 	signoff validate $(SIGNOFF_CONFIG)
+	signoff validate signoff/voqtx_eco.toml
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 
 early: $(SYNTH_DIR)/voqtx.v

@@ -199,12 +199,20 @@ spare-report: $(FLOW_DIR)/9_final.odb
 	cat $(FLOW_DIR)/reports/spare_report.txt
 	grep -q '^PASS spares' $(FLOW_DIR)/reports/spare_report.txt
 
+# The same check on the spare stage, before the clock tree
+check-spares: $(FLOW_DIR)/5_4_spares.odb
+	$(FLOW_ENV) SPARE_STAGE=5_4_spares SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_placed.txt $(PNR_RUN) \
+		flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_placed.log 2>&1 \
+		|| { tail -5 $(FLOW_LOG_DIR)/spare_report_placed.log; exit 1; }
+	grep -E '^(spare cells|PASS|FAIL)' $(FLOW_DIR)/reports/spare_report_placed.txt
+	grep -q '^PASS spares' $(FLOW_DIR)/reports/spare_report_placed.txt
+
 spare-report-case: $(FLOW_DIR)/5_3_place.odb
 	$(FLOW_ENV) SPARE_STAGE=5_3_place SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_case.txt $(PNR_RUN) \
 		flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_case.log 2>&1
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_case.txt
 
-.PHONY: spare-report spare-report-case
+.PHONY: spare-report spare-report-case check-spares
 
 # ----------------------------------------------------------------------------
 # Hold in a parent
@@ -239,8 +247,10 @@ flat-hold: $(FLOW_DIR)/voqtx_final.v
 # ----------------------------------------------------------------------------
 # Through the scan stitch and detailed placement: the placement checks and
 # their bad case, the floorplan checks and theirs, equivalence of the placed
-# netlist with the RTL, and sign-off's early checks of the placed DEF.
-flow-ci: check-place check-place-case check-floorplan check-floorplan-case equiv-place early-place
+# netlist with the RTL, sign-off's early checks of the placed DEF, and the
+# spare stage with its check and that check's bad case.
+flow-ci: check-place check-place-case check-floorplan check-floorplan-case equiv-place early-place \
+         check-spares spare-report-case
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
