@@ -48,11 +48,38 @@ foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} {
         lappend failures "$name is not dont_touch"
     }
-    # Tied pins: every input of a gate, a flop's D and a clock gate's ENA
+    # Tied pins: every input of a gate and a flop's D. A spare clock gate's
+    # enable comes from a reset synchronizer, through buffers at most.
     switch -glob $master {
         SDFH*   { set tied {D} }
-        ICG*    { set tied {ENA} }
+        ICG*    { set tied {} }
         default { set tied * }
+    }
+    if {[string match ICG* $master]} {
+        set source ""
+        set net [[$inst findITerm ENA] getNet]
+        for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                set source $driver
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        set from_reset 0
+        foreach {clock pattern} $spare_reset_sources {
+            if {$source ne "" && [string match $pattern [$source getName]]} {
+                set from_reset 1
+            }
+        }
+        if {!$from_reset} {
+            lappend failures "$name/ENA does not come from a reset synchronizer"
+        }
     }
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -67,7 +94,7 @@ foreach inst [$block getInsts] {
                       && ![string match spare_${island_label}_*_low [$net getName]]} {
                 lappend failures "$name/$pin is on [$net getName], not a tie net of its island"
             }
-        } elseif {$net ne "NULL" && $tied eq "*" && ![string match TIE* $master]} {
+        } elseif {$net ne "NULL" && $tied eq "*" && ![string match TIE* $master] } {
             lappend failures "$name/$pin drives [$net getName]"
         }
     }

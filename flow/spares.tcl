@@ -139,6 +139,27 @@ proc nearest_inst {insts x y} {
     return $best
 }
 
+# ---------------------------------------------------------------- gate enables
+
+# A spare clock gate's enable is the inverted output of its clock's reset
+# synchronizer, high only while the block is held in reset. The spare flops
+# then load their tied 0 in reset and stay still after it. A tied enable
+# would shut them too, but the timer then takes them as unclocked, and the
+# scan links after them as unconstrained, in every mode.
+set reset_nets [dict create]
+foreach {clock pattern} $spare_reset_sources {
+    set found ""
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            set found $inst
+        }
+    }
+    if {$found eq "" || [[$found findITerm QN] getNet] eq "NULL"} {
+        error "no reset synchronizer $pattern for the spare gates of $clock"
+    }
+    dict set reset_nets $clock [[$found findITerm QN] getNet]
+}
+
 # ---------------------------------------------------------------- kits
 
 proc add_spare {name master_name x y} {
@@ -173,13 +194,15 @@ foreach line [split [read $island_file] "\n"] {
     set prefix [format "spare_%02d" $index]
 
     # Spare flops share the island's clocks in proportion to the registers
-    # served, each clock that serves a tenth of them with one at least.
+    # served, each clock that serves a quarter of them with one at least.
+    # Host flops at islands that serve a tenth drew the host tree out to them
+    # and doubled it (62 to 113 buffers).
     set flops [expr {$kits * $spare_flops_per_kit}]
     set flop_clocks {}
     set shares {}
     foreach pair [split $clock_counts ,] {
         lassign [split $pair :] clock count
-        if {$count * 10 >= $served} {
+        if {$count * 4 >= $served} {
             lappend shares [list $clock [expr {max(1, round(double($flops) * $count / $served))}]]
         }
     }
@@ -222,7 +245,7 @@ foreach line [split [read $island_file] "\n"] {
                               [expr {$row_y - 2 * $row_height * $dbu}]]
                 set gated_net [odb::dbNet_create $block ${prefix}_${kit}_gate_${clock}_GCLK]
                 $gated_net setSigType CLOCK
-                [$gate findITerm ENA] connect $low_net
+                [$gate findITerm ENA] connect [dict get $reset_nets $clock]
                 [$gate findITerm SE] connect $test_mode
                 [$gate findITerm CLK] connect [[$block findBTerm $clock] getNet]
                 [$gate findITerm GCLK] connect $gated_net
