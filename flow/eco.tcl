@@ -8,6 +8,7 @@ set clock_tree_built 1
 set eco_edits  [setting_from_env ECO_EDITS ""]
 set eco_dir    [setting_from_env ECO_DIR build/eco]
 set eco_from   [setting_from_env ECO_FROM $flow_dir]
+set eco_route_layers [setting_from_env ECO_ROUTE_LAYERS $eco_route_layers]
 set report_dir $eco_dir/reports
 file mkdir $eco_dir $report_dir
 

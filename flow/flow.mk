@@ -265,6 +265,7 @@ ECO_EDITS      ?=
 ECO_FROM       ?= $(FLOW_DIR)
 ECO_DIR        ?= $(BUILD_DIR)/eco
 ECO_HELD       ?= M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
+ECO_ROUTE_LAYERS ?=
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 eco:
@@ -272,18 +273,20 @@ eco:
 	test -f $(ECO_FROM)/9_final.odb
 	rm -rf $(ECO_DIR)/logs $(ECO_DIR)/reports $(ECO_DIR)/9_final.odb $(ECO_DIR)/voqtx_final.*
 	mkdir -p $(ECO_DIR)/logs
-	$(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) ECO_FROM=$(ECO_FROM) ECO_DIR=$(ECO_DIR) $(PNR_RUN) flow/eco.tcl 2>&1 \
+	$(FLOW_ENV) ECO_EDITS=$(ECO_EDITS) ECO_FROM=$(ECO_FROM) ECO_DIR=$(ECO_DIR) ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+		$(PNR_RUN) flow/eco.tcl 2>&1 \
 		| tee $(ECO_DIR)/logs/eco.log
 	$(GDS_TOOL) -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(ECO_DIR)/voqtx_final.def \
 		-rd gds_file=$(ECO_DIR)/voqtx_final.gds -r flow/merge_gds.py 2>&1 | tee $(ECO_DIR)/logs/merge_gds.log
 	python3 flow/eco_layers.py $(ECO_FROM)/voqtx_final.def $(ECO_DIR)/voqtx_final.def --lef $(TECH_LEF) \
 		--hold "$(ECO_HELD)" --report $(ECO_DIR)/reports/eco_layers.rpt
 
-# The comparison must fail on a patched DEF with a moved M6 wire, a moved
-# M8 strap and a moved cell.
+# The comparison must fail on a copy of the release's DEF with a moved M6
+# wire, a moved M8 strap and a moved cell.
 eco-layers-case:
-	test -f $(ECO_DIR)/voqtx_final.def
-	python3 tests/cases/eco_layers_bad.py $(ECO_DIR)/voqtx_final.def $(ECO_DIR)/eco_layers_bad.def
+	test -f $(ECO_FROM)/voqtx_final.def
+	mkdir -p $(ECO_DIR)/logs
+	python3 tests/cases/eco_layers_bad.py $(ECO_FROM)/voqtx_final.def $(ECO_DIR)/eco_layers_bad.def
 	! python3 flow/eco_layers.py $(ECO_FROM)/voqtx_final.def $(ECO_DIR)/eco_layers_bad.def --lef $(TECH_LEF) \
 		--hold "$(ECO_HELD)" > $(ECO_DIR)/logs/eco_layers_case.log
 	cat $(ECO_DIR)/logs/eco_layers_case.log

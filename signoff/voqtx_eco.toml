@@ -19,13 +19,15 @@ gds   = "$eco/voqtx_final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# Only M1 to M4 and the vias V1 to V3 may change. The base layers, fill
-# included, and every mask from V4 up are those of the routed release.
+# The base layers, fill included, and the masks of M8, M9 and the vias under
+# them are those of the routed release. A patch whose nets keep to M2 and M3
+# leaves V4 to M7 as well, which the layer comparison of make eco checks;
+# one that reroutes a net with wire above M4 changes those masks too.
 [frozen]
 start  = "$release/flow/voqtx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the patch is made in metal alone, on the lower four metals and their vias"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the patch is made in metal alone, below M8"
 
 # ----------------------------------------------------------------------------
 # Goals

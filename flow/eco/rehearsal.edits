@@ -7,14 +7,15 @@
 
 # ---------------------------------------------------------------- clone of u_parser.head_valid
 # The register runs on the free core_clk tree and is reset through its D, so
-# the clone in island 42 is enabled by the kit's tie-high cell.
+# the clone in island 42 is enabled by the kit's tie-high cell. The gate's
+# enable leaves net11835, the buffered QN of the core reset synchronizer.
 create_net spare_42_0_high
 connect    spare_42_0_tiehi H spare_42_0_high
 disconnect spare_42_0_gate_core_clk ENA
 connect    spare_42_0_gate_core_clk ENA spare_42_0_high
 
 disconnect spare_42_0_flop_0 D
-connect    spare_42_0_flop_0 D net12115
+connect    spare_42_0_flop_0 D _076861_
 
 # Two of the register's four QN loads move to the clone. The clone's QN net
 # still feeds spare_42_0_flop_1 SI, so the scan chain is kept.
@@ -24,8 +25,8 @@ disconnect _094230_ A
 connect    _094230_ A spare_42_0_flop_0_QN
 
 # ---------------------------------------------------------------- hold buffer
-# Hold buffer in front of u_packer0.current_length[6] SI, at 11 ps of hold
-# at FF and 0.2 um from island 6
+# Hold buffer in front of u_packer0.current_length[6] SI, at 7.3 ps of hold
+# at FF and 0.8 um from island 6
 create_net spare_06_0_hb1xp67_1_Y
 disconnect spare_06_0_hb1xp67_1 A
 connect    spare_06_0_hb1xp67_1 A _014424_
