@@ -13,8 +13,8 @@ Mattoon-VOQTX integration notes
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
 interface, section 2.1). Every port is registered inside the block. The
-figures in this document come from run r16, the run of release 1.1 built
-from commit 4f05025, unless another run is named beside them.
+figures in this document come from run r18, the run of release 1.2 built
+from commit abae1cc, unless another run is named beside them.
 
 The block is signed off: ``make signoff`` from a clean checkout of that
 commit ended in SIGNOFF PASS, and every project check passed (Mattoon-VOQTX,
@@ -113,25 +113,26 @@ carries 1.5 mW and the fakeram7_64x28 0.3 mW on top of its Liberty power
 The worst drop of each rail is listed below.
 
 +------+----------------+-----------------------------+-----------------------------+
-| Rail | Block's share  | r10 (release 1.0)           | r16 (release 1.1)           |
+| Rail | Block's share  | r16 (release 1.1)           | r18 (release 1.2)           |
 +======+================+=============================+=============================+
-| VDD  | 2% at most     | 0.23% (1.58 mV)             | 0.27% (1.89 mV)             |
+| VDD  | 2% at most     | 0.27% (1.89 mV)             | 0.22% (1.55 mV)             |
 +------+----------------+-----------------------------+-----------------------------+
-| VSS  | 2% at most     | 0.23% (1.58 mV)             | 0.25% (1.78 mV)             |
+| VSS  | 2% at most     | 0.25% (1.78 mV)             | 0.23% (1.63 mV)             |
 +------+----------------+-----------------------------+-----------------------------+
 
-Both figures come from the ir check of each run's sign-off. In r16 the worst
-drop of both rails lies at a leaf buffer of the core_clk tree
-(clkbuf_leaf_0_core_clk, 112.86, 87.21 um on VDD); in r10 it lay at the
-matching table's SRAM near the north edge.
+Both figures come from the ir check of each run's sign-off. In r18 the worst
+drop lies near a leaf buffer of the core_clk tree in the centre of the die
+(clkbuf_leaf_0_core_clk, 85.05, 73.71 um on VDD).
 
-The power check of the r16 sign-off gives 19.12 mW for the block at the
+The power check of the r18 sign-off gives 19.14 mW for the block at the
 typical corner on the workload, of which 13.98 mW are in the nine SRAMs,
-the assumed 12.3 mW included, and 5.15 mW in the standard cells (6.75 mW in
-release 1.0). The project's idle power check of r16 gives the standard
-cells alone, without the SRAMs, at the typical corner, from its own
-simulation window. They draw 5.871 mW at full load and 0.702 mW in idle,
-which is 12.0% of full load against a limit of 15%.
+the assumed 12.3 mW included, and 5.16 mW in the standard cells (5.15 mW in
+release 1.1, 6.75 mW in release 1.0). The project's idle power check of r18
+gives the standard cells alone, without the SRAMs, at the typical corner,
+from its own simulation window. They draw 5.867 mW at full load and 0.879
+mW in idle, which is 14.98% of full load against a limit of 15%. The free
+clock trunk to the spare clock gates (section 8) accounts for most of the
+rise from 12.0% in release 1.1.
 
 1.5 Memories
 ------------
@@ -189,7 +190,7 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the Liberty views of r16 at the smallest input transition
+are read from the Liberty views of r18 at the smallest input transition
 (the clock tree path and minimum period of each clock pin). The shortest
 period includes the uncertainty and the derates.
 
@@ -197,17 +198,17 @@ period includes the uncertainty and the derates.
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1250 ps      | 10 ns      | SS     | 208 to 298 ps       | 1204 ps (estimate) |
+| core_clk | 1250 ps      | 10 ns      | SS     | 201 to 302 ps       | 1219 ps (estimate) |
 |          | (800 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 155 to 228 ps       | 906 ps             |
+|          |              |            | TT     | 151 to 226 ps       | 929 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 125 to 190 ps       | 762 ps (estimate)  |
+|          |              |            | FF     | 123 to 185 ps       | 776 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 108 to 135 ps       | 619 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 120 to 138 ps       | 672 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 81 to 102 ps        | 427 ps             |
+|          |              |            | TT     | 90 to 104 ps        | 458 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 65 to 84 ps         | 323 ps (estimate)  |
+|          |              |            | FF     | 73 to 85 ps         | 342 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
@@ -223,9 +224,10 @@ paths between the block's registers read the same within 0.2 ps, and
 registers behind input ports read up to 4.5 ps worse when the parent drives
 the clock port from a weak leaf (a BUFx4 60 um away, at SS). The margin
 covers that (Mattoon-VOQTX specification, section 4.1); a parent that
-drives the clock ports harder loses less. Sign-off of r16 reads a worst
-hold slack of 7.4 ps, at the fast corner, and the same layout flat behind
-the weak leaf reads 4.8 ps (Mattoon-VOQTX runs, record 2.19).
+drives the clock ports harder loses less. Sign-off of r18 reads a worst
+hold slack of 7.2 ps, at the fast corner. The flat measurement was made on
+the layout of release 1.1, whose worst hold of 7.4 ps read 4.8 ps behind the
+weak leaf (Mattoon-VOQTX runs, record 2.19); it was not repeated on r18.
 
 2.2 SRAM clocks
 ---------------
@@ -239,34 +241,40 @@ specification, section 8.2). The table below gives the arrival at each
 macro's clock pin, late at SS and early at FF, the worst setup slack of its
 address (with chip enable), write (data and write enable) and read paths at
 SS and FF, and the worst hold at its inputs at FF, from the final layout of
-r16 with sign-off's parasitics. Store reads have two cycles.
+r18 with sign-off's parasitics. Store reads have two cycles. The routed
+arrival must lie within 40 ps early to 20 ps late of the target for the
+stores, and within 20 ps either way for the matching table.
 
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
 | SRAM                             | Target  | Arrival (ps)  | Address       | Write         | Read          | Hold    |
 |                                  | at SS   | SS, FF        | setup (ps)    | setup (ps)    | setup (ps)    | FF (ps) |
 |                                  |         |               | SS, FF        | SS, FF        | SS, FF        |         |
 +==================================+=========+===============+===============+===============+===============+=========+
-| u_match_table.u_sram.u_macro     | 260 ps  | 260.1, 132.5  | 528.3, 828.9  | 549.0, 836.1  | 84.2, 492.7   | 42.3    |
+| u_match_table.u_sram.u_macro     | 260 ps  | 240.9, 125.8  | 584.7, 845.2  | 608.0, 853.3  | 41.3, 478.7   | 52.6    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b0_hi.u_macro    | 320 ps  | 305.0, 156.2  | 164.0, 584.2  | 317.2, 672.8  | 884.9, 931.2  | 24.9    |
+| u_relay_store.u_b0_hi.u_macro    | 320 ps  | 290.2, 153.1  | 159.6, 602.7  | 318.3, 676.1  | 880.9, 924.8  | 25.4    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b0_lo.u_macro    | 320 ps  | 288.7, 142.4  | 155.5, 576.0  | 310.5, 666.7  | 888.9, 942.0  | 20.9    |
+| u_relay_store.u_b0_lo.u_macro    | 320 ps  | 274.2, 139.5  | 153.5, 598.0  | 313.0, 671.2  | 893.4, 937.7  | 14.9    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b1_hi.u_macro    | 320 ps  | 306.4, 156.9  | 172.2, 581.4  | 260.7, 651.8  | 880.8, 929.6  | 23.6    |
+| u_relay_store.u_b1_hi.u_macro    | 320 ps  | 296.1, 156.1  | 195.3, 611.2  | 310.2, 677.4  | 872.4, 920.5  | 21.2    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b1_lo.u_macro    | 320 ps  | 295.4, 145.4  | 168.2, 575.1  | 257.8, 646.9  | 879.5, 937.4  | 22.6    |
+| u_relay_store.u_b1_lo.u_macro    | 320 ps  | 282.6, 142.9  | 188.8, 604.0  | 303.6, 669.3  | 884.7, 934.2  | 18.2    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b0_hi.u_macro      | 320 ps  | 309.1, 158.2  | 413.1, 765.9  | 492.4, 804.6  | 818.0, 905.0  | 25.8    |
+| u_voq_store.u_b0_hi.u_macro      | 320 ps  | 305.0, 158.7  | 474.0, 801.3  | 539.3, 836.3  | 812.3, 903.8  | 24.7    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b0_lo.u_macro      | 320 ps  | 305.2, 154.7  | 421.5, 773.9  | 500.8, 812.1  | 831.5, 911.9  | 21.8    |
+| u_voq_store.u_b0_lo.u_macro      | 320 ps  | 301.8, 155.8  | 485.0, 809.2  | 546.0, 842.5  | 840.8, 918.2  | 23.2    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b1_hi.u_macro      | 320 ps  | 305.2, 159.5  | 454.8, 792.4  | 503.1, 818.4  | 806.0, 894.0  | 32.5    |
+| u_voq_store.u_b1_hi.u_macro      | 320 ps  | 307.1, 160.0  | 497.4, 815.7  | 568.8, 849.6  | 807.8, 901.6  | 24.7    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b1_lo.u_macro      | 320 ps  | 301.3, 156.0  | 462.1, 799.0  | 510.4, 825.4  | 821.3, 901.3  | 19.6    |
+| u_voq_store.u_b1_lo.u_macro      | 320 ps  | 302.9, 156.4  | 504.4, 822.8  | 575.9, 856.3  | 839.1, 917.4  | 22.8    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
 
-In release 1.0 the stores were clocked at 440 to 510 ps at SS, one gate and
-one buffer after their registers, and 730 hold buffers stood on their pins.
+u_relay_store.u_b0_lo.u_macro arrives 45.8 ps early and misses its window
+by 5.8 ps; its paths keep 153.5 ps of address setup at SS and 14.9 ps of
+input hold at FF. The matching table arrives 19.1 ps early, and its read at
+SS has 41.3 ps, the block's worst setup path. In release 1.0 the stores
+were clocked at 440 to 510 ps at SS, one gate and one buffer after their
+registers, and 730 hold buffers stood on their pins.
 
 2.3 Crossings
 -------------
@@ -449,22 +457,20 @@ it reports 0.
 
 Full scan uses 16 chains. They are stitched by location after the first
 global placement and stitched again along the clock tree once it is built,
-leaf by leaf, so that a shift link crosses between clock leaves at 1,582 of
-the 20,858 links (Mattoon-VOQTX specification, section 8.4). Chains 0 to 13
+leaf by leaf, so that a shift link crosses between clock leaves at 1,573 of
+the 20,984 links (Mattoon-VOQTX specification, section 8.4). Chains 0 to 13
 shift on core_clk and chains 14 and 15 on host_clk, chain N from scan_in[N]
 to scan_out[N]. No chain mixes clocks, and none ends on the first stage of a
 synchronizer. The reset synchronizers are the only flip-flops off the
-chains. The chains hold 20,858 flip-flops, as listed below.
+chains. The chains hold 20,984 flip-flops, the 126 spare flip-flops of
+section 8 among them, as listed below.
 
 +------------------------+----------+--------+-------------------+
 | Chains                 | Clock    | Length | scan_out inverted |
 +========================+==========+========+===================+
-| 0, 2, 3, 4, 5, 8, 9,   | core_clk | 1406   | no                |
-| 11, 12, 13             |          |        |                   |
+| 0 to 13                | core_clk | 1415   | yes               |
 +------------------------+----------+--------+-------------------+
-| 1, 6, 7, 10            | core_clk | 1407   | yes               |
-+------------------------+----------+--------+-------------------+
-| 14, 15                 | host_clk | 585    | yes               |
+| 14, 15                 | host_clk | 587    | yes               |
 +------------------------+----------+--------+-------------------+
 
 The ASAP7 scan flip-flop has only an inverted output, so each flip-flop
@@ -475,7 +481,7 @@ it holds the inverse of the bit that entered the chain.
 
 In shift mode scan_en and test_mode are 1, and both clocks run at 10 ns
 (100 MHz). test_mode opens every clock gate and holds the synchronized
-resets released. A load of the longest chain takes 1407 shift cycles.
+resets released. A load of the longest chain takes 1415 shift cycles.
 
 7 Hand-off views
 ================
@@ -538,3 +544,31 @@ The SDC files are read from build/handoff as the working folder, because the
 mode files source constraints/voqtx.sdc. That file sources the sign-off
 command's SDC procedures (/opt/signoff/sdc.tcl), which set the port budgets
 against the mean clock arrival at the port registers.
+
+8 Spare cells
+=============
+
+The layout carries 1,431 spare cells (1.6% of placed cells) in 43 islands,
+so that a small change of the control logic can be made in metal alone on
+the base layers of the release (Mattoon-VOQTX specification, section 11).
+Every spare is named ``spare_<island>_<kit>_<kind>``, is marked dont_touch,
+and appears in both netlists of the hand-off. The spare gates' inputs are
+tied to their kit's TIELOx1 and their outputs are open; they have no effect
+on function or timing, and draw only their leakage. The spare clock gates'
+clock pins load the free clock trunk, which costs clock power in idle as
+under load (section 1.4).
+
+Each island's spare flip-flops (126 in all) sit behind a spare clock gate
+of their own, on the free tree of core_clk (four of them on host_clk, in
+two islands). The
+gate's enable is the inverted output of the clock's reset synchronizer, so
+the spares load their tied 0 while the block is held in reset and do not
+switch afterwards. They are in the scan chains like every other flip-flop,
+so the chain lengths of section 6 include them. Equivalence and gate
+simulation treat them as registers that drive only scan links.
+
+A parent needs no view of its own for the spares, and must not remove them
+when it flattens or optimises the block. A change that uses them is made by
+``make eco`` on the release's routed database and signed off with
+signoff/voqtx_eco.toml; its netlist, DEF, GDS and SPEF then replace the
+release's views.

@@ -404,7 +404,8 @@ leaves aim at a slew of 65 ps at the registers at SS, which leaves room
 under the limit of 60 ps at TT. The tree builder's own aim of 37.5 ps gave
 968 leaf buffers on core_clk and 1,205 tree buffers in all in release 1.0;
 at 65 ps release 1.1 has 583 leaf buffers on core_clk and 793 tree buffers,
-the trees behind the link-row group gates of section 8.3 included.
+the trees behind the link-row group gates of section 8.3 included. Release
+1.2 has 651, with the spare clock gates of section 11 on the free tree.
 
 8.2 SRAM clocks
 ---------------
@@ -429,6 +430,19 @@ at SS and late, are given below.
 |                              |             | (25 ps at SS in release 1.0), while the     |
 |                              |             | address has over 500 ps to spare.           |
 +------------------------------+-------------+---------------------------------------------+
+
+The arrival is set on the placement's estimate, and routing moves it. Each
+SRAM's routed arrival at SS must therefore lie within a window around its
+target: 40 ps early to 20 ps late for the stores, and 20 ps either way for
+the matching table. Early arrival costs address and write setup, which has
+at least 155 ps at SS on the stores and 500 ps on the table, so 40 ps early
+leaves over 100 ps. Late arrival costs the table's read, which has about
+80 ps at SS, and input hold at FF, which delay cells pay on the address and
+write paths (730 of them in release 1.0, at 120 to 190 ps late). 20 ps late
+keeps the table's read above 55 ps and the hold cost to a few cells a pin.
+The two macros of a bank pair share their gate, so they may differ by up to
+the window's width. ``make sram-clocks`` checks every macro against its
+window on the final layout.
 
 The registers around the stores are clocked at about 300 ps at SS. In
 release 1.0 the store SRAMs were clocked at 440 to 510 ps, one gate and one
@@ -487,7 +501,8 @@ then crosses between leaves only where a leaf ends, and mostly from a later
 to an earlier clock, which helps its hold. In release 1.0, 15,555 of the
 20,858 shift links crossed leaves and carried 5,247 hold buffers. The ASAP7
 scan flip-flop has only an inverted output, so the chains invert; the clock
-tree step records the final order.
+tree step records the final order. The spare flip-flops of section 11 are
+stitched into the chains like every other flip-flop.
 
 9 Power grid
 ============
@@ -605,3 +620,184 @@ The targets and where each is measured are listed below.
 | Outline                          | 3:2, from 54% starting    | own script in CI              |
 |                                  | utilization               |                               |
 +----------------------------------+---------------------------+-------------------------------+
+| SRAM clock arrival               | within the window of      | own script, final layout      |
+|                                  | section 8.2               |                               |
++----------------------------------+---------------------------+-------------------------------+
+| Spare cells                      | 1 to 2% of placed cells,  | own script, final layout      |
+|                                  | every control register    |                               |
+|                                  | within 25 um of an island |                               |
++----------------------------------+---------------------------+-------------------------------+
+
+11 Spare cells
+==============
+
+The layout carries spare cells in its base layers, so that a small change
+of the control logic after release can be made in metal alone. They stand
+in islands near the control registers, each island holding one or more
+kits of the mix below.
+
+11.1 Mix
+--------
+
+A kit holds the cells that a change of a few gates and a register or two
+needs in this library. Gates are of the main flavour (LVT), which most
+repaired logic uses. The library has no 2:1 multiplexer, so the select is
+an AO22x1 whose second select comes from one of the kit's inverters.
+
++----------------------+-----------+----------------------------------------------+
+| Cell                 | Per kit   | Use                                          |
++======================+===========+==============================================+
+| INVx1                | 3         | inversion, the select's complement, Q from   |
+|                      |           | a spare flip-flop's QN                       |
++----------------------+-----------+----------------------------------------------+
+| NAND2x1, NOR2x1      | 2 each    | decode and qualify                           |
++----------------------+-----------+----------------------------------------------+
+| AND2x2, OR2x2        | 1 each    | a term without inversion                     |
++----------------------+-----------+----------------------------------------------+
+| AOI21x1, OAI21x1,    | 1 each    | and-or terms of next-state logic             |
+| AOI22x1, OAI22x1     |           |                                              |
++----------------------+-----------+----------------------------------------------+
+| XOR2x2               | 1         | compare, parity, toggle                      |
++----------------------+-----------+----------------------------------------------+
+| AO22x1               | 1         | 2:1 select, and the hold select of a spare   |
+|                      |           | flip-flop                                    |
++----------------------+-----------+----------------------------------------------+
+| BUFx2                | 1         | a long or loaded wire                        |
++----------------------+-----------+----------------------------------------------+
+| HB1xp67 (RVT)        | 2         | hold, the cell that hold repair uses most    |
++----------------------+-----------+----------------------------------------------+
+| SDFHx1 (RVT)         | 2         | a register, the master of nearly all the     |
+|                      |           | design's flip-flops                          |
++----------------------+-----------+----------------------------------------------+
+| TIELOx1, TIEHIx1     | 1 each    | ties of the kit's inputs, and a constant for |
+|                      |           | a used spare                                 |
++----------------------+-----------+----------------------------------------------+
+
+An island also has a spare clock gate (ICGx2) for each clock of its spare
+flip-flops, described below. A kit has 22 cells and 2.5 um2.
+
+11.2 Spare flip-flops
+---------------------
+
+The spare flip-flops of an island are clocked through the island's spare
+clock gate, whose clock comes from the free tree of core_clk (or host_clk,
+where host registers make a quarter or more of those the island serves).
+The tree is built with the gates and flip-flops in place, so using a spare
+changes no clock wire. The gate's enable is the inverted output of its
+clock's reset synchronizer, which is high only while the block is held in
+reset: the spares load their tied 0 in reset and stay still after it. A
+gate with its enable tied low would keep them still too, but the timer
+then takes the spare flip-flops as unclocked in every mode, and the scan
+links after them as unconstrained (run r17). The gate's test enable is on
+test_mode like every other gate, so in shift mode the spares shift. Each
+spare flip-flop is in a scan chain, with D tied low, its scan enable on the
+nearest scan-enable net, and its place in the chain set by the clock tree
+stage. A used spare has its D rewired and keeps its scan links, so the
+chain stays whole.
+
+The control registers of the design have a synchronous reset and most sit
+behind clock gates. A used spare takes them as follows.
+
+- Clock gating: the island gate's enable is rewired from the reset to the
+  enable of the register group that the spare joins, or to the tie-high
+  cell for a register that runs on every edge. Where the spares of one
+  island need different enables, the gate is opened and each spare holds
+  its value through an AO22x1 select (D = EN ? next : Q, Q from an
+  inverter on QN).
+- Reset: the next state is ANDed with the inverted core_reset (or the host
+  reset) from the reset synchronizer, by a NOR2x1 of the reset and the
+  inverted next state, or an AND2x2 and an inverter.
+
+11.3 Ties and keeping
+---------------------
+
+Every input of a spare gate and each spare flip-flop's D is tied to its
+kit's TIELOx1, which is shared by the kit's cells. Outputs are open, but
+for the spare flip-flops' scan links. Every spare is marked dont_touch when it is placed, so
+repair can neither size, buffer nor remove it, and the clock tree stage
+lifts the mark only while it restitches the chains. ``make spare-report``
+lists the spares on the final layout, and fails if a spare is missing from
+a tie, drives a net it should not, has lost its mark, or if a spare clock
+gate's enable does not come from a reset synchronizer.
+
+11.4 Count and spread
+---------------------
+
+The islands are chosen after detailed placement from the places of the
+registers of the control units: the parser with its configuration
+registers, the slot decision, the rack tables, the ranker, the four packers,
+both queue managers and the host front end (20,592 registers). Candidate
+sites lie on a 2 um grid outside the macros, their halos and the bank
+channels. The site that reaches the most registers within 25 um
+(Manhattan) is taken first, and so on until every register is reached. Each
+island then serves its nearest registers and gets one kit for each 450 of
+them, three at most, so dense control logic has more spares.
+
+The reach sets the count. At 25 um the plan gives 43 islands with 63 kits
+(1,431 cells with the 45 spare clock gates, 1.6% of placed cells), and a control register
+lies 14 um from its island on average. At 18 um the plan would need 79
+islands and 90 kits, and at 15 um 115 islands and 116 kits (about 2.9% of
+placed cells).
+
+11.5 Cost
+---------
+
+The cost of the spares, from the release run r18 against release 1.1
+(r16), is given below. Power is sign-off's, at TT on the workload; the idle
+ratio is the project's own check.
+
++------------------------------+--------------+--------------+---------------------------+
+| Figure                       | r16          | r18          | Of which the spares       |
++==============================+==============+==============+===========================+
+| Placed cells                 | 89,871       | 91,521       | 1,431                     |
++------------------------------+--------------+--------------+---------------------------+
+| Cell area                    | 15,452 um2   | 15,603 um2   | 168.6 um2                 |
++------------------------------+--------------+--------------+---------------------------+
+| Standard-cell leakage        | 149.8 uW     | 148.8 uW     | 1.1 uW                    |
++------------------------------+--------------+--------------+---------------------------+
+| Clock tree buffers, power    | 802, 1.58 mW | 660, 1.63 mW | spare gates 0.016 mW      |
++------------------------------+--------------+--------------+---------------------------+
+| Standard-cell power          | 5.15 mW      | 5.16 mW      | 0.017 mW                  |
++------------------------------+--------------+--------------+---------------------------+
+| Idle ratio                   | 12.0%        | 15.0%        |                           |
++------------------------------+--------------+--------------+---------------------------+
+
+The spares themselves draw little, because only their gates' clock pins
+switch. The clock tree to those 45 gates extends the free trunk to every
+island, and the free trunk is the part of the tree that runs in idle: idle
+clock power rose from 0.38 to 0.54 mW in the own check, while full load
+stayed at 5.87 mW, so the idle ratio rose to 14.98% against its limit of
+15%. The tree builder's result also moves with the small displacements
+that the islands cause, by up to 400 buffers between trial layouts, which
+is why the tree has fewer buffers than in release 1.1.
+
+11.6 Metal-only changes
+-----------------------
+
+A change after release is made in metal alone on the spares, by the ECO
+stage (``make eco``), which takes the routed database of the release and a
+file of edits: nets to create, pins to disconnect and pins to connect.
+Every edit is checked before the first is made, and no cell may be added,
+removed, moved or resized. The stage removes the fill, routes again
+incrementally only the nets whose pins changed, fills again, and writes a
+new database, DEF, GDS, netlist and SPEF. By default the rerouted nets keep
+to M2 and M3, so that the masks from V4 up stay those of the release; with
+M4 open the router moved a neighbour's V4 via aside. Each touched net is
+routed again as a whole, so a net whose old wire reached M5 or above loses
+it, and the stage warns of it. Such a patch routes on M2 to M7
+(``ECO_ROUTE_LAYERS``) and holds fewer masks (``ECO_HELD``). A comparison of
+the two DEFs lists the masks that changed and fails if a held mask or the
+base layers changed.
+
+Using a spare flip-flop is such a patch. Its gate's enable hangs on the
+reset synchronizer's net, which crosses the die on M5 to M7, so moving the
+enable to the tie-high cell routes that net again and changes V4 to M7
+(run r19). An enable of its own at each gate, an OR of the reset and a tie
+that a patch can move, would keep the change below V4; it is left to the
+next release of the layout.
+
+The patch is signed off with its own configuration (signoff/voqtx_eco.toml),
+which holds the ports, pins, pin order, outline, placement, base layers
+(fill included) and clock tree of the release's DEF, and M8, M9 and the vias
+under them. A change of function also names the netlist of its
+resynthesized RTL there, so that equivalence compares with it.
