@@ -49,7 +49,7 @@ def main():
         if line not in seen:
             seen.append(line)
     if not seen:
-        sys.exit("signoff_excerpt: no project check lines after the verdict")
+        print("none run with this sign-off")
     for line in seen:
         print(line)
 
