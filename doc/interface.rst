@@ -172,6 +172,10 @@ is ignored. A new value is used from the next slot decision on.
 | 2      | spray_threshold | 17:0  | 16    | least VOQ backlog, in cells, that may   |
 |        |                 |       |       | be sprayed                              |
 +--------+-----------------+-------+-------+-----------------------------------------+
+| 3      | uplink_off      | 3:0   | 0     | bit u set takes uplink u out of service |
+|        |                 |       |       | (section 3.5); bits above 3 of the      |
+|        |                 |       |       | value are ignored                       |
++--------+-----------------+-------+-------+-----------------------------------------+
 
 3.2 Matching table
 ------------------
@@ -218,8 +222,10 @@ next serves its queue.
 -----------------
 
 Each accepted strobe starts a slot, which lasts until the next accepted
-strobe. The slot index selects the matching-table entry. For uplink u with
-field (valid, peer p):
+strobe. The slot index selects the matching-table entry. A field counts as
+valid only if its valid bit is set and bit u of uplink_off is clear for its
+uplink u: the field of an uplink that is out of service is taken as not
+valid in every rule below. For uplink u with field (valid, peer p):
 
 - The uplink is idle for the slot if the field is not valid, if p is the own
   rack, if p is ``NUM_VOQ`` or more, or if p also stands in a valid field of
@@ -244,6 +250,11 @@ field (valid, peer p):
   within those quotas.
 - VOQs of equal depth may stand in the ranking in either order.
 
+Taking an uplink out of service therefore leaves it idle for the slot, frees
+its peer for spraying by the other uplinks, lets a higher-numbered uplink of
+the same entry with the same peer serve that peer, and takes the uplink out
+of the active set a0 < a1 < ... of the spray rule.
+
 The backlogs and the ranking are read in the first cycles of the slot
 (section 4.2). Descriptors that arrive later wait for a later slot that
 serves their queue. The ranking may be a few hundred cycles older than the
@@ -259,6 +270,35 @@ in a cycle in which rx_relay_ready is low. Every other packet may be sent at
 any time, so configuration and offers always pass. A relay descriptor that
 is sent against this rule is held in the parser with rx_ready low until the
 store has room.
+
+3.7 Taking an uplink out of service
+-----------------------------------
+
+An uplink whose transceiver or rotor-switch port is down is taken out of
+service by a register write to uplink_off (register 3) with its bit set, and
+brought back by a write with the bit clear. The register holds all four bits:
+software keeps a copy, sets or clears one bit in it and writes the whole
+value. Core reset clears the register, so every uplink is in service after
+reset.
+
+- When the change is seen: the write acts like any register write (section 5).
+  A slot whose edge 0 is at w - 3 or earlier, for a write packet that ends at
+  edge w, is decided with the old value, and one whose edge 0 is at w + 5 or
+  later with the new value; in between, either. The write never cuts a slot
+  short: the slot in progress keeps its decision, and an uplink taken out
+  sends the rest of that slot's cells. To be sure that no more cells leave on
+  an uplink, wait for the end of the first slot that starts five or more
+  core_clk edges after the write.
+- What stays: nothing is dropped. The queues, backlogs and credits of the
+  off uplink's peers are unchanged; their descriptors wait until a slot
+  connects the peer through an uplink in service, and are then sent in queue
+  order. Relay descriptors for that peer wait in the same way. While an
+  uplink is out of service, its peer of the slot counts as no peer of the
+  entry, so the other uplinks may spray its VOQ.
+- Bringing it back: clear the bit. The next slot decision that sees the new
+  value uses the uplink's field again; queued cells of its peer go out from
+  the head of their queues.
+- With all four bits set, slots are still accepted and nothing is sent.
 
 4 Timing of the ports
 =====================

@@ -89,6 +89,7 @@ module voqtx
   logic [RACK_BITS-1:0]     own_rack;
   logic [QUOTA_BITS-1:0]    slot_cells;
   logic [BACKLOG_BITS-1:0]  spray_threshold;
+  logic [UPLINKS-1:0]       uplink_off;
   logic                     offer_valid;
   logic [RACK_BITS-1:0]     offer_peer;
   logic [CREDIT_BITS-1:0]   offer_credit;
@@ -114,6 +115,7 @@ module voqtx
     .own_rack          (own_rack),
     .slot_cells        (slot_cells),
     .spray_threshold   (spray_threshold),
+    .uplink_off        (uplink_off),
     .offer_valid       (offer_valid),
     .offer_peer        (offer_peer),
     .offer_credit      (offer_credit),
@@ -131,6 +133,7 @@ module voqtx
     .clk         (core_clk),
     .reset       (core_reset),
     .test_mode   (test_mode),
+    .uplink_off  (uplink_off),
     .read_enable (table_read_enable),
     .read_index  (table_read_index),
     .read_entry  (table_read_entry),

@@ -6,6 +6,7 @@ module voqtx_match_table (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_mode,
+  input  logic [3:0]  uplink_off,
   input  logic        read_enable,
   input  logic [5:0]  read_index,
   output logic [27:0] read_entry,
@@ -70,6 +71,22 @@ module voqtx_match_table (
     end
   end
 
-  assign read_entry = macro_data & {28{read_written}};
+  // Each uplink's field counts only while its uplink is in service. The
+  // uplink-off bit joins the written flag, which comes from a register, and
+  // not the macro's read data, which is the late side of these gates.
+  logic [3:0] field_written;
+
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      field_written[u] = read_written & ~uplink_off[u];
+    end
+  end
+
+  always_comb begin
+    read_entry = macro_data & {28{read_written}};
+    for (int u = 0; u < 4; u++) begin
+      read_entry[7*u+6] = macro_data[7*u+6] & field_written[u];
+    end
+  end
 
 endmodule

@@ -20,6 +20,7 @@ module voqtx_parser (
   output logic [5:0]   own_rack,
   output logic [10:0]  slot_cells,
   output logic [17:0]  spray_threshold,
+  output logic [3:0]   uplink_off,
   output logic         offer_valid,
   output logic [5:0]   offer_peer,
   output logic [15:0]  offer_credit,
@@ -36,6 +37,7 @@ module voqtx_parser (
   localparam logic [3:0] REGISTER_OWN_RACK        = 4'd0;
   localparam logic [3:0] REGISTER_SLOT_CELLS      = 4'd1;
   localparam logic [3:0] REGISTER_SPRAY_THRESHOLD = 4'd2;
+  localparam logic [3:0] REGISTER_UPLINK_OFF      = 4'd3;
 
   logic        ready_q;
   logic        relay_ready_q;
@@ -206,6 +208,28 @@ module voqtx_parser (
       if (head_data[51:48] == REGISTER_SPRAY_THRESHOLD) begin
         spray_threshold <= head_data[17:0];
       end
+    end
+  end
+
+  // Uplink-off register, added in metal on spare cells of the layout: its own
+  // clock gate opens only on its write and in reset.
+  logic uplink_off_write;
+  logic uplink_off_clk;
+
+  assign uplink_off_write = pop & is_register & (head_data[51:48] == REGISTER_UPLINK_OFF);
+
+  voqtx_clock_gate u_uplink_off_gate (
+    .clk       (clk),
+    .enable    (uplink_off_write | reset),
+    .test_mode (test_mode),
+    .gated_clk (uplink_off_clk)
+  );
+
+  always_ff @(posedge uplink_off_clk) begin
+    if (reset) begin
+      uplink_off <= '0;
+    end else begin
+      uplink_off <= head_data[3:0];
     end
   end
 
