@@ -801,3 +801,121 @@ which holds the ports, pins, pin order, outline, placement, base layers
 (fill included) and clock tree of the release's DEF, and M8, M9 and the vias
 under them. A change of function also names the netlist of its
 resynthesized RTL there, so that equivalence compares with it.
+
+12 Uplink-off register
+======================
+
+Release 1.3 adds configuration register 3, uplink_off, which takes uplinks
+out of service (interface, sections 3.1, 3.5 and 3.7). It is made in metal
+alone on the spare cells of release 1.2, whose base layers, placement,
+clock tree and M8 and M9 stay as they are.
+
+12.1 Function
+-------------
+
+Bit u of uplink_off set makes the field of uplink u count as not valid in
+every rule of the slot decision: the uplink is idle, its peer is no peer of
+the entry, a higher uplink with the same peer serves it, and the active set
+of the spray rule is taken without it. The register is written like the
+others, with the same window (interface, section 5), and core reset clears
+it. Bits above 3 of a written value are ignored.
+
+12.2 Patch point
+----------------
+
+In the RTL the matching table qualifies each uplink's valid bit, bit 7u+6
+of the entry, with the written flag and the inverse of uplink_off[u]. The
+slot decision reads the qualified entry unchanged, so every rule of section
+12.1 follows from the one bit.
+
+In the layout of release 1.2 each valid bit is one AND2 of the macro's read
+data (rd_out[7u+6]) and the registered written flag (read_written), in front
+of the edge-2 registers of the slot decision. The design's worst setup path
+at SS ends there too (rd_out[11] to s2_candidate_place[61], +50.8 ps at
+sign-off in run r18). On r18's database, the router's timer gives these
+slacks at SS through the AND2s:
+
++----------+-----------------+-------------------------+---------------------------+
+| Uplink   | AND2 instance   | Through the read data   | Through the written flag  |
++==========+=================+=========================+===========================+
+| 0        | _098215_        | +9.6 ps                 | +135.7 ps                 |
++----------+-----------------+-------------------------+---------------------------+
+| 1        | _098102_        | +3.3 ps                 | +129.7 ps                 |
++----------+-----------------+-------------------------+---------------------------+
+| 2        | _086021_        | +43.1 ps                | +178.9 ps                 |
++----------+-----------------+-------------------------+---------------------------+
+| 3        | _097150_        | +20.7 ps                | +156.2 ps                 |
++----------+-----------------+-------------------------+---------------------------+
+
+The qualification is therefore made before the edge-2 registers, on the
+written-flag side: each AND2's read_written input moves to
+read_written & ~uplink_off[u], and the macro's read data path keeps its
+wire and gates. Qualifying after the edge-2 registers was rejected, because
+the active ranks, the spray candidates and their places are computed from
+the valid bits before those registers and would all have to be computed
+again. The new gate and its wire cost the written-flag side about 30 to 40
+ps, within its 130 ps.
+
+The nearest spare islands are island 42 (121.2, 154.4 um) and island 18
+(120.7, 139.3 um), each with one kit and one spare gate on core_clk. They lie
+13 to 16 um from the four AND2s and 2 to 12 um from the parser's head
+register, whose bits 3:0 and 51:48 the write needs. Uplinks 0 and 3 take
+island 42, uplinks 1 and 2 island 18.
+
+12.3 Spare cells used
+---------------------
+
+The new register bits are the spare flip-flops of the two islands. Both
+islands' gates are enabled by the new enable, which is high on the
+register's write and in reset, so the four bits are clocked only then. The
+data input is head_data[u] & ~reset, so reset loads 0. The write decode is
+made from the parser's own register-write term, which already contains the
+packet type and the reset.
+
++------------------------------+--------+---------------------------------------------+
+| Instance                     | Island | Function in the patch                       |
++==============================+========+=============================================+
+| spare_42_0_nand2x1_0         | 42     | ~(register write & head_data[49])           |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_nand2x1_1         | 42     | ~(~head_data[50] & ~head_data[51])          |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_or2x2_0           | 42     | write decode without bit 48, inverted       |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_invx1_2           | 42     | ~reset                                      |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_oai21x1_0         | 42     | gate enable: reset or write of register 3   |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_gate_core_clk     | 42     | clock gate of bits 0 and 3                  |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_gate_core_clk     | 18     | clock gate of bits 1 and 2                  |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_flop_0            | 42     | uplink_off[0]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_flop_0            | 18     | uplink_off[1]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_flop_1            | 18     | uplink_off[2]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_flop_1            | 42     | uplink_off[3]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_aoi21x1_0         | 42     | D of bit 0: head_data[0] & ~reset           |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_aoi21x1_0         | 18     | D of bit 1                                  |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_aoi22x1_0         | 18     | D of bit 2                                  |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_aoi22x1_0         | 42     | D of bit 3                                  |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_invx1_0, _1       | 42     | uplink_off[0], [3] from the flops' QN       |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_invx1_0, _1       | 18     | uplink_off[1], [2] from the flops' QN       |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_nor2x1_0, _1      | 42     | read_written & ~uplink_off[0], [3]          |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_nor2x1_0, _1      | 18     | read_written & ~uplink_off[1], [2]          |
++------------------------------+--------+---------------------------------------------+
+
+That is 23 of the 1,431 spares. The AOI21 and AOI22 have their A inputs
+joined on one net, which makes them NOR2s; the kit's two NOR2s go to the
+qualification, where the written flag enters inverted (its register's QN).
+The spare flip-flops keep their scan links, so the chains and their length
+stay those of release 1.2.
