@@ -35,6 +35,7 @@ SYNTH_RUN      = $(SYNTH_ENV) $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/synth.run.
 EQUIV_JOB      = tools/eqcheck/make_job.sh
 EQUIV_ENV      = SYNTH_TOOL=$(SYNTH_TOOL) RTL_FILES="$(RTL_FILES)" NUM_VOQ=$(NUM_VOQ)
 EQUIV_RUN      = cd $(EQUIV_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
+PATCH_EQUIV_JOB = tools/eqcheck/make_patch_job.sh
 
 # ----------------------------------------------------------------------------
 # Simulation

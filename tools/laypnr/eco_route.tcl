@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl : layers of the nets that an ECO routes again
+# eco_route.tcl : layers of the nets that an ECO routes
 # ----------------------------------------------------------------------------
 
-set_net_routing -layers $::eco_route_layers [get_nets $::eco_nets]
+set_net_routing -layers $::eco_route_layers [get_nets $::eco_layer_nets]
