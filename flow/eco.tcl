@@ -9,12 +9,15 @@ set eco_edits  [setting_from_env ECO_EDITS ""]
 set eco_dir    [setting_from_env ECO_DIR build/eco]
 set eco_from   [setting_from_env ECO_FROM $flow_dir]
 set eco_route_layers [setting_from_env ECO_ROUTE_LAYERS $eco_route_layers]
+set eco_stage  [setting_from_env ECO_STAGE route]
+set eco_split  [setting_from_env ECO_SPLIT 1]
 set report_dir $eco_dir/reports
 file mkdir $eco_dir $report_dir
 
 # ---------------------------------------------------------------- edits
 
-# One edit a line: create_net NET, disconnect INST PIN, connect INST PIN NET.
+# One edit a line: create_net NET, disconnect INST PIN [NET], connect INST PIN
+# NET. A disconnect that names a net fails unless the pin is on that net.
 # Only connections change, so every cell keeps its master and place.
 proc read_edits {path} {
     set edits {}
@@ -27,9 +30,9 @@ proc read_edits {path} {
             continue
         }
         set words [regexp -all -inline {\S+} $line]
-        set arity [dict create create_net 2 disconnect 3 connect 4]
+        set arity [dict create create_net {2} disconnect {3 4} connect {4}]
         set verb [lindex $words 0]
-        if {![dict exists $arity $verb] || [llength $words] != [dict get $arity $verb]} {
+        if {![dict exists $arity $verb] || [llength $words] ni [dict get $arity $verb]} {
             close $file
             error "$path:$number: not an edit: $line"
         }
@@ -66,7 +69,11 @@ proc apply_edits {block edits} {
                 lappend new_nets $first
             }
             disconnect {
-                edit_iterm $block $first $second
+                set iterm [edit_iterm $block $first $second]
+                if {$third ne "" && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $third)} {
+                    set actual [expr {[$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+                    error "edit line $number: $first/$second is on $actual, not $third"
+                }
             }
             connect {
                 edit_iterm $block $first $second
@@ -190,6 +197,16 @@ set block [ord::get_db_block]
 set cells_before [cell_places $block]
 set fill_before  [fill_count $block]
 
+# ---------------------------------------------------------------- patched netlist
+
+# The netlist step stops here, so that equivalence can judge the patch
+# before anything is routed.
+if {$eco_stage eq "netlist"} {
+    apply_edits $block $edits
+    write_verilog $eco_dir/voqtx_patched.v
+    exit 0
+}
+
 # Timing of the release on its own extraction
 foreach corner [dict keys $corner_suffix] {
     read_spef -corner $corner $eco_from/voqtx_final.spef
@@ -199,17 +216,54 @@ report_stage eco_start
 # ---------------------------------------------------------------- edit and route
 
 remove_fillers
+
+# Edits between routed nets are made before the incremental session, so that
+# the global router keeps those nets' guides and the detailed router mends
+# their wire where it meets the new pins; edits that involve a new net are
+# made within the session, which routes the new nets.
+set new_names {}
+foreach edit $edits {
+    if {[lindex $edit 1] eq "create_net"} {
+        lappend new_names [lindex $edit 2]
+    }
+}
+set early_edits {}
+set late_edits  {}
+foreach edit $edits {
+    lassign $edit number verb first second third
+    if {$eco_split && ($verb eq "disconnect" || ($verb eq "connect" && $third ni $new_names))} {
+        lappend early_edits $edit
+    } else {
+        lappend late_edits $edit
+    }
+}
+set early_nets [apply_edits $block $early_edits]
 global_route -start_incremental
 
-# Each net whose pins change is routed again as a whole. Where its old wire
-# reached above the ECO layers, that wire goes, and those masks change.
+# A net that the edits create is routed on the ECO layers. A net that was
+# routed keeps its wire: the router takes off the part that led to a pin that
+# left it and joins a new pin to the nearest wire that stays, so its upper
+# layers stay as they were unless a new pin is reached from them.
 set tech      [ord::get_db_tech]
+set new_nets  {}
+foreach edit $edits {
+    if {[lindex $edit 1] eq "create_net"} {
+        lappend new_nets [lindex $edit 2]
+    }
+}
+# A routed net whose wire lies on the ECO layers already is held to them too,
+# so that its new pins are not reached from above.
 set top_level [[$tech findLayer [lindex [split $eco_route_layers -] end]] getRoutingLevel]
-set eco_nets  [apply_edits $block $edits]
+set eco_nets  [lsort -unique [concat $early_nets [apply_edits $block $late_edits]]]
+set low_nets  {}
+set kept_nets {}
 foreach name $eco_nets {
-    set net [$block findNet $name]
+    if {$name in $new_nets} {
+        continue
+    }
+    set layers [lsort [wire_layers [$block findNet $name]]]
     set above {}
-    foreach layer_name [lsort [wire_layers $net]] {
+    foreach layer_name $layers {
         set layer [$tech findLayer $layer_name]
         if {[$layer getType] eq "CUT"} {
             set layer [$layer getUpperLayer]
@@ -218,15 +272,15 @@ foreach name $eco_nets {
             lappend above $layer_name
         }
     }
-    if {[llength $above] > 0} {
-        puts "warning: net $name has wire on $above, which routing it again removes"
+    if {[llength $above] == 0} {
+        lappend low_nets $name
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    lappend kept_nets "$name ([join $layers ,])"
 }
-puts "nets to route again: [llength $eco_nets]: $eco_nets"
+puts "nets routed anew: [llength $new_nets]: $new_nets"
+puts "routed nets with changed pins: [llength $kept_nets]: $kept_nets"
+puts "of these, held to $eco_route_layers: [llength $low_nets]: $low_nets"
+set eco_layer_nets [concat $new_nets $low_nets]
 run_hook eco_route
 
 global_route -end_incremental

@@ -173,15 +173,17 @@ early-place: $(FLOW_DIR)/5_3_place.odb
 # ----------------------------------------------------------------------------
 # Clock arrival of each SRAM and the slack of its address, write and read
 # paths at SS and FF, on sign-off's parasitics where they exist.
+SRAM_SIGNOFF   ?= $(BUILD_DIR)/signoff/voqtx
+
 sram-clocks: $(FLOW_DIR)/9_final.odb
-	$(FLOW_ENV) SRAM_SIGNOFF=$(BUILD_DIR)/signoff/voqtx $(PNR_RUN) flow/sram_clocks.tcl \
+	$(FLOW_ENV) SRAM_SIGNOFF=$(SRAM_SIGNOFF) $(PNR_RUN) flow/sram_clocks.tcl \
 		> $(FLOW_LOG_DIR)/sram_clocks.log 2>&1 || { tail -5 $(FLOW_LOG_DIR)/sram_clocks.log; exit 1; }
 	cat $(FLOW_DIR)/reports/sram_clocks.txt
 	grep -q '^PASS sram_clock_window' $(FLOW_DIR)/reports/sram_clocks.txt
 
 # The window check must fail where the window is shut.
 sram-clocks-case: $(FLOW_DIR)/9_final.odb
-	$(FLOW_ENV) SRAM_SIGNOFF=$(BUILD_DIR)/signoff/voqtx SRAM_CLOCK_WINDOW="* 0 0" $(PNR_RUN) flow/sram_clocks.tcl \
+	$(FLOW_ENV) SRAM_SIGNOFF=$(SRAM_SIGNOFF) SRAM_CLOCK_WINDOW="* 0 0" $(PNR_RUN) flow/sram_clocks.tcl \
 		> $(FLOW_LOG_DIR)/sram_clocks_case.log 2>&1 || { tail -5 $(FLOW_LOG_DIR)/sram_clocks_case.log; exit 1; }
 	grep '^FAIL sram_clock_window' $(FLOW_DIR)/reports/sram_clocks.txt
 
@@ -193,8 +195,11 @@ sram-clocks-case: $(FLOW_DIR)/9_final.odb
 # Count by master and island, reach from the control registers, and the ties
 # of every spare, on the final layout. The check must fail on the placed
 # stage, which has no spares yet.
+# On a patched layout, SPARE_USED names the patch's edit file.
+SPARE_USED     ?=
+
 spare-report: $(FLOW_DIR)/9_final.odb
-	$(FLOW_ENV) $(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report.log 2>&1 \
+	$(FLOW_ENV) SPARE_USED=$(SPARE_USED) $(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report.log 2>&1 \
 		|| { tail -5 $(FLOW_LOG_DIR)/spare_report.log; exit 1; }
 	cat $(FLOW_DIR)/reports/spare_report.txt
 	grep -q '^PASS spares' $(FLOW_DIR)/reports/spare_report.txt
@@ -212,7 +217,17 @@ spare-report-case: $(FLOW_DIR)/5_3_place.odb
 		flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_case.log 2>&1
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_case.txt
 
-.PHONY: spare-report spare-report-case check-spares
+# On a patched layout the check must fail when the edit file leaves out a
+# used spare, which then counts as a spare that lost its tie.
+spare-report-eco-case: $(FLOW_DIR)/9_final.odb
+	test -f "$(SPARE_USED)"
+	grep -v 'spare_18_0_aoi22x1_0' $(SPARE_USED) > $(FLOW_DIR)/reports/spare_used_case.edits
+	$(FLOW_ENV) SPARE_USED=$(FLOW_DIR)/reports/spare_used_case.edits SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_eco_case.txt \
+		$(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_eco_case.log 2>&1
+	grep -E '^  spare_18_0_aoi22x1_0/(A1|Y) ' $(FLOW_DIR)/reports/spare_report_eco_case.txt
+	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_eco_case.txt
+
+.PHONY: spare-report spare-report-case spare-report-eco-case check-spares
 
 # ----------------------------------------------------------------------------
 # Hold in a parent
@@ -266,7 +281,42 @@ ECO_FROM       ?= $(FLOW_DIR)
 ECO_DIR        ?= $(BUILD_DIR)/eco
 ECO_HELD       ?= M5 M6 M7 M8 M9 V4 V5 V6 V7 V8
 ECO_ROUTE_LAYERS ?=
+ECO_REGISTERS  ?= $(wildcard $(basename $(ECO_EDITS)).registers)
 TECH_LEF       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# The patched netlist comes first, from the same edits, with nothing routed.
+eco-netlist:
+	test -f "$(ECO_EDITS)" || { echo "ECO_EDITS must name a file of edits" >&2; exit 1; }
+	test -f $(ECO_FROM)/9_final.odb
+	rm -f $(ECO_DIR)/voqtx_patched.v
+	mkdir -p $(ECO_DIR)/logs
+	$(FLOW_ENV) ECO_STAGE=netlist ECO_EDITS=$(ECO_EDITS) ECO_FROM=$(ECO_FROM) ECO_DIR=$(ECO_DIR) \
+		$(PNR_RUN) flow/eco.tcl > $(ECO_DIR)/logs/eco_netlist.log 2>&1 \
+		|| { tail -20 $(ECO_DIR)/logs/eco_netlist.log; exit 1; }
+	test -s $(ECO_DIR)/voqtx_patched.v
+
+# Equivalence of the patched netlist with the synthesized netlist of the RTL
+# that the patch implements, before routing.
+ECO_EQUIV_DIR   = $(abspath $(shell realpath -m $(ECO_DIR)))/equiv
+eco-equiv: eco-netlist $(SYNTH_DIR)/voqtx.v
+	$(PATCH_EQUIV_JOB) $(SYNTH_DIR)/voqtx.v $(PLATFORM_DIR) "$(SYNTH_VT)" $(ECO_EQUIV_DIR) $(ECO_DIR)/voqtx_patched.v \
+		$(ECO_REGISTERS)
+	cd $(ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
+
+# The proof must fail on a patch whose qualification of uplinks 0 and 1 is
+# swapped.
+eco-equiv-case: $(SYNTH_DIR)/voqtx.v
+	test -f "$(ECO_EDITS)"
+	mkdir -p $(ECO_DIR)/case
+	sed -e 's/^connect    _098215_ A uplink_written_0$$/connect    _098215_ A uplink_written_1/' \
+	    -e 's/^connect    _098102_ A uplink_written_1$$/connect    _098102_ A uplink_written_0/' \
+	    $(ECO_EDITS) > $(ECO_DIR)/case/swapped.edits
+	test $$(diff $(ECO_EDITS) $(ECO_DIR)/case/swapped.edits | grep -c '^>') -eq 2
+	$(MAKE) eco-netlist ECO_EDITS=$(ECO_DIR)/case/swapped.edits ECO_DIR=$(ECO_DIR)/case
+	$(PATCH_EQUIV_JOB) $(SYNTH_DIR)/voqtx.v $(PLATFORM_DIR) "$(SYNTH_VT)" $(ECO_EQUIV_DIR)_case \
+		$(ECO_DIR)/case/voqtx_patched.v $(ECO_REGISTERS)
+	cd $(ECO_EQUIV_DIR)_case && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; test $$? -eq 1; }
+	grep -m1 'Verdict: NOT-EQUIVALENT (exit 1)' $(ECO_EQUIV_DIR)_case/run.log
 
 eco:
 	test -f "$(ECO_EDITS)" || { echo "ECO_EDITS must name a file of edits" >&2; exit 1; }
@@ -295,4 +345,4 @@ eco-layers-case:
 	grep -E '^cells moved +1 ' $(ECO_DIR)/logs/eco_layers_case.log
 	grep '^FAIL  held layers or base changed: M6 M8 base layers$$' $(ECO_DIR)/logs/eco_layers_case.log
 
-.PHONY: eco eco-layers-case
+.PHONY: eco eco-netlist eco-equiv eco-equiv-case eco-layers-case

@@ -6,6 +6,7 @@ source flow/stage.tcl
 
 set stage  [setting_from_env SPARE_STAGE 9_final]
 set output [setting_from_env SPARE_REPORT $report_dir/spare_report.txt]
+set used_from [setting_from_env SPARE_USED ""]
 read_libraries
 read_db $flow_dir/$stage.odb
 
@@ -19,6 +20,25 @@ proc unit_of {name} {
         }
     }
     return ""
+}
+
+# ---------------------------------------------------------------- used spares
+
+# A patch's edit file names the spares it uses: every spare that one of its
+# lines connects or disconnects. Those are held only to their mark.
+set used [dict create]
+if {$used_from ne ""} {
+    set file [open $used_from r]
+    foreach line [split [read $file] \n] {
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $line ""]]
+        if {[lindex $words 0] in {connect disconnect} && [string match spare_* [lindex $words 1]]} {
+            dict set used [lindex $words 1] 1
+        }
+    }
+    close $file
+    if {[dict size $used] == 0} {
+        error "$used_from names no spare cell"
+    }
 }
 
 # ---------------------------------------------------------------- spares
@@ -47,6 +67,10 @@ foreach inst [$block getInsts] {
     dict lappend island_y $island [expr {[$box yCenter] / $dbu}]
     if {![$inst isDoNotTouch]} {
         lappend failures "$name is not dont_touch"
+    }
+    if {[dict exists $used $name]} {
+        dict set used $name [list $island $master]
+        continue
     }
     # Tied pins: every input of a gate and a flop's D. A spare clock gate's
     # enable comes from a reset synchronizer, through buffers at most.
@@ -151,6 +175,22 @@ foreach centre $centres {
     lassign $centre island x y
     puts $report [format "  %3d  %7.1f %7.1f  %4d" $island $x $y [dict get $by_island $island]]
 }
+if {[dict size $used]} {
+    puts $report "used by the patch (instance, island, master, nets of its pins)"
+    dict for {name place} $used {
+        if {[llength $place] != 2} {
+            lappend failures "the patch names $name, which is no spare of this layout"
+            continue
+        }
+        set pins {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+                lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
+            }
+        }
+        puts $report [format "  %-28s %3d  %-22s %s" $name {*}$place [join $pins " "]]
+    }
+}
 puts $report "reach from control registers to the nearest island centre (um, Manhattan)"
 set worst 0.0
 dict for {unit distances} $reach {
@@ -171,7 +211,8 @@ foreach failure [lrange $failures 0 19] {
 if {[llength $failures]} {
     puts $report "FAIL spares: [llength $failures] faults"
 } else {
-    puts $report [format "PASS spares: %d cells tied and kept, worst reach %.1f um" $total $worst]
+    puts $report [format "PASS spares: %d cells tied and kept, %d used by the patch, worst reach %.1f um" \
+                      [expr {$total - [dict size $used]}] [dict size $used] $worst]
 }
 close $report
 

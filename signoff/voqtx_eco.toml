@@ -3,31 +3,31 @@
 # ----------------------------------------------------------------------------
 include = ["signoff/voqtx.limits.toml", "signoff/voqtx.common.toml"]
 
-# The release build that the patch starts from, and the patch's own folder
+# The release build that the patch starts from, the patch's own folder, and
+# the synthesized netlist of the RTL that the patch implements
 [vars]
-release = "build"
-eco     = "build/eco"
+release = "build/base/src/build"
+eco     = "build/patch"
+synth   = "build/synth/voqtx.v"
 
-# Equivalence compares with the release's synthesized netlist as long as the
-# patch keeps the function; a functional patch names the netlist of its
-# resynthesized RTL here.
 [files]
-synth = "$release/synth/voqtx.v"
+synth = "$synth"
 def   = "$eco/voqtx_final.def"
 gds   = "$eco/voqtx_final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The base layers, fill included, and the masks of M8, M9 and the vias under
-# them are those of the routed release. A patch whose nets keep to M2 and M3
-# leaves V4 to M7 as well, which the layer comparison of make eco checks;
-# one that reroutes a net with wire above M4 changes those masks too.
+# The base layers, fill included, and the masks from V6 up are those of the
+# routed release. The ECO stage routes new nets on M2 to M4 and keeps the
+# wire of every routed net that it touches, so above M4 only the branches
+# that lead to pins that left a net, and the new pins of nets that already
+# climbed there, can change V4 to M6; make eco lists them.
 [frozen]
 start  = "$release/flow/voqtx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the patch is made in metal alone, below M8"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the patch is made in metal alone, below M7"
 
 # ----------------------------------------------------------------------------
 # Goals

@@ -1,53 +1,52 @@
 # ----------------------------------------------------------------------------
 # uplink_off.edits : uplink-off register on spare cells of release 1.2
 # ----------------------------------------------------------------------------
-# Islands 42 and 18 lie 8 to 10 um from the parser's head register and the
-# matching table's written flag. Uplinks 0 and 3 take island 42, uplinks 1
-# and 2 island 18. Every tapped net is local to the parser or the matching
-# table, so the router joins the new pins to its wire on M1 to M4.
+# Islands 42 and 18 lie 2 to 12 um from the parser's head register and 13 to
+# 16 um from the matching table's valid-bit gates. Uplinks 0 and 3 take
+# island 42, uplinks 1 and 2 island 18. Each disconnect names the net that
+# the pin leaves, so the edits stop on any other database than the base.
 
 # ---------------------------------------------------------------- free the used spares
-disconnect spare_42_0_flop_0    D
-disconnect spare_42_0_flop_1    D
-disconnect spare_42_0_aoi21x1_0 A1
-disconnect spare_42_0_aoi21x1_0 A2
-disconnect spare_42_0_aoi21x1_0 B
-disconnect spare_42_0_aoi22x1_0 A1
-disconnect spare_42_0_aoi22x1_0 A2
-disconnect spare_42_0_aoi22x1_0 B1
-disconnect spare_42_0_aoi22x1_0 B2
-disconnect spare_42_0_invx1_0   A
-disconnect spare_42_0_invx1_1   A
-disconnect spare_42_0_invx1_2   A
-disconnect spare_42_0_nor2x1_0  A
-disconnect spare_42_0_nor2x1_0  B
-disconnect spare_42_0_nor2x1_1  A
-disconnect spare_42_0_nor2x1_1  B
-disconnect spare_42_0_nand2x1_0 A
-disconnect spare_42_0_nand2x1_0 B
-disconnect spare_42_0_nand2x1_1 A
-disconnect spare_42_0_nand2x1_1 B
-disconnect spare_42_0_or2x2_0   A
-disconnect spare_42_0_or2x2_0   B
-disconnect spare_42_0_oai21x1_0 A1
-disconnect spare_42_0_oai21x1_0 A2
-disconnect spare_42_0_oai21x1_0 B
-disconnect spare_18_0_flop_0    D
-disconnect spare_18_0_flop_1    D
-disconnect spare_18_0_aoi21x1_0 A1
-disconnect spare_18_0_aoi21x1_0 A2
-disconnect spare_18_0_aoi21x1_0 B
-disconnect spare_18_0_aoi22x1_0 A1
-disconnect spare_18_0_aoi22x1_0 A2
-disconnect spare_18_0_aoi22x1_0 B1
-disconnect spare_18_0_aoi22x1_0 B2
-disconnect spare_18_0_invx1_0   A
-disconnect spare_18_0_invx1_1   A
-disconnect spare_18_0_nor2x1_0  A
-disconnect spare_18_0_nor2x1_0  B
-disconnect spare_18_0_nor2x1_1  A
-disconnect spare_18_0_nor2x1_1  B
-
+disconnect spare_42_0_flop_0    D    spare_42_0_low
+disconnect spare_42_0_flop_1    D    spare_42_0_low
+disconnect spare_42_0_aoi21x1_0 A1   spare_42_0_low
+disconnect spare_42_0_aoi21x1_0 A2   spare_42_0_low
+disconnect spare_42_0_aoi21x1_0 B    spare_42_0_low
+disconnect spare_42_0_aoi22x1_0 A1   spare_42_0_low
+disconnect spare_42_0_aoi22x1_0 A2   spare_42_0_low
+disconnect spare_42_0_aoi22x1_0 B1   spare_42_0_low
+disconnect spare_42_0_aoi22x1_0 B2   spare_42_0_low
+disconnect spare_42_0_invx1_0   A    spare_42_0_low
+disconnect spare_42_0_invx1_1   A    spare_42_0_low
+disconnect spare_42_0_invx1_2   A    spare_42_0_low
+disconnect spare_42_0_nor2x1_0  A    spare_42_0_low
+disconnect spare_42_0_nor2x1_0  B    spare_42_0_low
+disconnect spare_42_0_nor2x1_1  A    spare_42_0_low
+disconnect spare_42_0_nor2x1_1  B    spare_42_0_low
+disconnect spare_42_0_nand2x1_0 A    spare_42_0_low
+disconnect spare_42_0_nand2x1_0 B    spare_42_0_low
+disconnect spare_42_0_nand2x1_1 A    spare_42_0_low
+disconnect spare_42_0_nand2x1_1 B    spare_42_0_low
+disconnect spare_42_0_or2x2_0   A    spare_42_0_low
+disconnect spare_42_0_or2x2_0   B    spare_42_0_low
+disconnect spare_42_0_oai21x1_0 A1   spare_42_0_low
+disconnect spare_42_0_oai21x1_0 A2   spare_42_0_low
+disconnect spare_42_0_oai21x1_0 B    spare_42_0_low
+disconnect spare_18_0_flop_0    D    spare_18_0_low
+disconnect spare_18_0_flop_1    D    spare_18_0_low
+disconnect spare_18_0_aoi21x1_0 A1   spare_18_0_low
+disconnect spare_18_0_aoi21x1_0 A2   spare_18_0_low
+disconnect spare_18_0_aoi21x1_0 B    spare_18_0_low
+disconnect spare_18_0_aoi22x1_0 A1   spare_18_0_low
+disconnect spare_18_0_aoi22x1_0 A2   spare_18_0_low
+disconnect spare_18_0_aoi22x1_0 B1   spare_18_0_low
+disconnect spare_18_0_aoi22x1_0 B2   spare_18_0_low
+disconnect spare_18_0_invx1_0   A    spare_18_0_low
+disconnect spare_18_0_invx1_1   A    spare_18_0_low
+disconnect spare_18_0_nor2x1_0  A    spare_18_0_low
+disconnect spare_18_0_nor2x1_0  B    spare_18_0_low
+disconnect spare_18_0_nor2x1_1  A    spare_18_0_low
+disconnect spare_18_0_nor2x1_1  B    spare_18_0_low
 # ---------------------------------------------------------------- write decode and gate enable
 # en = reset | (pop & is_register & head_data[51:48] == 3). The register
 # write term _076778_ already holds ~reset; head_data[48] enters inverted
@@ -74,9 +73,9 @@ connect spare_42_0_oai21x1_0 B uplink_off_reset_n
 connect spare_42_0_oai21x1_0 Y uplink_off_enable
 
 # The two islands' gates leave the reset synchronizer's net for the enable.
-disconnect spare_42_0_gate_core_clk ENA
+disconnect spare_42_0_gate_core_clk ENA net11835
 connect    spare_42_0_gate_core_clk ENA uplink_off_enable
-disconnect spare_18_0_gate_core_clk ENA
+disconnect spare_18_0_gate_core_clk ENA net11835
 connect    spare_18_0_gate_core_clk ENA uplink_off_enable
 
 # ---------------------------------------------------------------- register bits
@@ -142,11 +141,11 @@ connect spare_18_0_nor2x1_1 Y uplink_written_2
 connect spare_42_0_nor2x1_1 A _020747_
 connect spare_42_0_nor2x1_1 B uplink_off_3
 connect spare_42_0_nor2x1_1 Y uplink_written_3
-disconnect _098215_ A
+disconnect _098215_ A _024819_
 connect    _098215_ A uplink_written_0
-disconnect _098102_ A
+disconnect _098102_ A _024819_
 connect    _098102_ A uplink_written_1
-disconnect _086021_ A
+disconnect _086021_ A _024819_
 connect    _086021_ A uplink_written_2
-disconnect _097150_ A
+disconnect _097150_ A _024819_
 connect    _097150_ A uplink_written_3
