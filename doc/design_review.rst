@@ -124,3 +124,145 @@ The findings and their fixes are listed below.
 |     |          | eligibility computed before the      |                                      | rack 9, and 4 once own rack |
 |     |          | write stays in force.                |                                      | is 40 again.                |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+
+3 Review of the uplink-off change
+=================================
+
+The uplink-off change of release 1.3 was reviewed before its sign-off by
+reading the interface and specification sections of its plan, the RTL change
+and the edit file of the patch, and by working the cases below by hand,
+without simulation, timing runs or the routed database, so the net names, pin
+roles and slacks of the patch are taken as the plan gives them.
+
+No case was found in which the RTL or the patch fails the interface, and none
+of the findings is high. The findings, on the layers and timing of the patch,
+its checks and verification, and the software note, are listed below.
+
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                  |
++=====+==========+======================================+======================================+=============================+
+| R19 | medium   | The gates of islands 42 and 18 leave | Section 12 names the route layers of | make eco with those         |
+|     |          | the reset synchronizer's net, which  | the patch (M2 to M7) and its held    | settings; layer comparison  |
+|     |          | crosses the die on M5 to M7 (run     | masks (V7, M8, V8 and M9), as for    | and the frozen check of     |
+|     |          | r19), so that net is routed again as | r19, and counts V4 to M7 among the   | sign-off                    |
+|     |          | a whole. With the default ECO layers | changed masks. The header of the     |                             |
+|     |          | (M2 and M3) and held masks (V4 and   | edit file is corrected, with the     |                             |
+|     |          | up) the layer comparison fails, as   | distances of section 12.2.           |                             |
+|     |          | in the first try of r19. The edit    |                                      |                             |
+|     |          | file states that the new pins join   |                                      |                             |
+|     |          | their nets on M1 to M4.              |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R20 | medium   | Section 12.2 times only the          | Setup and hold of the enable, D and  | sign-off timing of the      |
+|     |          | qualification. The gate enable is    | scan-link paths of the four spares   | patched layout, func and    |
+|     |          | captured at two gates on the free    | are reported in both modes from the  | shift (setup at SS, hold at |
+|     |          | trunk, ahead of the leaves that      | timing of the ECO stage. If the      | SS and FF)                  |
+|     |          | launch it, and comes from the        | enable misses, it is built from      |                             |
+|     |          | parser's register-write term, which  | head_valid and the head's first,     |                             |
+|     |          | may carry the stall logic            | last, type and number bits, because  |                             |
+|     |          | (table_write_ready, relay_ready).    | pop equals head_valid for a register |                             |
+|     |          | The D paths have no hold figure,     | packet. Hold on D is repaired with   |                             |
+|     |          | although the head register loads the | the two HB1xp67 of each island.      |                             |
+|     |          | next beat at the edge at which the   |                                      |                             |
+|     |          | spares capture. If that hold fails,  |                                      |                             |
+|     |          | a register 3 write followed at once  |                                      |                             |
+|     |          | by an offer of credit 15 takes all   |                                      |                             |
+|     |          | four uplinks out.                    |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R21 | medium   | No run writes register 3, and the    | The model qualifies each field with  | uplink_off run (new), all   |
+|     |          | testbench model ignores it like an   | uplink_off at the decision and       | cases; gate simulation of   |
+|     |          | unused number, so no rule of section | allows either value inside the       | the patched netlist on the  |
+|     |          | 3.5 with an uplink out of service is | window. A new run covers the window  | same run                    |
+|     |          | simulated. The register-window row   | from w - 4 to w + 6, entry           |                             |
+|     |          | of the collision table now covers    | {5, 5, 9, 10} with bit 0 set (uplink |                             |
+|     |          | register 3 without a case.           | 1 serves 5), entry {5, 6, 7, 8} with |                             |
+|     |          |                                      | bit 1 set and VOQ 6 deep (VOQ 6      |                             |
+|     |          |                                      | sprayed, three active uplinks), all  |                             |
+|     |          |                                      | four off, a write in mid-slot, a     |                             |
+|     |          |                                      | core reset with 0xF set, the value   |                             |
+|     |          |                                      | 0x3FFF0, and writes of 0xF and 0x0   |                             |
+|     |          |                                      | back to back.                        |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R22 | low      | The ECO stage checks that a          | Each disconnect names the net that   | equivalence of the patched  |
+|     |          | disconnected pin is connected, not   | it leaves and the stage checks it,   | netlist with the            |
+|     |          | to which net, so the pin roles and   | or the pins are checked on the       | resynthesized 1.3 RTL       |
+|     |          | polarities of the patch rest on its  | database of r18 before the run. The  |                             |
+|     |          | comments. If pin A of _098102_       | patch starts from the database of    |                             |
+|     |          | carries rd_out[13], uplink 1 takes   | r18.                                 |                             |
+|     |          | the flag as its valid bit and serves |                                      |                             |
+|     |          | peer 0 from a field that is not      |                                      |                             |
+|     |          | valid. If _002989_ carries bit 48    |                                      |                             |
+|     |          | rather than its inverse, each        |                                      |                             |
+|     |          | spray_threshold write loads          |                                      |                             |
+|     |          | uplink_off, and a threshold of 5     |                                      |                             |
+|     |          | takes uplinks 0 and 2 out. The edits |                                      |                             |
+|     |          | also pass on the database of r19,    |                                      |                             |
+|     |          | where two loads of head_valid would  |                                      |                             |
+|     |          | then follow uplink_off[0].           |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R23 | low      | The sign-off configuration of the    | The 1.3 RTL is synthesized and its   | equivalence in the sign-off |
+|     |          | patch still names the synthesized    | netlist is named in the              | of the patch                |
+|     |          | netlist of the release, and the plan | configuration, with the four spare   |                             |
+|     |          | leaves it so, although section 11.6  | flip-flops mapped to                 |                             |
+|     |          | asks a change of function to name    | u_parser.uplink_off if the           |                             |
+|     |          | its resynthesized RTL. Equivalence   | equivalence needs a map.             |                             |
+|     |          | then compares the patch with release |                                      |                             |
+|     |          | 1.2 and fails on the four valid bits |                                      |                             |
+|     |          | and the four new registers.          |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R24 | low      | The four disconnects from _024819_   | The four read-data slacks of section | sign-off timing at SS of    |
+|     |          | route that net again as a whole      | 12.2 are taken again on the patched  | the patched layout          |
+|     |          | along the AND2s, next to their       | extraction and kept in that table.   |                             |
+|     |          | rd_out pins. The read data of uplink |                                      |                             |
+|     |          | 1 has +3.3 ps at SS through          |                                      |                             |
+|     |          | _098102_, so new coupling there can  |                                      |                             |
+|     |          | take it below zero, although the     |                                      |                             |
+|     |          | plan says that the read-data path    |                                      |                             |
+|     |          | keeps its wire.                      |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R25 | low      | Section 3.7 of the interface says    | Only the relay and direct cells of   | uplink_off run: last        |
+|     |          | that the descriptors of the off      | that peer wait for a connection. No  | transfer on the off uplink  |
+|     |          | uplink's peer wait for a slot that   | cell leaves on the uplink after edge | against edge 1 of that slot |
+|     |          | connects it, yet its VOQ may be      | 1 of the first slot whose edge 0 is  |                             |
+|     |          | sprayed on the other uplinks         | at w + 5 or later.                   |                             |
+|     |          | meanwhile, as the same paragraph     |                                      |                             |
+|     |          | states. It also has software wait    |                                      |                             |
+|     |          | for the end of the first slot at w + |                                      |                             |
+|     |          | 5 or later, a whole slot after the   |                                      |                             |
+|     |          | last cell (2,048 cycles for a slot   |                                      |                             |
+|     |          | of 512 cells), which is accepted by  |                                      |                             |
+|     |          | edge 1 of that slot.                 |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R26 | low      | The note gives no order for two      | After a core reset uplink_off is     | uplink_off run: reset and   |
+|     |          | changes. After a core reset the      | written before the matching table.   | combined-change cases       |
+|     |          | register is 0 and a table entry is   | Table writes that go with a change   |                             |
+|     |          | used from the next slot that reads   | of uplink_off end four or more edges |                             |
+|     |          | it, so if the table is written       | after the register write.            |                             |
+|     |          | first, uplink 2, still down, sends   |                                      |                             |
+|     |          | until uplink_off is written again. A |                                      |                             |
+|     |          | register write at w and a table      |                                      |                             |
+|     |          | write at w + 1 do not act together,  |                                      |                             |
+|     |          | so a slot at w + 4 may take the new  |                                      |                             |
+|     |          | entry with the old register.         |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+
+The cases below were worked through and hold.
+
+- The decode of register 3 from the inverted head bits, where the OAI21 gives
+  the write or the reset, and the D of each bit (head_data[u] & ~reset) from
+  the AOI21 and AOI22 with joined inputs.
+- The qualification, a NOR2 of the written flag's QN and the off bit, and the
+  mapping of uplink u to bit 7u+6 through the AND2s of section 12.2.
+- Bits above 3, register numbers 4 to 15, and back-to-back writes.
+- A core reset with bits set, and unknown values after power-up or scan,
+  which the first core reset clears because the gates are open in reset.
+  The island gates keep test_mode on their test enable, so the spares shift
+  and capture as in release 1.2.
+- The window of section 5. The slot decision samples the qualified entry
+  once, at edge 2, so a write that acts at once is used from the slot whose
+  edge 0 is at w.
+- The slot rules. Idle, duplicate peer, peer exclusion from spraying and the
+  active ranks are all computed from the qualified valid bits, so a write in
+  mid-slot leaves the slot as decided, all four off sends nothing, and the
+  latency of the uplinks in service is unchanged.
+- Idle power. The island gates stay closed outside a write and reset, as
+  they did outside reset in release 1.2.

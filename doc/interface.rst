@@ -286,19 +286,27 @@ reset.
   edge w, is decided with the old value, and one whose edge 0 is at w + 5 or
   later with the new value; in between, either. The write never cuts a slot
   short: the slot in progress keeps its decision, and an uplink taken out
-  sends the rest of that slot's cells. To be sure that no more cells leave on
-  an uplink, wait for the end of the first slot that starts five or more
-  core_clk edges after the write.
-- What stays: nothing is dropped. The queues, backlogs and credits of the
-  off uplink's peers are unchanged; their descriptors wait until a slot
-  connects the peer through an uplink in service, and are then sent in queue
-  order. Relay descriptors for that peer wait in the same way. While an
-  uplink is out of service, its peer of the slot counts as no peer of the
-  entry, so the other uplinks may spray its VOQ.
+  goes on sending that slot's cells. The last of them is accepted at edge 1
+  of the first slot whose edge 0 is at w + 5 or later at the latest, since a
+  slot start withdraws a command that is not yet accepted.
+- What stays: nothing is dropped, and the backlogs and credits are changed
+  only by the cells that are sent. Relay and direct cells for the off
+  uplink's peer wait until a slot connects that peer through an uplink in
+  service, and are then sent in queue order. While the uplink is out of
+  service its peer counts as no peer of the entry, so the other uplinks may
+  spray that peer's VOQ.
 - Bringing it back: clear the bit. The next slot decision that sees the new
-  value uses the uplink's field again; queued cells of its peer go out from
-  the head of their queues.
+  value uses the uplink's field again, and the queued cells of its peer go
+  out from the head of their queues.
 - With all four bits set, slots are still accepted and nothing is sent.
+- Order with other writes: after a core reset every uplink is in service, so
+  uplink_off is written before the matching table, or an uplink that is down
+  is scheduled until the register is written. A matching-table write that
+  goes with a change of uplink_off ends four or more edges after the
+  register write. A slot may take a new entry from one edge after the table
+  write, but the new register value only from five edges after the register
+  write (section 5), so a table write that ends sooner can meet the old
+  register value in one slot.
 
 4 Timing of the ports
 =====================

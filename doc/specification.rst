@@ -919,3 +919,42 @@ joined on one net, which makes them NOR2s; the kit's two NOR2s go to the
 qualification, where the written flag enters inverted (its register's QN).
 The spare flip-flops keep their scan links, so the chains and their length
 stay those of release 1.2.
+
+12.4 Equivalence
+----------------
+
+Before anything is routed, the ECO stage writes the netlist of the base with
+the edits applied, and ``make eco-equiv`` proves it equivalent to the
+synthesized netlist of the new RTL. Registers pair by name, as the scan
+swap and the layout kept the names of synthesis. The four spare flip-flops
+have no such name, so the proof is given their correspondence to
+u_parser.uplink_off[3:0] by a map beside the edit file
+(flow/eco/uplink_off.registers), which renames them in the proof's copy of
+the patched netlist. The proof starts from both resets, holds scan_en at 0,
+and lets the two island gates stand for the one gate of the new register.
+The same patch with uplinks 0 and 1 swapped at their AND2s must fail the
+proof (``make eco-equiv-case``).
+
+The map touches only the proof's copy. The frozen check of sign-off, which
+compares the patched layout with the base, sees the spare flip-flops under
+their own names, in the places and on the clock nets of release 1.2, and
+sign-off's own equivalence check pairs them with the new registers by their
+function.
+
+12.5 Routing and masks
+----------------------
+
+The ECO stage keeps the wire of every routed net that it touches. Edits
+between routed nets are made before the router's incremental session, so
+those nets keep their global routes, and the detailed router takes off the
+stub to a pin that left a net and joins a new pin to the wire that stays.
+Edits that involve a new net are made within the session. New nets, and
+touched nets whose wire lay on M1 to M4 already, are routed on M2 to M4.
+
+Above M4 the patch can only remove the branch of a net that led to pins
+that left it, or reach a new pin of a net that already climbed there. On
+release 1.2 that is four nets: the reset synchronizer's net loses its branch
+to the gates of islands 42 and 18, the written flag's net loses the drop to
+the AND2s of uplinks 0 and 1, and the scan links that leave islands 42 and
+18 reach their new inverter loads over M5 and M6. M7 and the masks above it
+are held.
