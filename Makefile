@@ -41,7 +41,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: all platform synth equiv equiv-place equiv-final early signoff-ci ci clean-synth
+.PHONY: all platform synth equiv equiv-place equiv-final early signoff-ci uplink-mutants uplink-mutants-case ci clean-synth
 
 all: synth
 
@@ -106,12 +106,25 @@ signoff-ci:
 early: $(SYNTH_DIR)/voqtx.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/voqtx.v --out $(BUILD_DIR)/signoff_early
 
+# Hand-written mutants of the uplink-off register and its use, each of which
+# the bench must catch; the case gives a mutant that changes nothing, which
+# must survive and fail the run.
+uplink-mutants:
+	python3 tests/uplink_off_mutants.py --simulator "$(CHECK_SIM_RUN)" --out $(BUILD_DIR)/uplink_off_mutants
+
+uplink-mutants-case:
+	! python3 tests/uplink_off_mutants.py --simulator "$(CHECK_SIM_RUN)" --out $(BUILD_DIR)/uplink_off_mutants_case \
+		--given-only --mutant rtl/voqtx_parser.sv "uplink_off <= '0;" "uplink_off <= 4'b0000;" \
+		> $(BUILD_DIR)/uplink_off_mutants_case.log 2>&1
+	grep -E '^given_0 +SURVIVED' $(BUILD_DIR)/uplink_off_mutants_case.log
+	grep '^FAIL uplink_off_mutants: 1 of 1 mutants not caught' $(BUILD_DIR)/uplink_off_mutants_case.log
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Sign-off's own checks and the bench first, then synthesis with its early
 # checks and equivalence, then the layout through placement.
-ci: signoff-ci synth early equiv flow-ci
+ci: signoff-ci uplink-mutants uplink-mutants-case synth early equiv flow-ci
 
 # ----------------------------------------------------------------------------
 # Hand-off views

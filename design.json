@@ -59,13 +59,13 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_both",
-      "+test=config",
+      "+test=config,uplink_off",
       "+test=exhaust",
       "+test=strobe",
       "+test=spray",
       "+test=relay",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random,uplink_random +seed=1",
+      "+test=random,uplink_random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

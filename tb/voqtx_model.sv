@@ -34,6 +34,12 @@ package voqtx_model_pkg;
   localparam int  REG_EARLY_EDGES  = 2;
   localparam int  REG_LATE_EDGES   = 4;
 
+  // uplink_off keeps to the interface's window exactly: a slot that starts
+  // 3 or more edges before the write takes the old value, one 5 or more
+  // after it the new value.
+  localparam int  OFF_OLD_EDGES    = 3;
+  localparam int  OFF_NEW_EDGES    = 5;
+
   // The ranking may lag the backlogs by a few hundred cycles.
   localparam int  RANK_AGE_EDGES   = 1024;
 
@@ -127,6 +133,7 @@ package voqtx_model_pkg;
     bit [5:0]  own_rack;
     int        slot_cells;
     int        threshold;
+    bit [3:0]  uplink_off;
   } choice_t;
 
   class voqtx_slot;
@@ -215,6 +222,9 @@ package voqtx_model_pkg;
     int        own_edge;
     int        cells_edge;
     int        threshold_edge;
+    bit [3:0]  uplink_off;
+    bit [3:0]  off_previous;
+    int        off_edge;
 
     // ------------------------------------------------------------ credit
     int        credit[RACKS];
@@ -248,6 +258,9 @@ package voqtx_model_pkg;
     int        seen_spray_first;
     int        seen_four_last;
     int        seen_uncertain;
+    int        seen_off_slots;
+    int        seen_off_launches;
+    int        off_worst_latency;
     int        seen_picks;
     int        seen_spray_quota;
     int        four_last_edge;
@@ -356,6 +369,9 @@ package voqtx_model_pkg;
       own_edge           = -100000;
       cells_edge         = -100000;
       threshold_edge     = -100000;
+      uplink_off         = '0;
+      off_previous       = '0;
+      off_edge           = -100000;
       in_packet          = 0;
       beats.delete();
       if (slot != null) begin
@@ -582,6 +598,12 @@ package voqtx_model_pkg;
           threshold_low_edge = edge_count;
           slot_register_change();
         end
+        3: begin
+          off_previous = uplink_off;
+          uplink_off   = value[3:0];
+          off_edge     = edge_count;
+          slot_off_change();
+        end
         default: ;
       endcase
     endfunction
@@ -598,6 +620,20 @@ package voqtx_model_pkg;
         c.own_rack   = 6'(own_rack);
         c.slot_cells = slot_cells;
         c.threshold  = threshold;
+        slot.choices.push_back(c);
+        slot.alive.push_back(slot.alive[i]);
+      end
+    endfunction
+
+    function void slot_off_change();
+      int count;
+      choice_t c;
+      if (slot == null || edge_count > slot.edge0 + OFF_OLD_EDGES - 1 || uplink_off == off_previous)
+        return;
+      count = slot.choices.size();
+      for (int i = 0; i < count; i++) begin
+        c            = slot.choices[i];
+        c.uplink_off = uplink_off;
         slot.choices.push_back(c);
         slot.alive.push_back(slot.alive[i]);
       end
@@ -629,6 +665,7 @@ package voqtx_model_pkg;
       int        owns[$];
       int        cells_list[$];
       int        thresholds[$];
+      bit [3:0]  offs[$];
 
       if (slot != null) begin
         slot.edge_end = edge_count;
@@ -661,31 +698,43 @@ package voqtx_model_pkg;
       thresholds.push_back(threshold_edge <= edge_count - REG_EARLY_EDGES - 1 ? threshold : threshold_previous);
       if (threshold_edge > edge_count - REG_EARLY_EDGES - 1)
         thresholds.push_back(threshold);
+      offs.push_back(off_edge <= edge_count - OFF_NEW_EDGES ? uplink_off : off_previous);
+      if (off_edge > edge_count - OFF_NEW_EDGES && uplink_off != off_previous)
+        offs.push_back(uplink_off);
 
       if (entries.size() > 1)
         seen_either++;
       foreach (entries[a])
         foreach (owns[b])
           foreach (cells_list[d])
-            foreach (thresholds[e]) begin
-              c.entry      = entries[a];
-              c.own_rack   = 6'(owns[b]);
-              c.slot_cells = cells_list[d];
-              c.threshold  = thresholds[e];
-              slot.choices.push_back(c);
-              slot.alive.push_back(1'b1);
-            end
+            foreach (thresholds[e])
+              foreach (offs[f]) begin
+                c.entry      = entries[a];
+                c.own_rack   = 6'(owns[b]);
+                c.slot_cells = cells_list[d];
+                c.threshold  = thresholds[e];
+                c.uplink_off = offs[f];
+                slot.choices.push_back(c);
+                slot.alive.push_back(1'b1);
+              end
+      if (offs.size() > 1 || offs[0] != '0)
+        seen_off_slots++;
+    endfunction
+
+    // field of uplink u: valid and its uplink in service
+    function bit field_valid(choice_t c, int u);
+      return c.entry[7*u+6] && !c.uplink_off[u];
     endfunction
 
     // uplink u of choice c: active and its peer
     function bit uplink_active(choice_t c, int u, output int peer);
       bit valid;
-      valid = c.entry[7*u+6];
+      valid = field_valid(c, u);
       peer  = int'(c.entry[7*u +: 6]);
       if (!valid || peer == int'(c.own_rack) || peer >= NUM_VOQ)
         return 0;
       for (int l = 0; l < u; l++)
-        if (c.entry[7*l+6] && int'(c.entry[7*l +: 6]) == peer)
+        if (field_valid(c, l) && int'(c.entry[7*l +: 6]) == peer)
           return 0;
       return 1;
     endfunction
@@ -747,7 +796,7 @@ package voqtx_model_pkg;
         return 0;
       end
       for (int u = 0; u < 4; u++)
-        if (c.entry[7*u+6] && int'(c.entry[7*u +: 6]) == v) begin
+        if (field_valid(c, u) && int'(c.entry[7*u +: 6]) == v) begin
           reason = $sformatf("peer of uplink %0d", u);
           return 0;
         end
@@ -959,7 +1008,7 @@ package voqtx_model_pkg;
 
     function bit peer_in_entry(choice_t c, int v);
       for (int a = 0; a < 4; a++)
-        if (c.entry[7*a+6] && int'(c.entry[7*a +: 6]) == v)
+        if (field_valid(c, a) && int'(c.entry[7*a +: 6]) == v)
           return 1;
       return 0;
     endfunction
@@ -1125,6 +1174,7 @@ package voqtx_model_pkg;
       int bound;
       int peer;
       bit active;
+      bit others_off;
       s.launched[u] = 1;
       lat = edge_count - 1 - s.edge0;
       s.latency[u] = lat;
@@ -1144,6 +1194,17 @@ package voqtx_model_pkg;
           active = 1;
       if (!active)
         error($sformatf("uplink %0d: command on an idle uplink in slot %0d", u, s.number));
+
+      // latency of the uplinks in service while others are out
+      others_off = 0;
+      foreach (s.choices[i])
+        if (s.alive[i] && s.choices[i].uplink_off != '0)
+          others_off = 1;
+      if (others_off) begin
+        seen_off_launches++;
+        if (lat > off_worst_latency)
+          off_worst_latency = lat;
+      end
     endfunction
 
     function void transfer(voqtx_slot s, int u, bit [95:0] command);

@@ -129,6 +129,14 @@ module voqtx_tb;
   int spray_uplink[$];
   int spray_rack[$];
 
+  // every cell taken at the ports while keep_cells is set, for the directed
+  // uplink checks
+  bit keep_cells = 0;
+  int cell_edge[$];
+  int cell_uplink[$];
+  int cell_rack[$];
+  int cell_kind[$];
+
   // +corrupt=N flips one address bit of the N-th command on uplink 0 on its
   // way to the scoreboard, to show that the scoreboard fails.
   int corrupt_at = 0;
@@ -158,6 +166,13 @@ module voqtx_tb;
         spray_uplink.push_back(u);
         spray_rack.push_back(int'(up_cmd[u][75:70]));
       end
+    for (int u = 0; u < 4; u++)
+      if (keep_cells && up_valid[u] === 1'b1 && up_ready[u] === 1'b1) begin
+        cell_edge.push_back(model.edge_count);
+        cell_uplink.push_back(u);
+        cell_rack.push_back(int'(up_cmd[u][75:70]));
+        cell_kind.push_back(int'(up_cmd[u][77:76]));
+      end
   end
 
   // ==========================================================================
@@ -177,6 +192,24 @@ module voqtx_tb;
     foreach (spray_edge[i])
       if ((uplink < 0 || spray_uplink[i] == uplink) && (rack < 0 || spray_rack[i] == rack) &&
           spray_edge[i] >= first && spray_edge[i] <= last)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void cells_clear();
+    cell_edge.delete();
+    cell_uplink.delete();
+    cell_rack.delete();
+    cell_kind.delete();
+  endfunction
+
+  // cells on one uplink, of one rack and of one kind (each -1 for any) in [first, last]
+  function automatic int cells_seen(int uplink, int rack, int kind, int first, int last);
+    int count;
+    count = 0;
+    foreach (cell_edge[i])
+      if ((uplink < 0 || cell_uplink[i] == uplink) && (rack < 0 || cell_rack[i] == rack) &&
+          (kind < 0 || cell_kind[i] == kind) && cell_edge[i] >= first && cell_edge[i] <= last)
         count++;
     return count;
   endfunction
@@ -630,6 +663,9 @@ module voqtx_tb;
     $display("quotas checked %0d (spray %0d), entries either way %0d, withdrawn %0d, spray at an offer %0d, spray first %0d, picks checked %0d, four last cells %0d, host descriptors settled after a reset %0d",
              model.seen_quota, model.seen_spray_quota, model.seen_either, model.seen_withdrawn, model.seen_offer_race,
              model.seen_spray_first, model.seen_picks, model.seen_four_last, model.seen_uncertain);
+    if (model.seen_off_slots > 0)
+      $display("slots with uplinks out of service %0d, first commands on the others %0d, worst latency %0d",
+               model.seen_off_slots, model.seen_off_launches, model.off_worst_latency);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -2019,25 +2055,483 @@ module voqtx_tb;
     drain();
   endtask
 
-  initial begin
-    #0.01;
-    case (test_name)
-      "workload":   run_workload();
-      "idle":       run_idle();
-      "reset_core": run_reset_core();
-      "reset_host": run_reset_host();
-      "reset_both": run_reset_both();
-      "config":     run_config();
-      "exhaust":    run_exhaust();
-      "strobe":     run_strobe();
-      "spray":      run_spray();
-      "relay":      run_relay();
-      "random":     run_random();
+  // --------------------------------------------------------------------------
+  // uplink_off: uplinks taken out of service and brought back
+  // --------------------------------------------------------------------------
+
+  // write uplink_off so that the next strobe surely sees the new value
+  task automatic set_uplinks_off(int value);
+    register_write(3, value);
+    rx_wait_idle();
+    while (model.edge_count < model.off_edge + 4)
+      @(negedge core_clk);
+  endtask
+
+  function automatic string bits_text(int bits);
+    return $sformatf("%b", 4'(bits));
+  endfunction
+
+  // One slot on an entry whose peers are the racks listed. Uplink u must
+  // send all queued cells of served[u], and nothing else (-1: nothing at
+  // all); a peer that no uplink serves keeps its cells.
+  task automatic expect_served(int index, int peers[$], int served[$], string setting);
+    int due[RACKS];
+    int edge0;
+    int want;
+    int seen;
+    bit taken;
+    foreach (peers[i])
+      fill_to(peers[i], 2);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(12);
+    foreach (peers[i])
+      due[peers[i]] = model.voq_backlog[peers[i]] + model.relay_backlog[peers[i]];
+    cells_clear();
+    edge0 = model.edge_count + 1;
+    slot(index, 48);
+    for (int u = 0; u < 4; u++) begin
+      want = served[u] >= 0 ? due[served[u]] : 0;
+      seen = cells_seen(u, -1, -1, edge0 + 2, 1 << 30);
+      if (seen != want || (served[u] >= 0 && cells_seen(u, served[u], -1, edge0 + 2, 1 << 30) != want))
+        model.error($sformatf("%s: uplink %0d sent %0d cells, %0d of rack %0d due", setting, u, seen, want, served[u]));
+    end
+    foreach (peers[i]) begin
+      taken = 0;
+      foreach (served[u])
+        if (served[u] == peers[i])
+          taken = 1;
+      if (!taken && cells_seen(-1, peers[i], -1, edge0 + 2, 1 << 30) != 0)
+        model.error($sformatf("%s: rack %0d, which no uplink serves, sent cells", setting, peers[i]));
+    end
+  endtask
+
+  // Peer 6 on every field of entry 50: the lowest uplink in service serves it.
+  task automatic lowest_in_service(int value);
+    int served[$];
+    int bits;
+    bits = value & 'hf;
+    served = '{-1, -1, -1, -1};
+    for (int u = 3; u >= 0; u--)
+      if (!bits[u]) begin
+        served = '{-1, -1, -1, -1};
+        served[u] = 6;
+      end
+    set_uplinks_off(value);
+    expect_served(50, '{6}, served, $sformatf("uplink_off %h", value));
+  endtask
+
+  // Peer 5 stands on uplinks 0 and 1 of entry 51, so uplink 0 serves it in
+  // service and uplink 1 with uplink 0 out. A write that ends at edge w meets
+  // a slot whose edge 0 is w + offset, and the uplink that sends the 2 cells
+  // of VOQ 5 shows which value the slot took.
+  task automatic off_near_strobe(int old_value, int new_value);
+    int    offset;
+    int    lag;
+    int    push_edge;
+    int    target;
+    int    edge0;
+    int    seen;
+    int    old_uplink;
+    int    new_uplink;
+    int    on_old;
+    int    on_new;
+    bit    done[9];
+    bit    took_old;
+    bit    took_new;
+    string outcome;
+    string text;
+    old_uplink = old_value[0] ? 1 : 0;
+    new_uplink = new_value[0] ? 1 : 0;
+    table_write(51, entry4(5, 5, -1, -1));
+    foreach (done[i])
+      done[i] = 0;
+    lag  = 1;
+    text = "";
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      offset = 99;
+      for (int i = 8; i >= 0; i--)
+        if (!done[i])
+          offset = i - 3;
+      if (offset == 99)
+        break;
+      set_uplinks_off(old_value);
+      fill_to(5, 2);
+      host_wait_idle();
+      rx_wait_idle();
+      edges(12);
+      cells_clear();
+      @(negedge core_clk);
+      target = model.edge_count + 9;
+      fork
+        strobe_at(target, 51);
+        begin
+          while (model.edge_count < target - offset - lag)
+            @(negedge core_clk);
+          push_edge = model.edge_count;
+          register_write(3, new_value);
+          while (model.off_edge < push_edge)
+            @(negedge core_clk);
+        end
+      join
+      edges(40);
+      lag    = model.off_edge - push_edge;
+      edge0  = model.slot.edge0;
+      offset = edge0 - model.off_edge;
+      on_old = cells_seen(old_uplink, 5, -1, edge0 + 2, 1 << 30);
+      on_new = cells_seen(new_uplink, 5, -1, edge0 + 2, 1 << 30);
+      seen   = cells_seen(-1, -1, -1, edge0 + 2, 1 << 30);
+      took_old = on_old == 2 && seen == 2;
+      took_new = on_new == 2 && seen == 2;
+      if (offset <= -OFF_OLD_EDGES && !took_old)
+        model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d and %0d cells on uplinks %0d and %0d, old value due",
+                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_old, seen - on_old, old_uplink, new_uplink));
+      else if (offset >= OFF_NEW_EDGES && !took_new)
+        model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d and %0d cells on uplinks %0d and %0d, new value due",
+                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_new, seen - on_new, new_uplink, old_uplink));
+      else if (!took_old && !took_new)
+        model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d cells on uplink %0d, %0d on uplink %0d, %0d in all",
+                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_old, old_uplink, on_new, new_uplink, seen));
+      if (offset >= -3 && offset <= 5 && !done[offset + 3]) begin
+        done[offset + 3] = 1;
+        outcome = took_old ? "old" : "new";
+        if (!took_old && !took_new)
+          outcome = "neither";
+        text = {text, $sformatf(" %0d %s", offset, outcome)};
+      end
+    end
+    $display("uplink_off %s to %s, slot edge 0 less write edge:%s", bits_text(old_value), bits_text(new_value), text);
+    foreach (done[i])
+      if (!done[i])
+        model.error($sformatf("uplink_off %s to %s: no slot at offset %0d of the write", bits_text(old_value), bits_text(new_value), i - 3));
+  endtask
+
+  // All four uplinks out: the slot in progress goes on, later slots are
+  // accepted and send nothing, and queues and credits wait unchanged until
+  // the uplinks come back.
+  task automatic all_uplinks_off();
+    int edge0;
+    int write_edge;
+    int seen;
+    table_write(52, entry4(1, 2, 3, 4));
+    table_write(53, entry4(9, -1, -1, -1));
+    for (int r = 1; r <= 4; r++) begin
+      host_push(r, 192);
+      relay_push(r, 128);
+      peer_offer(r, 6);
+    end
+    for (int r = 30; r <= 33; r++)
+      host_push(r, 2048);
+    host_push(9, 2560);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(1100);
+
+    // the write meets a slot that sends VOQ 9 on uplink 0
+    cells_clear();
+    slot(53, 30);
+    register_write(3, 'hf);
+    rx_wait_idle();
+    write_edge = model.off_edge;
+    edges(40);
+    if (cells_seen(0, 9, -1, write_edge + OFF_NEW_EDGES, 1 << 30) == 0)
+      model.error("uplink 0 stopped its slot when it was taken out of service");
+
+    // A strobe that was not accepted would leave VOQ 9 sending.
+    cells_clear();
+    edge0 = model.edge_count + 1;
+    slot(52, 60);
+    slot(53, 60);
+    slot(52, 60);
+    seen = cells_seen(-1, -1, -1, edge0 + 2, 1 << 30);
+    $display("all uplinks out: %0d cells in three slots, %0d slots started", seen, model.slots_started);
+    if (seen != 0)
+      model.error($sformatf("%0d cells sent with every uplink out of service", seen));
+
+    // back in service, bits above 3 set: each peer's 5 cells, and 6 spray
+    // cells from its untouched credit
+    set_uplinks_off('h3fff0);
+    cells_clear();
+    edge0 = model.edge_count + 1;
+    slot(52, 200);
+    for (int u = 0; u < 4; u++) begin
+      seen = cells_seen(u, u + 1, KIND_RELAY, edge0 + 2, 1 << 30) + cells_seen(u, u + 1, KIND_DIRECT, edge0 + 2, 1 << 30);
+      if (seen != 5)
+        model.error($sformatf("uplink %0d back in service: %0d relay and direct cells of peer %0d, 5 queued", u, seen, u + 1));
+      seen = cells_seen(u, -1, KIND_SPRAY, edge0 + 2, 1 << 30);
+      if (seen != 6)
+        model.error($sformatf("uplink %0d back in service: %0d spray cells, credit 6", u, seen));
+    end
+    slot(53, 200);
+    if (model.voq_backlog[9] != 0)
+      model.error($sformatf("VOQ 9 kept %0d cells after a slot back in service", model.voq_backlog[9]));
+    close_slot();
+  endtask
+
+  // Peers 20 to 23 on entry 54 have credit and no cells of their own. The
+  // peers of uplinks out of service stand deepest and are eligible, then
+  // VOQs 30 to 35; with n uplinks in service, a_i sprays the i-th and the
+  // (n+i)-th eligible VOQ whole, and the rest stay.
+  task automatic picks_without(int bits);
+    int peers[4];
+    int order[$];
+    int depth[$];
+    int active[$];
+    int owner;
+    int edge0;
+    int seen;
+    int total;
+    string text;
+    peers = '{20, 21, 22, 23};
+    for (int u = 0; u < 4; u++)
+      if (bits[u]) begin
+        order.push_back(peers[u]);
+        depth.push_back(31 - order.size());
+      end else begin
+        active.push_back(u);
+      end
+    for (int r = 30; r <= 35; r++) begin
+      order.push_back(r);
+      depth.push_back(54 - r);
+    end
+    foreach (order[i])
+      fill_to(order[i], depth[i]);
+    table_write(54, entry4(peers[0], peers[1], peers[2], peers[3]));
+    host_wait_idle();
+    edges(1100);
+    foreach (peers[u])
+      peer_offer(peers[u], 200);
+    set_uplinks_off(bits);
+    cells_clear();
+    edge0 = model.edge_count + 1;
+    slot(54, 300);
+    text = "";
+    foreach (order[i]) begin
+      owner = -1;
+      foreach (active[a])
+        if (i == a || i == active.size() + a)
+          owner = active[a];
+      total = cells_seen(-1, order[i], KIND_SPRAY, edge0 + 2, 1 << 30);
+      seen  = owner >= 0 ? cells_seen(owner, order[i], KIND_SPRAY, edge0 + 2, 1 << 30) : 0;
+      text  = {text, $sformatf(" %0d:%0d", order[i], owner)};
+      if (owner >= 0 && (seen != depth[i] || total != seen))
+        model.error($sformatf("uplink_off %s: VOQ %0d sprayed %0d cells, %0d of them on uplink %0d, %0d due there",
+                              bits_text(bits), order[i], total, seen, owner, depth[i]));
+      if (owner < 0 && total != 0)
+        model.error($sformatf("uplink_off %s: VOQ %0d sprayed %0d cells, no pick", bits_text(bits), order[i], total));
+    end
+    for (int u = 0; u < 4; u++)
+      if (bits[u] && cells_seen(u, -1, -1, edge0 + 2, 1 << 30) != 0)
+        model.error($sformatf("uplink_off %s: uplink %0d sent cells", bits_text(bits), u));
+    $display("uplink_off %s, spray picks by VOQ:uplink%s", bits_text(bits), text);
+  endtask
+
+  // Racks 11 to 14 hold relay and host messages of several cells, and a
+  // slot takes 5 cells an uplink, so messages span slots. Uplinks go out
+  // and come back between slots and within them; the scoreboard checks each
+  // cell against its queue head, and the count is checked here.
+  task automatic off_and_on_with_traffic();
+    int pushed;
+    int seen;
+    pushed = 0;
+    register_write(1, 5);
+    table_write(55, entry4(11, 12, 13, 14));
+    table_write(56, entry4(12, 11, 14, 13));
+    for (int r = 11; r <= 14; r++) begin
+      relay_push(r, 192);
+      relay_push(r, 64);
+      host_push(r, 320);
+      host_push(r, 64);
+      host_push(r, 448);
+      pushed += 17;
+    end
+    host_wait_idle();
+    rx_wait_idle();
+    edges(30);
+    cells_clear();
+    for (int s = 0; s < 16; s++) begin
+      if (rng.chance(60))
+        set_uplinks_off(rng.range(0, 15));
+      fork
+        slot(55 + s % 2, 48);
+        if (rng.chance(40)) begin
+          edges(rng.range(4, 30));
+          register_write(3, rng.range(0, 15));
+        end
+      join
+    end
+    set_uplinks_off(0);
+    register_write(1, 512);
+    drain();
+    seen = 0;
+    for (int r = 11; r <= 14; r++)
+      seen += cells_seen(-1, r, -1, 0, 1 << 30);
+    $display("racks 11 to 14: %0d cells sent, %0d queued", seen, pushed);
+    if (seen != pushed)
+      model.error($sformatf("racks 11 to 14: %0d cells sent, %0d queued", seen, pushed));
+  endtask
+
+  task automatic run_uplink_off();
+    int bits;
+    keep_cells = 1;
+    start();
+    register_write(0, OWN_RACK);
+    table_write(50, entry4(6, 6, 6, 6));
+    rx_wait_idle();
+
+    // every value, with and without bits above 3
+    for (int k = 0; k < 16; k++) begin
+      bits = (7 * k) % 16;
+      lowest_in_service(k % 2 ? 'h3fff0 | bits : bits);
+    end
+    lowest_in_service('h3fff0);
+
+    // neighbours of register 3 leave it alone
+    set_uplinks_off(0);
+    register_write(7, 'hf);
+    register_write(11, 'hf);
+    register_write(15, 'hf);
+    register_write(2, 'h3ffff);
+    register_write(2, 16);
+    rx_wait_idle();
+    edges(6);
+    expect_served(50, '{6}, '{6, -1, -1, -1}, "registers 7, 11 and 15 written");
+
+    // a higher uplink with the same peer serves it while the lower is out
+    table_write(57, entry4(6, 7, 6, 8));
+    set_uplinks_off('b0001);
+    expect_served(57, '{6, 7, 8}, '{-1, 7, 6, 8}, "uplink_off 0001, peer 6 on uplinks 0 and 2");
+    set_uplinks_off('b0100);
+    expect_served(57, '{6, 7, 8}, '{6, 7, -1, 8}, "uplink_off 0100, peer 6 on uplinks 0 and 2");
+    set_uplinks_off('b0101);
+    expect_served(57, '{6, 7, 8}, '{-1, 7, -1, 8}, "uplink_off 0101, peer 6 on uplinks 0 and 2");
+
+    // a write near the strobe, setting and clearing
+    off_near_strobe('b0000, 'b0001);
+    off_near_strobe('b0001, 'b0000);
+    close_slot();
+
+    all_uplinks_off();
+    drain();
+
+    // spray picks with the active set taken without the uplinks out
+    picks_without('b0001);
+    picks_without('b0010);
+    picks_without('b0100);
+    picks_without('b1000);
+    picks_without('b0101);
+    set_uplinks_off(0);
+    close_slot();
+    drain();
+
+    off_and_on_with_traffic();
+
+    // a host reset keeps the register, a core reset clears it
+    set_uplinks_off('b0001);
+    reset_pulse(0, 1, RESET_MIN_NS);
+    edges(12);
+    expect_served(50, '{6}, '{-1, 6, -1, -1}, "uplink_off 0001 after a host reset");
+    set_uplinks_off('hf);
+    reset_pulse(1, 0, 10.0);
+    edges(4);
+    register_write(0, OWN_RACK);
+    table_write(50, entry4(6, 6, 6, 6));
+    table_write(52, entry4(1, 2, 3, 4));
+    rx_wait_idle();
+    expect_served(50, '{6}, '{6, -1, -1, -1}, "uplink_off 1111 and a core reset");
+    expect_served(52, '{1, 2, 3, 4}, '{1, 2, 3, 4}, "uplink_off 1111 and a core reset");
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // uplink_random: random uplink_off values near strobes in mixed traffic
+  // --------------------------------------------------------------------------
+
+  // Writes stay 8 edges apart, so that no slot can see more than one of them
+  // land.
+  task automatic random_uplinks_off();
+    rx_wait_idle();
+    while (model.edge_count < model.off_edge + 8)
+      @(negedge core_clk);
+    register_write(3, rng.range(0, 15) | (rng.chance(20) ? rng.range(1, 'h3fff) << 4 : 0));
+    edges(rng.range(0, 8));
+  endtask
+
+  task automatic run_uplink_random();
+    int kind;
+    start();
+    start_feeder(0, NUM_VOQ - 1, 60, 15);
+    random_configuration();
+    rx_wait_idle();
+
+    for (int s = 0; s < 30; s++) begin
+      for (int u = 0; u < 4; u++)
+        up_ready_percent[u] = rng.chance(50) ? 100 : rng.range(20, 100);
+      if (rng.chance(30))
+        table_write(rng.range(0, 15), entry4(random_peer(), random_peer(), random_peer(), random_peer()));
+      if (rng.chance(40))
+        peer_offer(rng.range(0, NUM_VOQ - 1), rng.range(0, 300));
+      if (rng.chance(8))
+        register_write(1, rng.range(0, 600));
+      if (rng.chance(50))
+        random_uplinks_off();
+      if (rng.chance(4)) begin
+        kind = rng.range(0, 2);
+        reset_pulse(kind != 1, kind != 0, RESET_MIN_NS + rng.range(0, 20) * 0.3);
+        edges(4);
+        if (kind != 1)
+          random_configuration();
+      end
+      if (rng.chance(15))
+        strobe(rng.range(0, 15), rng.range(1, 4));
+      else
+        slot(rng.range(0, 15), rng.range(16, 300));
+    end
+    set_uplinks_off(0);
+    drain();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "reset_core":    run_reset_core();
+      "reset_host":    run_reset_host();
+      "reset_both":    run_reset_both();
+      "config":        run_config();
+      "exhaust":       run_exhaust();
+      "strobe":        run_strobe();
+      "spray":         run_spray();
+      "relay":         run_relay();
+      "random":        run_random();
+      "uplink_off":    run_uplink_off();
+      "uplink_random": run_uplink_random();
       default: begin
-        $display("BENCH FAIL: unknown test %s", test_name);
+        $display("BENCH FAIL: unknown test %s", name);
         $finish;
       end
     endcase
+  endtask
+
+  // +test=A,B runs A, then B after a reset of both domains. Sign-off takes
+  // twelve runs at most, so new tests join existing runs this way.
+  initial begin
+    string names[$];
+    int    from;
+    #0.01;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        $display("[%0t] test %s", $time, names[i]);
+        clear_of_edges();
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 
