@@ -245,6 +245,32 @@ its checks and verification, and the software note, are listed below.
 |     |          | entry with the old register.         |                                      |                             |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
 
+Each finding was acted on before the release run of 1.3, as follows.
+
+- R19: the ECO stage no longer routes a touched net again as a whole
+  (specification, section 12.5). The patch holds V6, M7 and every mask above
+  them; V4, M5, V5 and M6 change on four nets, which the layer comparison
+  of ``make eco`` lists and sign-off's frozen check bounds. The edit file's
+  header was corrected.
+- R20: the ECO stage's timer gives +754 ps of setup at SS on the gate
+  enable, +48 ps of hold at FF on the D inputs and +26 ps on the scan links
+  (run record 2.27); sign-off times the patched layout in both modes.
+- R21: the runs +test=config,uplink_off and +test=random,uplink_random (two
+  seeds) cover the cases of this row, and ``make uplink-mutants`` shows
+  twelve mutants of the register and its use caught.
+- R22: each disconnect of the patch names the net it leaves, and the stage
+  stops on any other; ``make eco-equiv`` proves the patched netlist before
+  routing, and ``make eco-equiv-case`` shows a patch with two uplinks
+  swapped fail that proof.
+- R23: signoff/voqtx_eco.toml names the new RTL's synthesized netlist, and
+  sign-off's equiv and rtl checks passed on the routed patch.
+- R24: the read-data slacks through the four AND2s are +3.4 to +43.4 ps at
+  SS after the patch in the ECO stage's timer, against +3.3 to +43.1 ps
+  before (run record 2.27).
+- R25 and R26: the interface's software note (section 3.7) was corrected;
+  the uplink_off run checks that the slot in progress keeps sending and
+  that a core reset clears the register.
+
 The cases below were worked through and hold.
 
 - The decode of register 3 from the inverted head bits, where the OAI21 gives
