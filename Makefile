@@ -272,4 +272,16 @@ signoff-patch: patch patch-handoff
 		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(PATCH_SIGNOFF) || status=$$?; \
 	$(MAKE) patch-checks || status=1; exit $$status
 
-.PHONY: base patch patch-handoff patch-checks signoff-patch
+# The README's picture of the patched layout, and the patch's islands with
+# its new nets over the matching table and the parser's head register
+picture-patch:
+	$(FLOW_ENV) FLOW_DIR=$(PATCH_DIR) PICTURE_STAGE=voqtx_final PICTURE_WIDTH=720 \
+		PICTURE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(PATCH_DIR)/logs/doc_picture.log 2>&1
+	$(FLOW_ENV) FLOW_DIR=$(PATCH_DIR) PICTURE_STAGE=voqtx_final PICTURE_WIDTH=720 \
+		PICTURE_MARK="spare_42_0_* spare_18_0_*" PICTURE_MARK_NETS="uplink_*" PICTURE_AREA="100 130 135 160" \
+		PICTURE_FILE=$(abspath doc/patch.png) QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_TOOL) -gui -no_splash flow/picture.tcl > $(PATCH_DIR)/logs/doc_patch_picture.log 2>&1
+	test -s doc/patch.png
+
+.PHONY: base patch patch-handoff patch-checks signoff-patch picture-patch

@@ -572,3 +572,104 @@ when it flattens or optimises the block. A change that uses them is made by
 ``make eco`` on the release's routed database and signed off with
 signoff/voqtx_eco.toml; its netlist, DEF, GDS and SPEF then replace the
 release's views.
+
+9 Release 1.3
+=============
+
+Release 1.3 adds configuration register 3, uplink_off, in metal alone on
+the spare cells of release 1.2 (Mattoon-VOQTX specification, section 12).
+Ports, pins, outline, placement, clock tree and every base layer are those
+of release 1.2, so the parent's floorplan, blockages, supply and clock
+connections of sections 1 to 4 stay as they are. The views of section 7 are
+rebuilt from the patched database by ``make patch-handoff`` into
+build/handoff_patch, with the same files, and replace those of release 1.2.
+
+9.1 New register
+----------------
+
+The register is written by the receive stream's register-write packet like
+the others (Mattoon-VOQTX interface, sections 2.3, 3.1, 3.5 and 3.7).
+
++--------+------------+-------+-------+-------------------------------------------+
+| Number | Register   | Bits  | Reset | Meaning                                   |
++========+============+=======+=======+===========================================+
+| 3      | uplink_off | 3:0   | 0     | bit u set takes uplink u out of service:  |
+|        |            |       |       | its field counts as not valid in the slot |
+|        |            |       |       | decision; bits above 3 are ignored        |
++--------+------------+-------+-------+-------------------------------------------+
+
+9.2 Masks
+---------
+
+The masks of release 1.3 against those of release 1.2 are listed below,
+from the patch's layer comparison and sign-off's frozen check.
+
++------------------------------+--------------------------------------------------+
+| Masks                        | State                                            |
++==============================+==================================================+
+| Base layers, fill included   | unchanged                                        |
++------------------------------+--------------------------------------------------+
+| M1, V1, M2, V2, M3, V3, M4   | changed: the patch's 17 new nets, the pins that  |
+|                              | 19 routed nets gained or lost, and one           |
+|                              | neighbouring net moved on M2 and M3              |
++------------------------------+--------------------------------------------------+
+| V4, M5, V5, M6               | changed on four nets: branches removed from the  |
+|                              | reset synchronizer's net and the written flag's  |
+|                              | net, and two scan links that reach their new     |
+|                              | loads over M5 and M6                             |
++------------------------------+--------------------------------------------------+
+| V6, M7, V7, M8, V8, M9       | unchanged                                        |
++------------------------------+--------------------------------------------------+
+
+9.3 Spare cells used
+--------------------
+
+The patch uses 23 of the 1,431 spare cells, in islands 42 and 18; the other
+1,408 stay tied and unused. The cells and their function are listed below.
+
++------------------------------+--------+---------------------------------------------+
+| Instance                     | Island | Function in the patch                       |
++==============================+========+=============================================+
+| spare_42_0_nand2x1_0         | 42     | ~(register write & head_data[49])           |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_nand2x1_1         | 42     | ~(~head_data[50] & ~head_data[51])          |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_or2x2_0           | 42     | write decode without bit 48, inverted       |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_invx1_2           | 42     | ~reset                                      |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_oai21x1_0         | 42     | gate enable: reset or write of register 3   |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_gate_core_clk     | 42     | clock gate of bits 0 and 3                  |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_gate_core_clk     | 18     | clock gate of bits 1 and 2                  |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_flop_0            | 42     | uplink_off[0]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_flop_0            | 18     | uplink_off[1]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_flop_1            | 18     | uplink_off[2]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_flop_1            | 42     | uplink_off[3]                               |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_aoi21x1_0         | 42     | D of bit 0: head_data[0] & ~reset           |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_aoi21x1_0         | 18     | D of bit 1                                  |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_aoi22x1_0         | 18     | D of bit 2                                  |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_aoi22x1_0         | 42     | D of bit 3                                  |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_invx1_0, _1       | 42     | uplink_off[0], [3] from the flops' QN       |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_invx1_0, _1       | 18     | uplink_off[1], [2] from the flops' QN       |
++------------------------------+--------+---------------------------------------------+
+| spare_42_0_nor2x1_0, _1      | 42     | read_written & ~uplink_off[0], [3]          |
++------------------------------+--------+---------------------------------------------+
+| spare_18_0_nor2x1_0, _1      | 18     | read_written & ~uplink_off[1], [2]          |
++------------------------------+--------+---------------------------------------------+
+
+The four spare flip-flops keep their places in the scan chains, so the
+chain lengths of section 6 and the scan order file are those of release
+1.2. Their clock gates open only on a write of register 3 and in reset, and
+the spares stay dont_touch.

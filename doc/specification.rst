@@ -86,7 +86,8 @@ The parser takes the 64-bit receive stream. Matching-table writes, register
 writes and peer offers act at their last beat, and relay descriptors are
 appended to the relay queues. rx_relay_ready tells the receive engine when
 the relay store has room, so that relay descriptors never block the
-configuration that is needed to drain them.
+configuration that is needed to drain them. Register 3 (uplink_off) takes
+uplinks out of service (section 12).
 
 3 Units
 =======
@@ -272,8 +273,8 @@ first cells are sprayed learns its queue one edge later, so the worst case is
 +------+------------------------------------------------------------------------+
 | 1    | rising edge accepted; matching-table read; old-slot commands withdrawn |
 +------+------------------------------------------------------------------------+
-| 2    | entry registered and qualified by its written flag, peers decoded to   |
-|      | one-hot; last old-slot updates settled                                 |
+| 2    | entry registered and qualified by its written flag and uplink_off,     |
+|      | peers decoded to one-hot; last old-slot updates settled                |
 +------+------------------------------------------------------------------------+
 | 3    | per-uplink selection of backlogs, credit, queue heads and offsets;     |
 |      | spray picks from the ranked list                                       |

@@ -29,12 +29,23 @@ if {$mark eq ""} {
 }
 
 # Marked cells are highlighted over the bare placement. Selection needs the
-# viewer, so this picture runs with the GUI offscreen, over the whole die.
-select -type Inst -name $mark -highlight 0
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# viewer, so this picture runs with the GUI offscreen, over the whole die or
+# the area given in um. Marked nets are drawn alone, over the cells.
+set mark_nets [setting_from_env PICTURE_MARK_NETS ""]
+set area      [setting_from_env PICTURE_AREA ""]
+foreach pattern $mark {
+    select -type Inst -name $pattern -highlight 0
+}
+foreach pattern $mark_nets {
+    select -type Net -name $pattern -highlight 1
+}
+if {$area eq ""} {
+    set die  [[ord::get_db_block] getDieArea]
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
 save_image -width $width \
-    -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
+    -area $area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} \
