@@ -576,8 +576,12 @@ release's views.
 9 Release 1.3
 =============
 
-Release 1.3 adds configuration register 3, uplink_off, in metal alone on
-the spare cells of release 1.2 (Mattoon-VOQTX specification, section 12).
+Release 1.3, commit eae94b0, adds configuration register 3, uplink_off, in
+metal alone on the spare cells of release 1.2 (Mattoon-VOQTX specification,
+section 12). The figures of this section come from its release run r20,
+whose sign-off on the patched layout ended in SIGNOFF PASS. The timing,
+power and drop figures of sections 1 to 5 are those of release 1.2; in r20
+the worst slacks moved by 1.2 ps at most and the power by 0.0002 mW.
 Ports, pins, outline, placement, clock tree and every base layer are those
 of release 1.2, so the parent's floorplan, blockages, supply and clock
 connections of sections 1 to 4 stay as they are. The views of section 7 are

@@ -959,3 +959,13 @@ to the gates of islands 42 and 18, the written flag's net loses the drop to
 the AND2s of uplinks 0 and 1, and the scan links that leave islands 42 and
 18 reach their new inverter loads over M5 and M6. M7 and the masks above it
 are held.
+
+12.6 Cost
+---------
+
+The patch costs no cell and no area: it uses 23 spares that release 1.2
+already placed and powered. In the release run r20 the standard-cell power
+at the workload was 5.1638 mW against 5.1637 mW in r18, the idle ratio
+14.98% as before, and the worst setup slack at SS +50.8 ps, on the same
+path. The register's clock gates are shut outside its writes and reset,
+as the spare gates were outside reset.

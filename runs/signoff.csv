@@ -26,12 +26,12 @@ voqtx_eco,core_area_um2,37550.4
 voqtx_eco,die_area_um2,38582.6
 voqtx_eco,excepted_endpoints,556
 voqtx_eco,exceptions,8
-voqtx_eco,hold_slack_ns,0.007697
+voqtx_eco,hold_slack_ns,0.007235
 voqtx_eco,max_delays_ns,1.25
 voqtx_eco,period_ns,1.25
-voqtx_eco,power_mw,19.1438
-voqtx_eco,setup_slack_ns,0.05081
-voqtx_eco,standard_cell_power_mw,5.16716
-voqtx_eco,synth_cells,81575
-voqtx_eco,timed_endpoints,88172
-voqtx_eco,wire_length_um,761581
+voqtx_eco,power_mw,19.1405
+voqtx_eco,setup_slack_ns,0.050763
+voqtx_eco,standard_cell_power_mw,5.16385
+voqtx_eco,synth_cells,81446
+voqtx_eco,timed_endpoints,88180
+voqtx_eco,wire_length_um,761794
