@@ -137,8 +137,11 @@ set spare_kit           {INVx1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_
                          HB1xp67_ASAP7_75t_R 2}
 set spare_flop          SDFHx1_ASAP7_75t_R
 set spare_flops_per_kit 2
-# Spare flops of an island sit behind a gate of their own, open only in reset
+# Spare flops of an island sit behind a gate of their own, and every island
+# gate of a clock behind one root gate; each opens only in reset.
 set spare_clock_gate    ICGx2_ASAP7_75t_L
+set spare_root_gate     ICGx4_ASAP7_75t_L
+set spare_gate_enable   OR2x2_ASAP7_75t_L
 set spare_reset_sources {core_clk u_core_reset_sync.stage2* host_clk u_host_if.u_host_reset_sync.stage2*}
 set spare_tie_low       TIELOx1_ASAP7_75t_L
 set spare_tie_high      TIEHIx1_ASAP7_75t_L

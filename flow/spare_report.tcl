@@ -41,6 +41,89 @@ if {$used_from ne ""} {
     }
 }
 
+# ---------------------------------------------------------------- gate plan
+
+# Driver of a net, through buffers and inverter pairs of the tree or of
+# repair, with the count of inverters passed
+proc source_of {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] - kind]} {
+            return [list $driver $net $inversions]
+        }
+        if {$kind eq "INV"} {
+            incr inversions
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list "" $net $inversions]
+}
+
+proc from_reset {net} {
+    lassign [source_of $net] driver - inversions
+    foreach {clock pattern} $::spare_reset_sources {
+        if {$driver ne "" && $inversions % 2 == 0 && [string match $pattern [$driver getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# An enable OR: A on the reset, B on a tie net, Y on its gate's enable alone
+proc check_enable {inst tie_pattern} {
+    set name [$inst getName]
+    if {![from_reset [[$inst findITerm A] getNet]]} {
+        lappend ::failures "$name/A does not come from a reset synchronizer"
+    }
+    set tie [[$inst findITerm B] getNet]
+    if {$tie eq "NULL" || ![string match $tie_pattern [$tie getName]]} {
+        lappend ::failures "$name/B is not on a tie net $tie_pattern"
+    }
+    set loads {}
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} {
+        foreach iterm [$out getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {![regsub {^(spare_root_.*)_enable$} $name {\1_gate} gate]} {
+        regsub {_enable$} $name {} gate
+    }
+    if {$loads ne [list $gate/ENA]} {
+        lappend ::failures "$name/Y drives [join $loads { }], not $gate/ENA alone"
+    }
+}
+
+# A spare gate: enable from its own OR, clock from its root gate or port
+proc check_gate {inst} {
+    set name [$inst getName]
+    if {![regsub {^(spare_root_.*)_gate$} $name {\1_enable} enable]} {
+        set enable ${name}_enable
+    }
+    set driver [lindex [source_of [[$inst findITerm ENA] getNet]] 0]
+    if {$driver eq "" || [$driver getName] ne $enable} {
+        lappend ::failures "$name/ENA does not come from $enable"
+    }
+    lassign [source_of [[$inst findITerm CLK] getNet]] driver net
+    if {[regexp {^spare_root_(.*)_gate$} $name - clock]} {
+        if {$driver ne "" || $net eq "NULL" || [$net getBTerms] eq ""
+                || [[lindex [$net getBTerms] 0] getName] ne $clock} {
+            lappend ::failures "$name/CLK does not come from port $clock"
+        }
+    } elseif {![regexp {_gate_(.*)$} $name - clock]
+              || $driver eq "" || [$driver getName] ne "spare_root_${clock}_gate"} {
+        lappend ::failures "$name/CLK does not come from the root gate of its clock"
+    }
+}
+
 # ---------------------------------------------------------------- spares
 
 # A spare must keep its place in the plan: inputs on its kit's tie net, or a
@@ -73,37 +156,18 @@ foreach inst [$block getInsts] {
         continue
     }
     # Tied pins: every input of a gate and a flop's D. A spare clock gate's
-    # enable comes from a reset synchronizer, through buffers at most.
+    # enable is its own OR of the reset and the island's tie, and its clock
+    # comes from the root gate of its clock.
     switch -glob $master {
         SDFH*   { set tied {D} }
         ICG*    { set tied {} }
         default { set tied * }
     }
     if {[string match ICG* $master]} {
-        set source ""
-        set net [[$inst findITerm ENA] getNet]
-        for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                }
-            }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-                set source $driver
-                break
-            }
-            set net [[$driver findITerm A] getNet]
-        }
-        set from_reset 0
-        foreach {clock pattern} $spare_reset_sources {
-            if {$source ne "" && [string match $pattern [$source getName]]} {
-                set from_reset 1
-            }
-        }
-        if {!$from_reset} {
-            lappend failures "$name/ENA does not come from a reset synchronizer"
-        }
+        check_gate $inst
+    } elseif {[string match *_gate_*_enable $name]} {
+        check_enable $inst spare_${island_label}_*_low
+        set tied {}
     }
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -121,6 +185,38 @@ foreach inst [$block getInsts] {
         } elseif {$net ne "NULL" && $tied eq "*" && ![string match TIE* $master] } {
             lappend failures "$name/$pin drives [$net getName]"
         }
+    }
+}
+
+# ---------------------------------------------------------------- root gates
+
+set root_cells 0
+foreach {clock pattern} $spare_reset_sources {
+    set gate [$block findInst spare_root_${clock}_gate]
+    if {$gate eq "NULL"} {
+        lappend failures "no root gate for the spares of $clock"
+        continue
+    }
+    foreach suffix {gate enable tielo tiehi} {
+        set inst [$block findInst spare_root_${clock}_$suffix]
+        if {$inst eq "NULL"} {
+            lappend failures "spare_root_${clock}_$suffix is missing"
+            continue
+        }
+        incr root_cells
+        if {![$inst isDoNotTouch]} {
+            lappend failures "[$inst getName] is not dont_touch"
+        }
+        if {[dict exists $used [$inst getName]]} {
+            dict set used [$inst getName] [list root [[$inst getMaster] getName]]
+        }
+    }
+    if {![dict exists $used [$gate getName]]} {
+        check_gate $gate
+    }
+    set enable [$block findInst spare_root_${clock}_enable]
+    if {$enable ne "NULL" && ![dict exists $used [$enable getName]]} {
+        check_enable $enable spare_root_${clock}_low
     }
 }
 
@@ -166,6 +262,7 @@ foreach inst [$block getInsts] {
 puts $report "stage            $stage"
 puts $report [format "spare cells      %d of %d placed cells (%.2f %%), %d islands, %.1f um2" $total $placed \
                   [expr {100.0 * $total / max($placed, 1)}] [dict size $by_island] $spare_area]
+puts $report "root gate cells  $root_cells"
 puts $report "by master"
 dict for {master count} [lsort -stride 2 -index 0 $by_master] {
     puts $report [format "  %-24s %5d" $master $count]

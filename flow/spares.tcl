@@ -139,13 +139,13 @@ proc nearest_inst {insts x y} {
     return $best
 }
 
-# ---------------------------------------------------------------- gate enables
+# ---------------------------------------------------------------- reset nets
 
-# A spare clock gate's enable is the inverted output of its clock's reset
-# synchronizer, high only while the block is held in reset. The spare flops
-# then load their tied 0 in reset and stay still after it. A tied enable
-# would shut them too, but the timer then takes them as unclocked, and the
-# scan links after them as unconstrained, in every mode.
+# The spare gates open in reset, from the inverted output of their clock's
+# reset synchronizer, so that the spare flops load their tied 0 there and stay
+# still after it. A tied enable would shut them too, but the timer then takes
+# them as unclocked, and the scan links after them as unconstrained, in every
+# mode.
 set reset_nets [dict create]
 foreach {clock pattern} $spare_reset_sources {
     set found ""
@@ -183,6 +183,50 @@ proc tie_inputs {inst net} {
 
 set spare_count 0
 set spare_names {}
+
+# ---------------------------------------------------------------- root gates
+
+# Each clock's island gates hang on one root gate beside its clock port, so
+# that the spare trunk switches only in reset. Every spare gate's enable is
+# an OR of the reset and a tie of its own: a patch moves the tie input alone,
+# and the reset net, which crosses the die on M5 to M7, keeps its wire.
+proc add_enable {name reset_net low_net x y} {
+    set enable [add_spare $name $::spare_gate_enable $x $y]
+    set enable_net [odb::dbNet_create [ord::get_db_block] ${name}_ENA]
+    [$enable findITerm A] connect $reset_net
+    [$enable findITerm B] connect $low_net
+    [$enable findITerm Y] connect $enable_net
+    lappend ::spare_names $name
+    return $enable_net
+}
+
+set core_box [$block getCoreArea]
+set root_nets [dict create]
+dict for {clock reset_net} $reset_nets {
+    set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set inset [expr {2.0 * $dbu}]
+    set x [expr {min(max([$port_box xCenter], [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+    set y [expr {min(max([$port_box yCenter], [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+    set prefix spare_root_$clock
+
+    set tie_low  [add_spare ${prefix}_tielo $spare_tie_low $x $y]
+    set tie_high [add_spare ${prefix}_tiehi $spare_tie_high $x $y]
+    set low_net  [odb::dbNet_create $block ${prefix}_low]
+    [$tie_low findITerm L] connect $low_net
+    lappend spare_names [$tie_low getName] [$tie_high getName]
+
+    set gate [add_spare ${prefix}_gate $spare_root_gate $x $y]
+    set gated_net [odb::dbNet_create $block ${prefix}_GCLK]
+    $gated_net setSigType CLOCK
+    [$gate findITerm ENA] connect [add_enable ${prefix}_enable $reset_net $low_net $x $y]
+    [$gate findITerm SE] connect [[[nearest_inst $clock_gates $x $y] findITerm SE] getNet]
+    [$gate findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$gate findITerm GCLK] connect $gated_net
+    lappend spare_names [$gate getName]
+    dict set root_nets $clock $gated_net
+    puts [format "spares: root gate of %s at %.1f %.1f um" $clock [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
 set island_file [open $islands_file r]
 foreach line [split [read $island_file] "\n"] {
     if {[lindex $line 0] ne "island"} {
@@ -241,13 +285,14 @@ foreach line [split [read $island_file] "\n"] {
             set clock [lindex $flop_clocks $offset]
             incr offset
             if {![dict exists $gated $clock]} {
-                set gate [add_spare ${prefix}_${kit}_gate_$clock $spare_clock_gate $x \
-                              [expr {$row_y - 2 * $row_height * $dbu}]]
+                set gate_y [expr {$row_y - 2 * $row_height * $dbu}]
+                set gate [add_spare ${prefix}_${kit}_gate_$clock $spare_clock_gate $x $gate_y]
                 set gated_net [odb::dbNet_create $block ${prefix}_${kit}_gate_${clock}_GCLK]
                 $gated_net setSigType CLOCK
-                [$gate findITerm ENA] connect [dict get $reset_nets $clock]
+                [$gate findITerm ENA] connect [add_enable ${prefix}_${kit}_gate_${clock}_enable \
+                                                   [dict get $reset_nets $clock] $low_net $x $gate_y]
                 [$gate findITerm SE] connect $test_mode
-                [$gate findITerm CLK] connect [[$block findBTerm $clock] getNet]
+                [$gate findITerm CLK] connect [dict get $root_nets $clock]
                 [$gate findITerm GCLK] connect $gated_net
                 dict set gated $clock $gated_net
                 lappend spare_names [$gate getName]
