@@ -405,8 +405,18 @@ leaves aim at a slew of 65 ps at the registers at SS, which leaves room
 under the limit of 60 ps at TT. The tree builder's own aim of 37.5 ps gave
 968 leaf buffers on core_clk and 1,205 tree buffers in all in release 1.0;
 at 65 ps release 1.1 has 583 leaf buffers on core_clk and 793 tree buffers,
-the trees behind the link-row group gates of section 8.3 included. Release
-1.2 has 651, with the spare clock gates of section 11 on the free tree.
+the trees behind the link-row group gates of section 8.3 included.
+
+Built on timing, the tree builder spends skew where the data paths allow it
+and then lets the leaves' slew rise above the aim, which saves buffers.
+Whether it does so turns on small moves of the placement: in the trial
+layouts of release 1.2 the same netlist gave 651 to 1,212 tree nets, and
+the largest slew at a register reached 82 to 108 ps at SS. The trees are
+therefore built on their own aims alone, without the data paths: leaves of
+32 sinks at most within a span of 50 um, the slew aim above, and a skew
+limit of 65 ps. Timing repair follows the tree as before. The tree then
+has the same size within a few percent over small edits of the layout
+(run records of release 1.4).
 
 8.2 SRAM clocks
 ---------------
@@ -432,10 +442,17 @@ at SS and late, are given below.
 |                              |             | address has over 500 ps to spare.           |
 +------------------------------+-------------+---------------------------------------------+
 
-The arrival is set on the placement's estimate, and routing moves it. Each
-SRAM's routed arrival at SS must therefore lie within a window around its
+Each SRAM's routed arrival at SS must lie within a window around its
 target: 40 ps early to 20 ps late for the stores, and 20 ps either way for
-the matching table. Early arrival costs address and write setup, which has
+the matching table. The clock tree stage aims at the middle of the window
+(310 ps for the stores, 260 ps for the table) and reads the arrivals from
+global routes of the built tree with the extraction rules. It tries the six
+trunk nets nearest the wanted arrival for each gate, and keeps the one
+whose macros lie furthest inside their window, with a guard of 8 ps on
+both sides. In releases 1.2 and 1.3 the arrival was set on the placement's
+estimate, which read the stores' clocks 13 to 48 ps later than the routed
+layout, and one macro was clocked 45.7 ps early. On the same database the
+estimate from global routes was within 14 ps of the routed arrival. Early arrival costs address and write setup, which has
 at least 155 ps at SS on the stores and 500 ps on the table, so 40 ps early
 leaves over 100 ps. Late arrival costs the table's read, which has about
 80 ps at SS, and input hold at FF, which delay cells pay on the address and
@@ -681,30 +698,49 @@ flip-flops, described below. A kit has 22 cells and 2.5 um2.
 ---------------------
 
 The spare flip-flops of an island are clocked through the island's spare
-clock gate, whose clock comes from the free tree of core_clk (or host_clk,
-where host registers make a quarter or more of those the island serves).
-The tree is built with the gates and flip-flops in place, so using a spare
-changes no clock wire. The gate's enable is the inverted output of its
-clock's reset synchronizer, which is high only while the block is held in
-reset: the spares load their tied 0 in reset and stay still after it. A
-gate with its enable tied low would keep them still too, but the timer
-then takes the spare flip-flops as unclocked in every mode, and the scan
-links after them as unconstrained (run r17). The gate's test enable is on
-test_mode like every other gate, so in shift mode the spares shift. Each
-spare flip-flop is in a scan chain, with D tied low, its scan enable on the
-nearest scan-enable net, and its place in the chain set by the clock tree
-stage. A used spare has its D rewired and keeps its scan links, so the
-chain stays whole.
+clock gate (ICGx2), one for each clock of its flip-flops: core_clk, or
+host_clk where host registers make a quarter or more of those the island
+serves. The island gates of a clock take their clock from one root spare
+gate (ICGx4) beside that clock's port, so the root gate is the only spare
+sink on the free tree. The tree builder builds the spare trunk behind the
+root gate with every gate and flip-flop in place, so using a spare changes
+no clock wire.
+
+Each spare gate has an enable of its own, an OR2x2 beside it. Input A is
+the inverted output of its clock's reset synchronizer, which is high only
+while the block is held in reset. Input B is a tie-low: the kit's at an
+island, and a TIELOx1 of its own at the root, which also has a TIEHIx1.
+The gates are therefore open only in reset. The spares load their tied 0
+there and stay still after it, and neither the spare trunk nor the island
+gates switch in idle or under load. A gate with its enable tied low would
+keep them still too, but the timer then takes the spare flip-flops as
+unclocked in every mode, and the scan links after them as unconstrained
+(run r17). The enable net stays within a few microns of its gate, so a
+patch that moves input B leaves the reset net, which crosses the die on M5
+to M7, and its wire as they are.
+
+The gates' test enable is on test_mode like every other gate, so in shift
+mode the spares shift. Each spare flip-flop is in a scan chain, with D
+tied low, its scan enable on the nearest scan-enable net, and its place in
+the chain set by the clock tree stage. A used spare has its D rewired and
+keeps its scan links, so the chain stays whole.
 
 The control registers of the design have a synchronous reset and most sit
 behind clock gates. A used spare takes them as follows.
 
-- Clock gating: the island gate's enable is rewired from the reset to the
-  enable of the register group that the spare joins, or to the tie-high
-  cell for a register that runs on every edge. Where the spares of one
-  island need different enables, the gate is opened and each spare holds
-  its value through an AO22x1 select (D = EN ? next : Q, Q from an
+- Clock gating: input B of the island gate's OR is moved from the tie-low
+  to the enable of the register group that the spare joins, or to the
+  kit's tie-high for a register that runs on every edge. Where the spares
+  of one island need different enables, the gate is opened and each spare
+  holds its value through an AO22x1 select (D = EN ? next : Q, Q from an
   inverter on QN).
+- Root gate: input B of the root gate's OR is moved from the root's
+  tie-low to its tie-high, so that the spare trunk runs on every edge.
+  The other island gates stay shut, since their ORs see only the reset.
+  The trunk then costs what the free trunk to the islands cost in
+  release 1.3, given in section 11.5. A register that is loaded only on a
+  rare write could open the root gate with its own enable instead, but
+  that wire runs from the island to the clock port, above M4.
 - Reset: the next state is ANDed with the inverted core_reset (or the host
   reset) from the reset synchronizer, by a NOR2x1 of the reset and the
   inverted next state, or an AND2x2 and an inverter.
@@ -718,8 +754,9 @@ for the spare flip-flops' scan links. Every spare is marked dont_touch when it i
 repair can neither size, buffer nor remove it, and the clock tree stage
 lifts the mark only while it restitches the chains. ``make spare-report``
 lists the spares on the final layout, and fails if a spare is missing from
-a tie, drives a net it should not, has lost its mark, or if a spare clock
-gate's enable does not come from a reset synchronizer.
+a tie, drives a net it should not, or has lost its mark, if a spare clock
+gate's enable does not come from its own OR of a reset synchronizer and a
+tie, or if an island gate's clock does not come from its root gate.
 
 11.4 Count and spread
 ---------------------
@@ -790,12 +827,12 @@ it, and the stage warns of it. Such a patch routes on M2 to M7
 the two DEFs lists the masks that changed and fails if a held mask or the
 base layers changed.
 
-Using a spare flip-flop is such a patch. Its gate's enable hangs on the
-reset synchronizer's net, which crosses the die on M5 to M7, so moving the
-enable to the tie-high cell routes that net again and changes V4 to M7
-(run r19). An enable of its own at each gate, an OR of the reset and a tie
-that a patch can move, would keep the change below V4; it is left to the
-next release of the layout.
+Using a spare flip-flop is such a patch. It moves input B of two enable
+ORs, at the island and at the root gate (section 11.2), and each stands
+beside its gate, so the change stays in M1 to M3 around them, and the
+reset net keeps its wire. In releases 1.2 and 1.3 the gates' enables hung
+on the reset net itself, and moving one routed that net again, which
+changed V4 to M7 (run r19) or V4 to M6 (release 1.3).
 
 The patch is signed off with its own configuration (signoff/voqtx_eco.toml),
 which holds the ports, pins, pin order, outline, placement, base layers

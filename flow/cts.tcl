@@ -44,7 +44,9 @@ foreach inst [$block getInsts] {
 
 # The leaves aim at the slew that the clock limit leaves room for, not at the
 # libraries' own pace, which gave leaves of nine registers on average.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_leaf_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_leaf_slew \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span \
+    -no_timing
 
 # Each SRAM gets a clock buffer at its clock pin, fed from the leaf net of the
 # nearest register or clock gate that shared its clock, so that it is clocked
@@ -121,9 +123,10 @@ source flow/scan_reorder.tcl
 
 # ---------------------------------------------------------------- SRAM clock arrival
 
-# Each SRAM gate takes its clock from the trunk net whose arrival puts the
-# macro's clock pin nearest its target at the slow corner. Trunk nets are
-# those of core_clk ahead of every gate; a far net costs 0.25 ps a micron.
+# Each SRAM gate takes its clock from the trunk net whose arrival puts its
+# macros' clock pins nearest the middle of their window at the slow corner.
+# Trunk nets are those of core_clk ahead of every gate; a far net costs
+# 0.25 ps a micron.
 proc trunk_nets {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -144,59 +147,119 @@ proc trunk_nets {net} {
 }
 set trunk [trunk_nets [[$block findBTerm core_clk] getNet]]
 
-proc sram_target {name} {
+proc sram_aim {name} {
     foreach {pattern target} $::sram_clock_arrival {
         if {[string match $pattern $name]} {
-            return $target
-        }
-    }
-    error "$name has no clock arrival target"
-}
-
-# A gate of a bank pair aims at the mean of its two macros.
-foreach pass {1 2} {
-    estimate_parasitics -placement
-    set wanted [dict create]
-    foreach entry $sram_gates {
-        lassign $entry gate inst
-        set macro_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-        set gate_arrival  [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
-        dict lappend wanted $gate [expr {$gate_arrival - ($macro_arrival - [sram_target [$inst getName]])}]
-    }
-    set moves {}
-    dict for {gate wants} $wanted {
-        set want [expr {[tcl::mathop::+ {*}$wants] / [llength $wants]}]
-        lassign [$gate getLocation] gate_x gate_y
-        set best ""
-        set best_cost 1e18
-        foreach candidate $trunk {
-            lassign $candidate net driver
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
-            set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-            set cost [expr {abs($arrival + 0.25 * $distance - $want) + 0.25 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $net
+            foreach {window_pattern early late} $::sram_clock_window {
+                if {[string match $window_pattern $name]} {
+                    return [expr {$target + ($early + $late) / 2.0}]
+                }
             }
         }
-        puts [format "pass %d %-34s clock wanted at %.0f ps: %s" $pass [$gate getName] $want [$best getName]]
-        lappend moves $gate $best
     }
-    foreach {gate net} $moves {
-        set clock_pin [$gate findITerm CLK]
-        if {[$clock_pin getNet] ne $net} {
-            $clock_pin disconnect
-            $clock_pin connect $net
+    error "$name has no clock arrival target and window"
+}
+
+# Arrivals come from global routes and the extraction rules. The placement
+# estimate of release 1.2 read the stores' clocks 13 to 48 ps late against
+# the routed layout, and one macro left its window; from global routes the
+# difference was 14 ps at most.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+proc routed_estimate {} {
+    global_route
+    estimate_parasitics -global_routing
+}
+
+# A gate's macros lie outside their window by the cost below, plus a tenth
+# of their mean distance from the middle. The candidates nearest the wanted
+# arrival are each tried on the routed estimate, and the best one stays.
+proc sram_cost {gate} {
+    set outside 0.0
+    set offsets {}
+    foreach entry $::sram_gates {
+        lassign $entry entry_gate inst
+        if {$entry_gate ne $gate} {
+            continue
+        }
+        set name [$inst getName]
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        set aim [sram_aim $name]
+        set half [expr {[sram_window_width $name] / 2.0 - $::sram_clock_guard}]
+        set outside [expr {max($outside, abs($arrival - $aim) - $half)}]
+        lappend offsets [expr {abs($arrival - $aim)}]
+    }
+    return [expr {max($outside, 0.0) + 0.1 * [tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+
+proc sram_window_width {name} {
+    foreach {pattern early late} $::sram_clock_window {
+        if {[string match $pattern $name]} {
+            return [expr {$late - $early}]
         }
     }
+    error "$name has no clock window"
 }
-estimate_parasitics -placement
+
+routed_estimate
+set gates [lsort -unique [lmap entry $sram_gates {lindex $entry 0}]]
+foreach gate $gates {
+    set wants {}
+    foreach entry $sram_gates {
+        lassign $entry entry_gate inst
+        if {$entry_gate eq $gate} {
+            set macro_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+            set gate_arrival  [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+            lappend wants [expr {$gate_arrival - ($macro_arrival - [sram_aim [$inst getName]])}]
+        }
+    }
+    set want [expr {[tcl::mathop::+ {*}$wants] / [llength $wants]}]
+    lassign [$gate getLocation] gate_x gate_y
+    set ranked {}
+    foreach candidate $trunk {
+        lassign $candidate net driver
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend ranked [list [expr {abs($arrival + 0.25 * $distance - $want) + 0.25 * $distance}] $net]
+    }
+    set clock_pin [$gate findITerm CLK]
+    set best_net [$clock_pin getNet]
+    set best_cost [sram_cost $gate]
+    puts [format "%-34s on %s: cost %.1f" [$gate getName] [$best_net getName] $best_cost]
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
+        set net [lindex $entry 1]
+        if {$net eq [$clock_pin getNet]} {
+            continue
+        }
+        set previous [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        routed_estimate
+        set cost [sram_cost $gate]
+        puts [format "%-34s on %s: cost %.1f" [$gate getName] [$net getName] $cost]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_net $net
+        }
+    }
+    if {[$clock_pin getNet] ne $best_net} {
+        $clock_pin disconnect
+        $clock_pin connect $best_net
+    }
+    puts [format "%-34s takes its clock from %s" [$gate getName] [$best_net getName]]
+}
+routed_estimate
 foreach entry $sram_gates {
     lassign $entry gate inst
-    puts [format "%-34s clock arrival %.1f ps (target %.0f)" [$inst getName] \
-              [get_property [get_pins [$inst getName]/clk] arrival_max_rise] [sram_target [$inst getName]]]
+    puts [format "%-34s clock arrival %.1f ps (aim %.0f)" [$inst getName] \
+              [get_property [get_pins [$inst getName]/clk] arrival_max_rise] [sram_aim [$inst getName]]]
 }
+
+# Repair goes on with the estimates of the other stages.
+set_estimate_model openroad
 
 detailed_placement
 repair_clock_nets

@@ -97,7 +97,7 @@ $(FLOW_DIR)/5_4_spares.odb: $(call stage_inputs,spares,spares scan macros floorp
 # ----------------------------------------------------------------------------
 # Clock tree, routing and hand-off
 # ----------------------------------------------------------------------------
-$(FLOW_DIR)/6_cts.odb: $(call stage_inputs,cts,clock_tree repair scan) $(FLOW_SCAN) $(call stamps,flow/scan_reorder.tcl) \
+$(FLOW_DIR)/6_cts.odb: $(call stage_inputs,cts,clock_tree repair scan routing) $(FLOW_SCAN) $(call stamps,flow/scan_reorder.tcl) \
                        $(FLOW_DIR)/5_4_spares.odb
 	$(call run_stage,cts,6_cts)
 

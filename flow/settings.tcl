@@ -151,9 +151,22 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set clock_leaf_slew     65
+# Built on timing, the tree spent skew where the data paths allowed it and
+# eased the leaves' slew, so small moves of the placement took it from 580
+# to 1,100 buffers. It is built on its own aims instead: leaves of 32 sinks
+# at most within 50 um, and a skew limit; repair then meets timing.
+set clock_max_skew      65
+set clock_leaf_sinks    32
+set clock_leaf_span     50
 set sram_clock_gate     ICGx4
 # SRAM clock pin arrival at SS, late, in ps
 set sram_clock_arrival  {u_match_table.* 260 * 320}
+# Routed arrival at SS against the target, early and late bound in ps. The
+# clock tree stage keeps a guard inside the window for routing, and tries
+# the trunk nets nearest the wanted arrival.
+set sram_clock_window   {u_match_table.* -20 20 * -40 20}
+set sram_clock_guard    8
+set sram_clock_tries    6
 
 # ----------------------------------------------------------------- eco
 # A metal-only patch may change M1 to M4 and their vias alone, so the masks
@@ -167,7 +180,3 @@ set route_threads       8
 set layer_adjustment    {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set fill_cells          {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
-
-# ----------------------------------------------------------------- sram clock window
-# Routed arrival at SS against the target, early and late bound in ps
-set sram_clock_window   {u_match_table.* -20 20 * -40 20}
