@@ -206,82 +206,10 @@ SIGNOFF_ARGS   ?=
 signoff: handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/voqtx \
 		|| status=$$?; \
-	$(MAKE) checks || status=1; exit $$status
-
-.PHONY: views handoff picture-doc signoff
-
-# ----------------------------------------------------------------------------
-# Release 1.3: the uplink-off patch on the base layers of release 1.2
-# ----------------------------------------------------------------------------
-# The base is release 1.2 rebuilt from its commit in a folder of its own, at
-# the thread count of its release run, and the build stops if its final
-# files differ from those that the release run signed off.
-BASE_COMMIT    := abae1cc2d95899e137b7dedfc831c2a1d4be3b7f
-BASE_DIR       := $(BUILD_DIR)/base
-BASE_SUMS      := runs/base_1.2.sums
-BASE_THREADS   := 8
-BASE_FLOW      := $(BASE_DIR)/src/build/flow
-
-PATCH_EDITS    := flow/eco/uplink_off.edits
-PATCH_DIR      := $(BUILD_DIR)/patch
-PATCH_LAYERS   ?= M2-M4
-PATCH_HELD     ?= V6 M7 V7 M8 V8 M9
-PATCH_SIGNOFF  := $(BUILD_DIR)/signoff/voqtx_eco
-PATCH_HANDOFF  := $(BUILD_DIR)/handoff_patch
-PATCH_CHECKS   := $(BUILD_DIR)/checks_patch
-PATCH_MADE     := -o $(PATCH_DIR)/9_final.odb -o $(PATCH_DIR)/voqtx_final.gds -o $(PATCH_DIR)/voqtx_final.spef \
-                  -o $(PATCH_DIR)/voqtx_final.v -o $(PATCH_DIR)/scan_chains.txt
-
-base: $(BASE_DIR)/base.sums
-
-$(BASE_DIR)/base.sums: $(call stamps,$(BASE_SUMS) flow/base_sums.py)
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/src gds THREADS=$(BASE_THREADS) \
-		FLOW_HOME=$(FLOW_HOME) > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }
-	python3 flow/base_sums.py $(BASE_FLOW) > $(BASE_DIR)/rebuilt.sums
-	grep -v '^#' $(BASE_SUMS) | diff - $(BASE_DIR)/rebuilt.sums \
-		|| { echo "the rebuilt base differs from release 1.2; the patch stops here" >&2; exit 1; }
-	cp $(BASE_DIR)/rebuilt.sums $@
-
-# Equivalence of the patched netlist with the new RTL's synthesized netlist
-# comes before routing.
-patch: base synth
-	$(MAKE) eco-equiv ECO_FROM=$(BASE_FLOW) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS)
-	$(MAKE) eco ECO_FROM=$(BASE_FLOW) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS) \
-		ECO_ROUTE_LAYERS=$(PATCH_LAYERS) ECO_HELD="$(PATCH_HELD)"
-	cp $(BASE_FLOW)/scan_chains.txt $(PATCH_DIR)/scan_chains.txt
-
-# Hand-off views, sign-off and the own checks, all on the patched layout
-patch-handoff:
-	$(MAKE) handoff FLOW_DIR=$(PATCH_DIR) HANDOFF_DIR=$(PATCH_HANDOFF) $(PATCH_MADE)
-
-patch-checks:
-	status=0; \
-	$(MAKE) checks FLOW_DIR=$(PATCH_DIR) CHECK_DIR=$(PATCH_CHECKS) || status=1; \
-	$(MAKE) spare-report FLOW_DIR=$(PATCH_DIR) SPARE_USED=$(PATCH_EDITS) $(PATCH_MADE) || status=1; \
-	$(MAKE) spare-report-eco-case FLOW_DIR=$(PATCH_DIR) SPARE_USED=$(PATCH_EDITS) $(PATCH_MADE) || status=1; \
-	$(MAKE) sram-clocks FLOW_DIR=$(PATCH_DIR) SRAM_SIGNOFF=$(PATCH_SIGNOFF) $(PATCH_MADE) || status=1; \
-	$(MAKE) flat-hold FLOW_DIR=$(PATCH_DIR) FLAT_SIGNOFF=$(PATCH_SIGNOFF) FLAT_DIR=$(BUILD_DIR)/flat_hold_patch \
-		$(PATCH_MADE) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) spare-report || status=1; \
+	$(MAKE) sram-clocks || status=1; \
+	$(MAKE) flat-hold || status=1; \
 	exit $$status
 
-signoff-patch: patch patch-handoff
-	status=0; signoff run signoff/voqtx_eco.toml -D release=$(BASE_DIR)/src/build -D eco=$(PATCH_DIR) \
-		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(PATCH_SIGNOFF) || status=$$?; \
-	$(MAKE) patch-checks || status=1; exit $$status
-
-# The README's picture of the patched layout, and the patch's islands with
-# its new nets over the matching table and the parser's head register
-picture-patch:
-	$(FLOW_ENV) FLOW_DIR=$(PATCH_DIR) PICTURE_STAGE=voqtx_final PICTURE_WIDTH=720 \
-		PICTURE_FILE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -exit -no_splash flow/picture.tcl > $(PATCH_DIR)/logs/doc_picture.log 2>&1
-	$(FLOW_ENV) FLOW_DIR=$(PATCH_DIR) PICTURE_STAGE=voqtx_final PICTURE_WIDTH=720 \
-		PICTURE_MARK="spare_42_0_* spare_18_0_*" PICTURE_MARK_NETS="uplink_*" PICTURE_AREA="100 130 135 160" \
-		PICTURE_FILE=$(abspath doc/patch.png) QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_TOOL) -gui -no_splash flow/picture.tcl > $(PATCH_DIR)/logs/doc_patch_picture.log 2>&1
-	test -s doc/patch.png
-
-.PHONY: base patch patch-handoff patch-checks signoff-patch picture-patch
+.PHONY: views handoff picture-doc signoff
