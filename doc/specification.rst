@@ -424,8 +424,12 @@ has the same size within a few percent over small edits of the layout
 The SRAM clock pins are kept off the clock nets while the trees are built.
 Each SRAM then gets a clock buffer at its pin, fed by its gate, which is
 sized up to ICGx4 because it drives both macros of a bank pair, 96 um
-apart. The gate takes its clock from the core_clk trunk net whose arrival
-puts its macros' clock pins nearest their target on average. The targets,
+apart. The gate takes its clock through a tap buffer (BUFx8) beside the
+driver of a core_clk trunk net, chosen as below, so that the trunk sees one
+pin and not the wire to the macros. Hung on the trunk itself, as in
+releases 1.2 and 1.3, that wire slowed the registers behind the same
+driver, among them the relay queue's 6,000, and their skew moved from one
+layout to the next. The targets,
 at SS and late, are given below.
 
 +------------------------------+-------------+---------------------------------------------+

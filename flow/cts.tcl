@@ -203,8 +203,19 @@ proc sram_window_width {name} {
     error "$name has no clock window"
 }
 
+# A tap buffer beside the trunk net's driver carries the gate's clock, so
+# that the trunk sees one pin and not the wire to the macros: hung on the
+# trunk itself, that wire slowed the registers behind the same driver and
+# moved their skew from one layout to the next.
+proc place_at {inst other} {
+    lassign [$other getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 routed_estimate
 set gates [lsort -unique [lmap entry $sram_gates {lindex $entry 0}]]
+set tap_index 0
 foreach gate $gates {
     set wants {}
     foreach entry $sram_gates {
@@ -215,7 +226,7 @@ foreach gate $gates {
             lappend wants [expr {$gate_arrival - ($macro_arrival - [sram_aim [$inst getName]])}]
         }
     }
-    set want [expr {[tcl::mathop::+ {*}$wants] / [llength $wants]}]
+    set want [expr {[tcl::mathop::+ {*}$wants] / [llength $wants] - $sram_tap_delay}]
     lassign [$gate getLocation] gate_x gate_y
     set ranked {}
     foreach candidate $trunk {
@@ -223,33 +234,41 @@ foreach gate $gates {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / 1000.0}]
         set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lappend ranked [list [expr {abs($arrival + 0.25 * $distance - $want) + 0.25 * $distance}] $net]
+        lappend ranked [list [expr {abs($arrival + 0.25 * $distance - $want) + 0.25 * $distance}] $net $driver]
     }
+
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] sram_clock_tap_$tap_index]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_$tap_index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
     set clock_pin [$gate findITerm CLK]
-    set best_net [$clock_pin getNet]
-    set best_cost [sram_cost $gate]
-    puts [format "%-34s on %s: cost %.1f" [$gate getName] [$best_net getName] $best_cost]
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    set tap_input [$tap findITerm A]
+    incr tap_index
+
+    set best ""
+    set best_cost 1e18
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
-        set net [lindex $entry 1]
-        if {$net eq [$clock_pin getNet]} {
-            continue
+        lassign $entry - net driver
+        if {[$tap_input getNet] ne "NULL"} {
+            $tap_input disconnect
         }
-        set previous [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $net
+        $tap_input connect $net
+        place_at $tap [$driver getInst]
         routed_estimate
         set cost [sram_cost $gate]
-        puts [format "%-34s on %s: cost %.1f" [$gate getName] [$net getName] $cost]
+        puts [format "%-34s from %s: cost %.1f" [$gate getName] [$net getName] $cost]
         if {$cost < $best_cost} {
             set best_cost $cost
-            set best_net $net
+            set best [list $net $driver]
         }
     }
-    if {[$clock_pin getNet] ne $best_net} {
-        $clock_pin disconnect
-        $clock_pin connect $best_net
-    }
-    puts [format "%-34s takes its clock from %s" [$gate getName] [$best_net getName]]
+    lassign $best net driver
+    $tap_input disconnect
+    $tap_input connect $net
+    place_at $tap [$driver getInst]
+    puts [format "%-34s takes its clock from %s through %s" [$gate getName] [$net getName] [$tap getName]]
 }
 routed_estimate
 foreach entry $sram_gates {

@@ -167,6 +167,8 @@ set sram_clock_arrival  {u_match_table.* 260 * 320}
 set sram_clock_window   {u_match_table.* -20 20 * -40 20}
 set sram_clock_guard    8
 set sram_clock_tries    6
+set sram_tap_buffer     BUFx8_ASAP7_75t_L
+set sram_tap_delay      15
 
 # ----------------------------------------------------------------- eco
 # A metal-only patch may change M1 to M4 and their vias alone, so the masks
