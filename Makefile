@@ -208,6 +208,7 @@ signoff: handoff
 		|| status=$$?; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) spare-report || status=1; \
+	$(MAKE) spare-report-gates-case || status=1; \
 	$(MAKE) sram-clocks || status=1; \
 	$(MAKE) flat-hold || status=1; \
 	exit $$status

@@ -217,6 +217,16 @@ spare-report-case: $(FLOW_DIR)/5_3_place.odb
 		flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_case.log 2>&1
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_case.txt
 
+# The check must fail on an island gate hung on the free clock and a root
+# enable whose tie input is on the reset net.
+spare-report-gates-case: $(FLOW_DIR)/9_final.odb
+	$(FLOW_ENV) SPARE_CASE=tests/cases/spare_gates_bad.tcl SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_gates_case.txt \
+		$(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_gates_case.log 2>&1
+	grep -E '^  spare_[0-9]+_[0-9]+_gate_core_clk/CLK does not come from the root gate' \
+		$(FLOW_DIR)/reports/spare_report_gates_case.txt
+	grep '^  spare_root_core_clk_enable/B is not on a tie net' $(FLOW_DIR)/reports/spare_report_gates_case.txt
+	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_gates_case.txt
+
 # On a patched layout the check must fail when the edit file leaves out a
 # used spare, which then counts as a spare that lost its tie.
 spare-report-eco-case: $(FLOW_DIR)/9_final.odb
@@ -227,7 +237,7 @@ spare-report-eco-case: $(FLOW_DIR)/9_final.odb
 	grep -E '^  spare_18_0_aoi22x1_0/(A1|Y) ' $(FLOW_DIR)/reports/spare_report_eco_case.txt
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_eco_case.txt
 
-.PHONY: spare-report spare-report-case spare-report-eco-case check-spares
+.PHONY: spare-report spare-report-case spare-report-gates-case spare-report-eco-case check-spares
 
 # ----------------------------------------------------------------------------
 # Hold in a parent

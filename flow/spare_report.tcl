@@ -9,6 +9,10 @@ set output [setting_from_env SPARE_REPORT $report_dir/spare_report.txt]
 set used_from [setting_from_env SPARE_USED ""]
 read_libraries
 read_db $flow_dir/$stage.odb
+set case [setting_from_env SPARE_CASE ""]
+if {$case ne ""} {
+    source $case
+}
 
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
