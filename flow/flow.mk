@@ -313,18 +313,21 @@ eco-equiv: eco-netlist $(SYNTH_DIR)/voqtx.v
 		$(ECO_REGISTERS)
 	cd $(ECO_EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml
 
-# The proof must fail on a patch whose qualification of uplinks 0 and 1 is
-# swapped. The checker ends that search either with the difference (exit 1)
-# or, when its budget runs out first, with no answer (exit 2); both fail
-# the patch, and a setup fault (3 to 5) fails the case.
+# The proof must fail on a wrong patch: the edit line ECO_CASE_LINE of the
+# edit file is replaced by ECO_CASE_WRONG. The checker ends that search
+# either with the difference (exit 1) or, when its budget runs out first,
+# with no answer (exit 2); both fail the patch, and a setup fault (3 to 5)
+# fails the case.
+ECO_CASE_LINE  ?=
+ECO_CASE_WRONG ?=
+
 eco-equiv-case: $(SYNTH_DIR)/voqtx.v
 	test -f "$(ECO_EDITS)"
+	test -n "$(ECO_CASE_LINE)" -a -n "$(ECO_CASE_WRONG)"
 	mkdir -p $(ECO_DIR)/case
-	sed -e 's/^connect    _098215_ A uplink_written_0$$/connect    _098215_ A uplink_written_1/' \
-	    -e 's/^connect    _098102_ A uplink_written_1$$/connect    _098102_ A uplink_written_0/' \
-	    $(ECO_EDITS) > $(ECO_DIR)/case/swapped.edits
-	test $$(diff $(ECO_EDITS) $(ECO_DIR)/case/swapped.edits | grep -c '^>') -eq 2
-	$(MAKE) eco-netlist ECO_EDITS=$(ECO_DIR)/case/swapped.edits ECO_DIR=$(ECO_DIR)/case
+	sed -e 's/^$(ECO_CASE_LINE)$$/$(ECO_CASE_WRONG)/' $(ECO_EDITS) > $(ECO_DIR)/case/wrong.edits
+	test $$(diff $(ECO_EDITS) $(ECO_DIR)/case/wrong.edits | grep -c '^>') -eq 1
+	$(MAKE) eco-netlist ECO_EDITS=$(ECO_DIR)/case/wrong.edits ECO_DIR=$(ECO_DIR)/case
 	$(PATCH_EQUIV_JOB) $(SYNTH_DIR)/voqtx.v $(PLATFORM_DIR) "$(SYNTH_VT)" $(ECO_EQUIV_DIR)_case \
 		$(ECO_DIR)/case/voqtx_patched.v $(ECO_REGISTERS)
 	cd $(ECO_EQUIV_DIR)_case && { status=0; $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \

@@ -1,35 +1,35 @@
 # ----------------------------------------------------------------------------
-# rehearsal.edits : spare flop clone and spare hold buffer
+# rehearsal.edits : a register moved to a spare flop of release 1.4
 # ----------------------------------------------------------------------------
-# A metal-only rehearsal on the spares of release 1.2. It keeps the function:
-# the clone loads the same D on the same clock as the register it copies, and
-# the hold buffer only adds delay on a scan-in path.
+# A metal-only rehearsal that keeps the function: a spare flop takes over a
+# register, loading the same D on the same edges. Each disconnect names the net
+# that the pin leaves, so the edits stop on any other database than the base.
 
-# ---------------------------------------------------------------- clone of u_parser.head_valid
-# The register runs on the free core_clk tree and is reset through its D, so
-# the clone in island 42 is enabled by the kit's tie-high cell. The gate's
-# enable leaves net11835, the buffered QN of the core reset synchronizer.
-create_net spare_42_0_high
-connect    spare_42_0_tiehi H spare_42_0_high
-disconnect spare_42_0_gate_core_clk ENA
-connect    spare_42_0_gate_core_clk ENA spare_42_0_high
+# ---------------------------------------------------------------- root gate
+# The spare runs on every edge, so the root gate's enable OR takes the root's
+# tie-high in place of its tie-low.
+create_net spare_root_core_clk_high
+connect    spare_root_core_clk_tiehi H spare_root_core_clk_high
+disconnect spare_root_core_clk_enable B spare_root_core_clk_low
+connect    spare_root_core_clk_enable B spare_root_core_clk_high
 
-disconnect spare_42_0_flop_0 D
-connect    spare_42_0_flop_0 D _076861_
+# ---------------------------------------------------------------- island gate
+# Island 45 lies 4 um from the parser's head_valid register; its gate's
+# enable OR takes the kit's tie-high.
+create_net spare_45_0_high
+connect    spare_45_0_tiehi H spare_45_0_high
+disconnect spare_45_0_gate_core_clk_enable B spare_45_0_low
+connect    spare_45_0_gate_core_clk_enable B spare_45_0_high
 
-# Two of the register's four QN loads move to the clone. The clone's QN net
-# still feeds spare_42_0_flop_1 SI, so the scan chain is kept.
-disconnect _136279_ A
-connect    _136279_ A spare_42_0_flop_0_QN
-disconnect _094230_ A
-connect    _094230_ A spare_42_0_flop_0_QN
-
-# ---------------------------------------------------------------- hold buffer
-# Hold buffer in front of u_packer0.current_length[6] SI, at 7.3 ps of hold
-# at FF and 0.8 um from island 6
-create_net spare_06_0_hb1xp67_1_Y
-disconnect spare_06_0_hb1xp67_1 A
-connect    spare_06_0_hb1xp67_1 A _014424_
-connect    spare_06_0_hb1xp67_1 Y spare_06_0_hb1xp67_1_Y
-disconnect u_packer0.current_length\[6\]$_DFF_P_ SI
-connect    u_packer0.current_length\[6\]$_DFF_P_ SI spare_06_0_hb1xp67_1_Y
+# ---------------------------------------------------------------- u_parser.head_valid on a spare
+# The register is reset through its D. Its three logic loads move to the
+# spare, which takes the same D; the register keeps its scan links, and the
+# spare's QN net keeps its link to spare_45_0_flop_1.
+disconnect spare_45_0_flop_0 D spare_45_0_low
+connect    spare_45_0_flop_0 D net12383
+disconnect _140233_ A _020702_
+connect    _140233_ A spare_45_0_flop_0_QN
+disconnect _140149_ C _020702_
+connect    _140149_ C spare_45_0_flop_0_QN
+disconnect _105961_ B _020702_
+connect    _105961_ B spare_45_0_flop_0_QN
