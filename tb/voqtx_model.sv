@@ -30,15 +30,13 @@ package voqtx_model_pkg;
   localparam int  RELAY_LATE_EDGES = 3;
   localparam int  RELAY_SURE_EDGES = 4;
 
-  // Register writes near a strobe may land in either slot.
-  localparam int  REG_EARLY_EDGES  = 2;
-  localparam int  REG_LATE_EDGES   = 4;
-
-  // uplink_off keeps to the interface's window exactly: a slot that starts
-  // 3 or more edges before the write takes the old value, one 5 or more
-  // after it the new value.
-  localparam int  OFF_OLD_EDGES    = 3;
-  localparam int  OFF_NEW_EDGES    = 5;
+  // Configuration registers keep to the interface's window exactly: a slot
+  // that starts 3 or more edges before the write takes the old value, one 5
+  // or more after it the new value, and one in between any value written
+  // since.
+  localparam int  REG_OLD_EDGES    = 3;
+  localparam int  REG_NEW_EDGES    = 5;
+  localparam int  REGISTERS        = 4;
 
   // The ranking may lag the backlogs by a few hundred cycles.
   localparam int  RANK_AGE_EDGES   = 1024;
@@ -216,15 +214,14 @@ package voqtx_model_pkg;
     int        threshold;
     int        threshold_low;
     int        threshold_low_edge;
-    int        own_previous;
-    int        cells_previous;
-    int        threshold_previous;
-    int        own_edge;
-    int        cells_edge;
-    int        threshold_edge;
     bit [3:0]  uplink_off;
-    bit [3:0]  off_previous;
-    int        off_edge;
+
+    // writes of registers 0 to 3 that a slot may still take or miss, and the
+    // value before the first of them
+    int        written_edge[REGISTERS];
+    int        settled_value[REGISTERS];
+    int        window_edge[REGISTERS][$];
+    int        window_value[REGISTERS][$];
 
     // ------------------------------------------------------------ credit
     int        credit[RACKS];
@@ -363,15 +360,13 @@ package voqtx_model_pkg;
       threshold          = 16;
       threshold_low      = 16;
       threshold_low_edge = -100000;
-      own_previous       = 0;
-      cells_previous     = 512;
-      threshold_previous = 16;
-      own_edge           = -100000;
-      cells_edge         = -100000;
-      threshold_edge     = -100000;
       uplink_off         = '0;
-      off_previous       = '0;
-      off_edge           = -100000;
+      settled_value      = '{0, 512, 16, 0};
+      for (int n = 0; n < REGISTERS; n++) begin
+        written_edge[n] = -100000;
+        window_edge[n].delete();
+        window_value[n].delete();
+      end
       in_packet          = 0;
       beats.delete();
       if (slot != null) begin
@@ -577,65 +572,90 @@ package voqtx_model_pkg;
     endfunction
 
     function void register_write(int number, bit [17:0] value);
+      int previous;
       case (number)
-        0: begin
-          own_previous = own_rack;
-          own_rack     = int'(value[5:0]);
-          own_edge     = edge_count;
-          slot_register_change();
-        end
-        1: begin
-          cells_previous = slot_cells;
-          slot_cells     = int'(value[10:0]);
-          cells_edge     = edge_count;
-          slot_register_change();
-        end
+        0: own_rack = int'(value[5:0]);
+        1: slot_cells = int'(value[10:0]);
         2: begin
-          threshold_previous = threshold;
+          previous           = threshold;
           threshold          = int'(value);
-          threshold_edge     = edge_count;
-          threshold_low      = threshold < threshold_previous ? threshold : threshold_previous;
+          threshold_low      = threshold < previous ? threshold : previous;
           threshold_low_edge = edge_count;
-          slot_register_change();
         end
-        3: begin
-          off_previous = uplink_off;
-          uplink_off   = value[3:0];
-          off_edge     = edge_count;
-          slot_off_change();
-        end
-        default: ;
+        3: uplink_off = value[3:0];
+        default: return;
+      endcase
+      written_edge[number] = edge_count;
+      settle_registers();
+      window_edge[number].push_back(edge_count);
+      window_value[number].push_back(register_value(number));
+      slot_register_change(number);
+    endfunction
+
+    function int register_value(int number);
+      case (number)
+        0:       return own_rack;
+        1:       return slot_cells;
+        2:       return threshold;
+        default: return int'(uplink_off);
       endcase
     endfunction
 
-    // A write in the decision window of the current slot may or may not count.
-    function void slot_register_change();
-      int count;
-      choice_t c;
-      if (slot == null || edge_count > slot.edge0 + REG_LATE_EDGES)
-        return;
-      count = slot.choices.size();
-      for (int i = 0; i < count; i++) begin
-        c            = slot.choices[i];
-        c.own_rack   = 6'(own_rack);
-        c.slot_cells = slot_cells;
-        c.threshold  = threshold;
-        slot.choices.push_back(c);
-        slot.alive.push_back(slot.alive[i]);
-      end
+    // Writes 5 or more edges old are taken by every later slot.
+    function void settle_registers();
+      for (int n = 0; n < REGISTERS; n++)
+        while (window_edge[n].size() > 0 && window_edge[n][0] <= edge_count - REG_NEW_EDGES) begin
+          settled_value[n] = window_value[n].pop_front();
+          void'(window_edge[n].pop_front());
+        end
     endfunction
 
-    function void slot_off_change();
-      int count;
+    // values that a slot starting now may take: the settled one and every
+    // one written since
+    function void register_choices(int number, ref int values[$]);
+      values.delete();
+      values.push_back(settled_value[number]);
+      for (int i = 0; i < window_value[number].size(); i++)
+        if (!listed(values, window_value[number][i]))
+          values.push_back(window_value[number][i]);
+    endfunction
+
+    function void set_register(ref choice_t c, input int number, input int value);
+      case (number)
+        0:       c.own_rack   = 6'(value);
+        1:       c.slot_cells = value;
+        2:       c.threshold  = value;
+        default: c.uplink_off = 4'(value);
+      endcase
+    endfunction
+
+    function bit same_choice(choice_t a, choice_t b);
+      return a.entry == b.entry && a.own_rack == b.own_rack && a.slot_cells == b.slot_cells &&
+             a.threshold == b.threshold && a.uplink_off == b.uplink_off;
+    endfunction
+
+    // A write up to 2 edges after the current slot began may still count in
+    // it: every choice gains a twin with the new value.
+    function void slot_register_change(int number);
+      int      count;
+      bit      known;
       choice_t c;
-      if (slot == null || edge_count > slot.edge0 + OFF_OLD_EDGES - 1 || uplink_off == off_previous)
+      if (slot == null)
+        return;
+      if (edge_count > slot.edge0 + REG_OLD_EDGES - 1)
         return;
       count = slot.choices.size();
       for (int i = 0; i < count; i++) begin
-        c            = slot.choices[i];
-        c.uplink_off = uplink_off;
-        slot.choices.push_back(c);
-        slot.alive.push_back(slot.alive[i]);
+        c = slot.choices[i];
+        set_register(c, number, register_value(number));
+        known = 0;
+        foreach (slot.choices[k])
+          if (same_choice(slot.choices[k], c))
+            known = 1;
+        if (!known) begin
+          slot.choices.push_back(c);
+          slot.alive.push_back(slot.alive[i]);
+        end
       end
     endfunction
 
@@ -665,7 +685,7 @@ package voqtx_model_pkg;
       int        owns[$];
       int        cells_list[$];
       int        thresholds[$];
-      bit [3:0]  offs[$];
+      int        offs[$];
 
       if (slot != null) begin
         slot.edge_end = edge_count;
@@ -689,18 +709,11 @@ package voqtx_model_pkg;
       if (table_write_edge[index] > edge_count - 3 && table_write_edge[index] < edge_count)
         entries.push_back(table_entry[index]);
 
-      owns.push_back(own_edge <= edge_count - REG_EARLY_EDGES - 1 ? own_rack : own_previous);
-      if (own_edge > edge_count - REG_EARLY_EDGES - 1)
-        owns.push_back(own_rack);
-      cells_list.push_back(cells_edge <= edge_count - REG_EARLY_EDGES - 1 ? slot_cells : cells_previous);
-      if (cells_edge > edge_count - REG_EARLY_EDGES - 1)
-        cells_list.push_back(slot_cells);
-      thresholds.push_back(threshold_edge <= edge_count - REG_EARLY_EDGES - 1 ? threshold : threshold_previous);
-      if (threshold_edge > edge_count - REG_EARLY_EDGES - 1)
-        thresholds.push_back(threshold);
-      offs.push_back(off_edge <= edge_count - OFF_NEW_EDGES ? uplink_off : off_previous);
-      if (off_edge > edge_count - OFF_NEW_EDGES && uplink_off != off_previous)
-        offs.push_back(uplink_off);
+      settle_registers();
+      register_choices(0, owns);
+      register_choices(1, cells_list);
+      register_choices(2, thresholds);
+      register_choices(3, offs);
 
       if (entries.size() > 1)
         seen_either++;
@@ -713,11 +726,11 @@ package voqtx_model_pkg;
                 c.own_rack   = 6'(owns[b]);
                 c.slot_cells = cells_list[d];
                 c.threshold  = thresholds[e];
-                c.uplink_off = offs[f];
+                c.uplink_off = 4'(offs[f]);
                 slot.choices.push_back(c);
                 slot.alive.push_back(1'b1);
               end
-      if (offs.size() > 1 || offs[0] != '0)
+      if (offs.size() > 1 || offs[0] != 0)
         seen_off_slots++;
     endfunction
 

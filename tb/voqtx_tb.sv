@@ -2063,7 +2063,7 @@ module voqtx_tb;
   task automatic set_uplinks_off(int value);
     register_write(3, value);
     rx_wait_idle();
-    while (model.edge_count < model.off_edge + 4)
+    while (model.edge_count < model.written_edge[3] + 4)
       @(negedge core_clk);
   endtask
 
@@ -2170,28 +2170,28 @@ module voqtx_tb;
             @(negedge core_clk);
           push_edge = model.edge_count;
           register_write(3, new_value);
-          while (model.off_edge < push_edge)
+          while (model.written_edge[3] < push_edge)
             @(negedge core_clk);
         end
       join
       edges(40);
-      lag    = model.off_edge - push_edge;
+      lag    = model.written_edge[3] - push_edge;
       edge0  = model.slot.edge0;
-      offset = edge0 - model.off_edge;
+      offset = edge0 - model.written_edge[3];
       on_old = cells_seen(old_uplink, 5, -1, edge0 + 2, 1 << 30);
       on_new = cells_seen(new_uplink, 5, -1, edge0 + 2, 1 << 30);
       seen   = cells_seen(-1, -1, -1, edge0 + 2, 1 << 30);
       took_old = on_old == 2 && seen == 2;
       took_new = on_new == 2 && seen == 2;
-      if (offset <= -OFF_OLD_EDGES && !took_old)
+      if (offset <= -REG_OLD_EDGES && !took_old)
         model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d and %0d cells on uplinks %0d and %0d, old value due",
-                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_old, seen - on_old, old_uplink, new_uplink));
-      else if (offset >= OFF_NEW_EDGES && !took_new)
+                              bits_text(old_value), bits_text(new_value), model.written_edge[3], edge0, on_old, seen - on_old, old_uplink, new_uplink));
+      else if (offset >= REG_NEW_EDGES && !took_new)
         model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d and %0d cells on uplinks %0d and %0d, new value due",
-                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_new, seen - on_new, new_uplink, old_uplink));
+                              bits_text(old_value), bits_text(new_value), model.written_edge[3], edge0, on_new, seen - on_new, new_uplink, old_uplink));
       else if (!took_old && !took_new)
         model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d cells on uplink %0d, %0d on uplink %0d, %0d in all",
-                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_old, old_uplink, on_new, new_uplink, seen));
+                              bits_text(old_value), bits_text(new_value), model.written_edge[3], edge0, on_old, old_uplink, on_new, new_uplink, seen));
       if (offset >= -3 && offset <= 5 && !done[offset + 3]) begin
         done[offset + 3] = 1;
         outcome = took_old ? "old" : "new";
@@ -2232,9 +2232,9 @@ module voqtx_tb;
     slot(53, 30);
     register_write(3, 'hf);
     rx_wait_idle();
-    write_edge = model.off_edge;
+    write_edge = model.written_edge[3];
     edges(40);
-    if (cells_seen(0, 9, -1, write_edge + OFF_NEW_EDGES, 1 << 30) == 0)
+    if (cells_seen(0, 9, -1, write_edge + REG_NEW_EDGES, 1 << 30) == 0)
       model.error("uplink 0 stopped its slot when it was taken out of service");
 
     // A strobe that was not accepted would leave VOQ 9 sending.
@@ -2451,7 +2451,7 @@ module voqtx_tb;
   // land.
   task automatic random_uplinks_off();
     rx_wait_idle();
-    while (model.edge_count < model.off_edge + 8)
+    while (model.edge_count < model.written_edge[3] + 8)
       @(negedge core_clk);
     register_write(3, rng.range(0, 15) | (rng.chance(20) ? rng.range(1, 'h3fff) << 4 : 0));
     edges(rng.range(0, 8));
