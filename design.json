@@ -59,7 +59,7 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_both",
-      "+test=config,uplink_off",
+      "+test=config,uplink_off,register_window",
       "+test=exhaust",
       "+test=strobe",
       "+test=spray",

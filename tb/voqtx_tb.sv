@@ -2491,6 +2491,215 @@ module voqtx_tb;
     drain();
   endtask
 
+  // --------------------------------------------------------------------------
+  // register_window: writes of registers 0 to 2 near a strobe
+  // --------------------------------------------------------------------------
+
+  // write a register so that the next strobe surely sees the new value
+  task automatic set_register(int number, int value);
+    register_write(number, value);
+    rx_wait_idle();
+    while (model.edge_count < model.written_edge[number] + REG_NEW_EDGES - 1)
+      @(negedge core_clk);
+  endtask
+
+  // Each register has an entry on which a slot shows its value in two counts:
+  // own_rack on entry 58 (peers 5 and 6, 2 cells each), slot_cells on entry
+  // 59 (peer 7, 6 cells), spray_threshold on entry 60 (peer 22 with a credit
+  // of 4, VOQ 9 at 6 to 10 cells and ranked).
+  localparam int WINDOW_INDEX[3] = '{58, 59, 60};
+
+  task automatic window_fill(int number);
+    case (number)
+      0: begin
+        fill_to(5, 2);
+        fill_to(6, 2);
+      end
+      1: fill_to(7, 6);
+      default: begin
+        fill_to(9, 10);
+        peer_offer(22, 4);
+      end
+    endcase
+  endtask
+
+  function automatic void window_due(int number, int value, output int first, output int second);
+    second = 0;
+    case (number)
+      0: begin
+        first  = value == 5 ? 0 : 2;
+        second = value == 6 ? 0 : 2;
+      end
+      1: first = value < 6 ? value : 6;
+      default: first = value <= 6 ? 4 : 0;
+    endcase
+  endfunction
+
+  function automatic void window_seen(int number, int edge0, output int first, output int second);
+    second = 0;
+    case (number)
+      0: begin
+        first  = cells_seen(0, 5, -1, edge0 + 2, 1 << 30);
+        second = cells_seen(1, 6, -1, edge0 + 2, 1 << 30);
+      end
+      1: first = cells_seen(0, 7, -1, edge0 + 2, 1 << 30);
+      default: first = cells_seen(0, 9, KIND_SPRAY, edge0 + 2, 1 << 30);
+    endcase
+  endfunction
+
+  // One or two writes of a register end at edges w1 and w2 = w1 + 1, and a
+  // slot on its entry starts at w1 + offset, for every offset from -4 to 4
+  // past the last write. Write k counts in the slot if it ended 5 or more
+  // edges before edge 0, and must not count if it ended 3 or more after it.
+  task automatic register_near_strobe(int number, int values[$]);
+    string names[$];
+    int    writes;
+    int    last_offset;
+    int    offset;
+    int    lag;
+    int    push_edge;
+    int    target;
+    int    edge0;
+    int    write_edges[$];
+    int    lowest;
+    int    highest;
+    int    seen;
+    int    seen_first;
+    int    seen_second;
+    int    due_first;
+    int    due_second;
+    bit    legal;
+    bit    done[16];
+    string setting;
+    string matched;
+    string allowed;
+    string text;
+
+    writes      = values.size() - 1;
+    if (writes == 1)
+      names = '{"old", "new"};
+    else
+      names = '{"old", "first", "second"};
+    last_offset = writes - 1 + REG_NEW_EDGES;
+    setting     = $sformatf("register %0d %0d", number, values[0]);
+    for (int k = 1; k <= writes; k++)
+      setting = {setting, $sformatf(" to %0d", values[k])};
+    foreach (done[i])
+      done[i] = 0;
+    lag  = 1;
+    text = "";
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      offset = 99;
+      for (int i = last_offset + 4; i >= 0; i--)
+        if (!done[i])
+          offset = i - 4;
+      if (offset == 99)
+        break;
+      set_register(number, values[0]);
+      window_fill(number);
+      host_wait_idle();
+      rx_wait_idle();
+      edges(12);
+      cells_clear();
+      @(negedge core_clk);
+      target = model.edge_count + 10;
+      write_edges.delete();
+      fork
+        strobe_at(target, WINDOW_INDEX[number]);
+        begin
+          while (model.edge_count < target - offset - lag)
+            @(negedge core_clk);
+          push_edge = model.edge_count;
+          for (int k = 1; k <= writes; k++)
+            register_write(number, values[k]);
+          while (write_edges.size() < writes) begin
+            @(negedge core_clk);
+            if (model.written_edge[number] >= push_edge &&
+                (write_edges.size() == 0 || model.written_edge[number] > write_edges[$]))
+              write_edges.push_back(model.written_edge[number]);
+          end
+        end
+      join
+      edges(40);
+      lag    = write_edges[0] - push_edge;
+      edge0  = model.slot.edge0;
+      offset = edge0 - write_edges[0];
+
+      // writes that must and that may count
+      lowest  = 0;
+      highest = 0;
+      foreach (write_edges[k]) begin
+        if (write_edges[k] <= edge0 - REG_NEW_EDGES)
+          lowest = k + 1;
+        if (write_edges[k] <= edge0 + REG_OLD_EDGES - 1)
+          highest = k + 1;
+      end
+      allowed = $sformatf("%0d", values[lowest]);
+      for (int k = lowest + 1; k <= highest; k++)
+        allowed = {allowed, $sformatf(" or %0d", values[k])};
+
+      window_seen(number, edge0, seen_first, seen_second);
+      seen    = cells_seen(-1, -1, -1, edge0 + 2, 1 << 30);
+      legal   = 0;
+      matched = "";
+      for (int k = 0; k <= writes; k++) begin
+        window_due(number, values[k], due_first, due_second);
+        if (seen_first == due_first && seen_second == due_second && seen == due_first + due_second) begin
+          matched = {matched, matched == "" ? "" : "/", names[k]};
+          if (k >= lowest && k <= highest)
+            legal = 1;
+        end
+      end
+      if (!legal)
+        model.error($sformatf("%s at edge %0d, slot at %0d: %0d and %0d cells, %0d in all, value %s due",
+                              setting, write_edges[0], edge0, seen_first, seen_second, seen, allowed));
+      if (offset >= -4 && offset <= last_offset && !done[offset + 4]) begin
+        done[offset + 4] = 1;
+        text = {text, $sformatf(" %0d %s", offset, matched == "" ? "neither" : matched)};
+      end
+    end
+    if (writes > 1)
+      $display("%s, slot edge 0 less first write edge:%s", setting, text);
+    else
+      $display("%s, slot edge 0 less write edge:%s", setting, text);
+    foreach (done[i])
+      if (i <= last_offset + 4 && !done[i])
+        model.error($sformatf("%s: no slot at offset %0d of the write", setting, i - 4));
+  endtask
+
+  task automatic run_register_window();
+    keep_cells = 1;
+    start();
+    register_write(0, OWN_RACK);
+    table_write(58, entry4(5, 6, -1, -1));
+    table_write(59, entry4(7, -1, -1, -1));
+    table_write(60, entry4(22, -1, -1, -1));
+    rx_wait_idle();
+
+    // own_rack idles the uplink of its peer
+    register_near_strobe(0, '{OWN_RACK, 5});
+    register_near_strobe(0, '{5, OWN_RACK});
+    register_near_strobe(0, '{OWN_RACK, 5, 6});
+    set_register(0, OWN_RACK);
+
+    // slot_cells caps the cells of the slot
+    register_near_strobe(1, '{2, 5});
+    register_near_strobe(1, '{5, 2});
+    register_near_strobe(1, '{2, 5, 3});
+    set_register(1, 512);
+
+    // spray_threshold makes VOQ 9 eligible or not, with the ranking at rest
+    fill_to(9, 10);
+    host_wait_idle();
+    edges(1100);
+    register_near_strobe(2, '{20, 5});
+    register_near_strobe(2, '{5, 20});
+    register_near_strobe(2, '{20, 5, 20});
+    set_register(2, 16);
+    close_slot();
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      run_workload();
@@ -2506,6 +2715,7 @@ module voqtx_tb;
       "random":        run_random();
       "uplink_off":    run_uplink_off();
       "uplink_random": run_uplink_random();
+      "register_window": run_register_window();
       default: begin
         $display("BENCH FAIL: unknown test %s", name);
         $finish;
