@@ -185,6 +185,80 @@ package voqtx_model_pkg;
   endclass
 
   // ==========================================================================
+  // Clock gate probes
+  // ==========================================================================
+
+  // Gates (cell u_cell) and SRAM macros (cell u_macro) that the specification
+  // keeps still while their load conditions are false
+  localparam int GATES  = 8;
+  localparam int PROBES = 17;
+
+  localparam int PROBE_DECIDE    = 0;
+  localparam int PROBE_RANK      = 1;
+  localparam int PROBE_RELAY     = 2;
+  localparam int PROBE_VOQ       = 3;
+  localparam int PROBE_INPUT     = 4;
+  localparam int PROBE_OUTPUT    = 5;
+  localparam int PROBE_BEAT      = 6;
+  localparam int PROBE_OFF       = 7;
+  localparam int PROBE_RELAY_RAM = 8;
+  localparam int PROBE_VOQ_RAM   = 12;
+  localparam int PROBE_TABLE     = 16;
+
+  function automatic string probe_name(int id);
+    string banks[4];
+    string store;
+    banks = '{"u_b0_lo", "u_b0_hi", "u_b1_lo", "u_b1_hi"};
+    store = "u_voq_store.";
+    if (id < PROBE_VOQ_RAM)
+      store = "u_relay_store.";
+    case (id)
+      PROBE_DECIDE: return "u_slot_decide.u_decide_gate";
+      PROBE_RANK:   return "u_ranker.u_rank_gate";
+      PROBE_RELAY:  return "u_relay_store.u_data_gate";
+      PROBE_VOQ:    return "u_voq_store.u_data_gate";
+      PROBE_INPUT:  return "u_host_if.u_input_gate";
+      PROBE_OUTPUT: return "u_host_if.u_output_gate";
+      PROBE_BEAT:   return "u_parser.u_beat_gate";
+      PROBE_OFF:    return "u_parser.u_uplink_off_gate";
+      PROBE_TABLE:  return "u_match_table.u_sram";
+      default:      return {store, banks[id % 4]};
+    endcase
+  endfunction
+
+  // Probes bound into the cells count clock pulses here, and the SRAM probes
+  // keep the levels of ce_in and we_in. Nothing enrolls in a build without
+  // the probes.
+  class voqtx_gate_log;
+    static bit   built = 0;
+    static bit   found[PROBES] = '{default: 0};
+    static int   pulses[PROBES] = '{default: 0};
+    static logic enable[PROBES] = '{default: 0};
+    static logic write[PROBES] = '{default: 0};
+
+    static function int enroll(string path, bit macro);
+      string suffix;
+      built = 1;
+      suffix  = ".u_cell";
+      if (macro)
+        suffix = ".u_macro";
+      for (int id = 0; id < PROBES; id++)
+        if ((id >= GATES) == macro && contains(path, {probe_name(id), suffix})) begin
+          found[id] = 1;
+          return id;
+        end
+      return -1;
+    endfunction
+
+    static function bit contains(string text, string part);
+      for (int i = 0; i + part.len() <= text.len(); i++)
+        if (text.substr(i, i + part.len() - 1) == part)
+          return 1;
+      return 0;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Model
   // ==========================================================================
 

@@ -157,9 +157,11 @@ module voqtx_tb;
         up0_seen[9] = ~up0_seen[9];
     end
     model.period_ns = core_period_ns;
+    core_gates_check();
     model.core_edge(core_rst_n, slot_strobe, slot_index,
                     rx_valid, rx_ready, rx_data, rx_first, rx_last, rx_relay_ready,
                     up_valid, up_ready, up0_seen, up_cmd[1], up_cmd[2], up_cmd[3]);
+    core_gates_sample();
     for (int u = 0; u < 4; u++)
       if (up_valid[u] === 1'b1 && up_ready[u] === 1'b1 && up_cmd[u][77:76] == 2'(KIND_SPRAY)) begin
         spray_edge.push_back(model.edge_count);
@@ -217,9 +219,158 @@ module voqtx_tb;
   always @(negedge host_clk) begin
     #(host_half_ns - SAMPLE_NS);
     host_taken = (host_desc_valid === 1'b1) && (host_desc_ready === 1'b1);
+    host_gates_check();
     model.host_edge($realtime, host_rst_n, core_rst_n,
                     host_desc_valid, host_desc_ready, host_desc_data);
+    host_gates_sample();
   end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Each pulse is checked one sample later, against the levels sampled before
+  // its edge and the model's state. Probes exist only in a build with
+  // tb/voqtx_gate_probes.sv; elsewhere the gates are reported as not probed.
+  // A gate is open while its domain's reset is held and for a few edges
+  // after, so those edges are not judged.
+  localparam int RESET_GATE_EDGES = 4;
+  localparam int DECIDE_EDGES     = 16;
+  localparam int FIFO_DRAIN_EDGES = 64;
+
+  int   gate_pulses[PROBES];
+  int   gate_checked[PROBES];
+  logic ram_enable[PROBES];
+  logic rx_valid_seen;
+  logic rx_ready_seen;
+  logic host_valid_seen;
+  bit   read_seen[2][2];
+  int   accept_edge[2] = '{-100000, -100000};
+  int   host_take_edge = -100000;
+  int   host_reset_edge = -100000;
+
+  initial
+    foreach (gate_checked[id])
+      gate_checked[id] = 0;
+
+  function automatic int new_pulses(int id);
+    int count;
+    count = voqtx_gate_log::pulses[id] - gate_pulses[id];
+    gate_pulses[id] = voqtx_gate_log::pulses[id];
+    return count;
+  endfunction
+
+  function automatic void gate_judge(int id, bit allowed, string why);
+    gate_checked[id]++;
+    if (!allowed)
+      model.error($sformatf("%s pulsed at edge %0d %s", probe_name(id), model.edge_count, why));
+  endfunction
+
+  function automatic void core_gates_check();
+    int  edge_now;
+    bit  judged;
+    int  store;
+    edge_now = model.edge_count;
+    judged   = voqtx_gate_log::built && model.armed && model.core_low == 0 && model.core_high > RESET_GATE_EDGES;
+    for (int id = 0; id < PROBES; id++) begin
+      if (id == PROBE_INPUT)
+        continue;
+      if (new_pulses(id) == 0 || !judged)
+        continue;
+      store = id == PROBE_VOQ || (id >= PROBE_VOQ_RAM && id < PROBE_TABLE);
+      case (id)
+        // the 16 cycles after each accepted strobe
+        PROBE_DECIDE:
+          gate_judge(id, (edge_now - accept_edge[0] >= 1 && edge_now - accept_edge[0] <= DECIDE_EDGES) ||
+                         (edge_now - accept_edge[1] >= 1 && edge_now - accept_edge[1] <= DECIDE_EDGES),
+                     $sformatf("with no strobe accepted in the %0d edges before", DECIDE_EDGES));
+
+        // A depth change within the ranking's age, or a new own_rack or
+        // spray_threshold, which its eligibility follows. A core reset sets
+        // both, and its synchronized release comes at the third edge.
+        PROBE_RANK:
+          gate_judge(id, edge_now - model.last_depth_change <= RANK_AGE_EDGES ||
+                         edge_now - model.written_edge[0] <= REG_NEW_EDGES ||
+                         edge_now - model.written_edge[2] <= REG_NEW_EDGES ||
+                         model.core_high <= 3 + REG_NEW_EDGES,
+                     $sformatf("with no depth change for %0d edges", edge_now - model.last_depth_change));
+
+        // the cycle after a read
+        PROBE_RELAY, PROBE_VOQ:
+          gate_judge(id, read_seen[store][1], "with no read at the edge before");
+
+        // A FIFO word goes on within a few cycles unless the VOQ store is full.
+        PROBE_OUTPUT:
+          gate_judge(id, edge_now - host_take_edge <= FIFO_DRAIN_EDGES || edge_now - model.crowded_edge <= FIFO_DRAIN_EDGES ||
+                         edge_now - host_reset_edge <= FIFO_DRAIN_EDGES,
+                     $sformatf("with no host descriptor in the %0d edges before and room in the VOQ store", FIFO_DRAIN_EDGES));
+
+        // A beat waits in the parser only while rx_ready is low.
+        PROBE_BEAT:
+          gate_judge(id, rx_valid_seen === 1'b1 || rx_ready_seen !== 1'b1, "with rx_valid low and no beat waiting");
+
+        // the write of uplink_off
+        PROBE_OFF:
+          gate_judge(id, edge_now - model.written_edge[3] >= 0 && edge_now - model.written_edge[3] <= REG_NEW_EDGES,
+                     $sformatf("with no write of uplink_off in the %0d edges before", REG_NEW_EDGES));
+
+        // SRAM clocks: a read or a write
+        default:
+          gate_judge(id, ram_enable[id] === 1'b1, "with ce_in low");
+      endcase
+    end
+  endfunction
+
+  // Levels before the edge that the model has just counted, and reads of
+  // each store at it and at the edge before
+  function automatic void core_gates_sample();
+    int store;
+    rx_valid_seen = rx_valid;
+    rx_ready_seen = rx_ready;
+    if (model.last_accept != accept_edge[0])
+      accept_edge = '{model.last_accept, accept_edge[0]};
+    for (int s = 0; s < 2; s++) begin
+      read_seen[s][1] = read_seen[s][0];
+      read_seen[s][0] = 0;
+    end
+    for (int id = PROBE_RELAY_RAM; id < PROBES; id++) begin
+      ram_enable[id] = voqtx_gate_log::enable[id];
+      store = id >= PROBE_VOQ_RAM && id < PROBE_TABLE;
+      if (id != PROBE_TABLE && voqtx_gate_log::enable[id] === 1'b1 && voqtx_gate_log::write[id] === 1'b0)
+        read_seen[store][0] = 1;
+    end
+  endfunction
+
+  function automatic void host_gates_check();
+    bit judged;
+    judged = voqtx_gate_log::built && model.host_armed && model.host_low == 0 && model.host_high > RESET_GATE_EDGES;
+    if (new_pulses(PROBE_INPUT) == 0 || !judged)
+      return;
+    gate_judge(PROBE_INPUT, host_valid_seen === 1'b1, "with host_desc_valid low");
+  endfunction
+
+  function automatic void host_gates_sample();
+    host_valid_seen = host_desc_valid;
+    if (host_taken)
+      host_take_edge = model.edge_count;
+    if (host_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      host_reset_edge = model.edge_count;
+  endfunction
+
+  function automatic void gates_report();
+    string text;
+    if (!voqtx_gate_log::built) begin
+      $display("clock gates: not probed, this build has no gate probes");
+      return;
+    end
+    text = "";
+    for (int id = 0; id < PROBES; id++) begin
+      if (!voqtx_gate_log::found[id])
+        model.error($sformatf("no probe in %s", probe_name(id)));
+      text = {text, $sformatf(" %s %0d", probe_name(id), gate_checked[id])};
+    end
+    $display("clock gate pulses checked:%s", text);
+  endfunction
 
   // ==========================================================================
   // Host stream
@@ -666,6 +817,7 @@ module voqtx_tb;
     if (model.seen_off_slots > 0)
       $display("slots with uplinks out of service %0d, first commands on the others %0d, worst latency %0d",
                model.seen_off_slots, model.seen_off_launches, model.off_worst_latency);
+    gates_report();
     if (model.errors == 0)
       $display("BENCH PASS");
     else
