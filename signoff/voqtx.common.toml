@@ -135,6 +135,19 @@ modes  = ["shift"]
 reason = "test_mode holds every synchronized reset released in shift mode, so the raw resets act on nothing"
 
 # ----------------------------------------------------------------------------
+# Clock gate probes
+# ----------------------------------------------------------------------------
+# The probes of tb/voqtx_gate_probes.sv are bound into the clock gate and SRAM
+# cells, which reaches inside the design, so they stand in a bench of their
+# own. It runs on the RTL for coverage and on the flattened RTL of the
+# mutants, where the cells keep their instance names, and not on netlists.
+[[extra_bench]]
+top       = "voqtx_tb"
+files     = ["tb/voqtx_model.sv", "tb/voqtx_tb.sv", "tb/voqtx_gate_probes.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=idle", "+test=relay", "+test=exhaust", "+test=random,uplink_random +seed=1"]
+
+# ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
 [[coverage.exclude]]
