@@ -270,8 +270,10 @@ module voqtx_tb;
     int  edge_now;
     bit  judged;
     int  store;
+    if (!voqtx_gate_log::built)
+      return;
     edge_now = model.edge_count;
-    judged   = voqtx_gate_log::built && model.armed && model.core_low == 0 && model.core_high > RESET_GATE_EDGES;
+    judged   = model.armed && model.core_low == 0 && model.core_high > RESET_GATE_EDGES;
     for (int id = 0; id < PROBES; id++) begin
       if (id == PROBE_INPUT)
         continue;
@@ -325,6 +327,8 @@ module voqtx_tb;
   // each store at it and at the edge before
   function automatic void core_gates_sample();
     int store;
+    if (!voqtx_gate_log::built)
+      return;
     rx_valid_seen = rx_valid;
     rx_ready_seen = rx_ready;
     if (model.last_accept != accept_edge[0])
@@ -343,13 +347,17 @@ module voqtx_tb;
 
   function automatic void host_gates_check();
     bit judged;
-    judged = voqtx_gate_log::built && model.host_armed && model.host_low == 0 && model.host_high > RESET_GATE_EDGES;
+    if (!voqtx_gate_log::built)
+      return;
+    judged = model.host_armed && model.host_low == 0 && model.host_high > RESET_GATE_EDGES;
     if (new_pulses(PROBE_INPUT) == 0 || !judged)
       return;
     gate_judge(PROBE_INPUT, host_valid_seen === 1'b1, "with host_desc_valid low");
   endfunction
 
   function automatic void host_gates_sample();
+    if (!voqtx_gate_log::built)
+      return;
     host_valid_seen = host_desc_valid;
     if (host_taken)
       host_take_edge = model.edge_count;
