@@ -239,7 +239,7 @@ package voqtx_model_pkg;
     static function int enroll(string path, bit macro);
       string suffix;
       built = 1;
-      suffix  = ".u_cell";
+      suffix = ".u_cell";
       if (macro)
         suffix = ".u_macro";
       for (int id = 0; id < PROBES; id++)
