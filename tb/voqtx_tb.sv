@@ -157,9 +157,11 @@ module voqtx_tb;
         up0_seen[9] = ~up0_seen[9];
     end
     model.period_ns = core_period_ns;
+    core_gates_check();
     model.core_edge(core_rst_n, slot_strobe, slot_index,
                     rx_valid, rx_ready, rx_data, rx_first, rx_last, rx_relay_ready,
                     up_valid, up_ready, up0_seen, up_cmd[1], up_cmd[2], up_cmd[3]);
+    core_gates_sample();
     for (int u = 0; u < 4; u++)
       if (up_valid[u] === 1'b1 && up_ready[u] === 1'b1 && up_cmd[u][77:76] == 2'(KIND_SPRAY)) begin
         spray_edge.push_back(model.edge_count);
@@ -217,9 +219,166 @@ module voqtx_tb;
   always @(negedge host_clk) begin
     #(host_half_ns - SAMPLE_NS);
     host_taken = (host_desc_valid === 1'b1) && (host_desc_ready === 1'b1);
+    host_gates_check();
     model.host_edge($realtime, host_rst_n, core_rst_n,
                     host_desc_valid, host_desc_ready, host_desc_data);
+    host_gates_sample();
   end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Each pulse is checked one sample later, against the levels sampled before
+  // its edge and the model's state. Probes exist only in a build with
+  // tb/voqtx_gate_probes.sv; elsewhere the gates are reported as not probed.
+  // A gate is open while its domain's reset is held and for a few edges
+  // after, so those edges are not judged.
+  localparam int RESET_GATE_EDGES = 4;
+  localparam int DECIDE_EDGES     = 16;
+  localparam int FIFO_DRAIN_EDGES = 64;
+
+  int   gate_pulses[PROBES];
+  int   gate_checked[PROBES];
+  logic ram_enable[PROBES];
+  logic rx_valid_seen;
+  logic rx_ready_seen;
+  logic host_valid_seen;
+  bit   read_seen[2][2];
+  int   accept_edge[2] = '{-100000, -100000};
+  int   host_take_edge = -100000;
+  int   host_reset_edge = -100000;
+
+  initial
+    foreach (gate_checked[id])
+      gate_checked[id] = 0;
+
+  function automatic int new_pulses(int id);
+    int count;
+    count = voqtx_gate_log::pulses[id] - gate_pulses[id];
+    gate_pulses[id] = voqtx_gate_log::pulses[id];
+    return count;
+  endfunction
+
+  function automatic void gate_judge(int id, bit allowed, string why);
+    gate_checked[id]++;
+    if (!allowed)
+      model.error($sformatf("%s pulsed at edge %0d %s", probe_name(id), model.edge_count, why));
+  endfunction
+
+  function automatic void core_gates_check();
+    int  edge_now;
+    bit  judged;
+    int  store;
+    if (!voqtx_gate_log::built)
+      return;
+    edge_now = model.edge_count;
+    judged   = model.armed && model.core_low == 0 && model.core_high > RESET_GATE_EDGES;
+    for (int id = 0; id < PROBES; id++) begin
+      if (id == PROBE_INPUT)
+        continue;
+      if (new_pulses(id) == 0 || !judged)
+        continue;
+      store = id == PROBE_VOQ || (id >= PROBE_VOQ_RAM && id < PROBE_TABLE);
+      case (id)
+        // the 16 cycles after each accepted strobe
+        PROBE_DECIDE:
+          gate_judge(id, (edge_now - accept_edge[0] >= 1 && edge_now - accept_edge[0] <= DECIDE_EDGES) ||
+                         (edge_now - accept_edge[1] >= 1 && edge_now - accept_edge[1] <= DECIDE_EDGES),
+                     $sformatf("with no strobe accepted in the %0d edges before", DECIDE_EDGES));
+
+        // A depth change within the ranking's age, or a new own_rack or
+        // spray_threshold, which its eligibility follows. A core reset sets
+        // both, and its synchronized release comes at the third edge.
+        PROBE_RANK:
+          gate_judge(id, edge_now - model.last_depth_change <= RANK_AGE_EDGES ||
+                         edge_now - model.written_edge[0] <= REG_NEW_EDGES ||
+                         edge_now - model.written_edge[2] <= REG_NEW_EDGES ||
+                         model.core_high <= 3 + REG_NEW_EDGES,
+                     $sformatf("with no depth change for %0d edges", edge_now - model.last_depth_change));
+
+        // the cycle after a read
+        PROBE_RELAY, PROBE_VOQ:
+          gate_judge(id, read_seen[store][1], "with no read at the edge before");
+
+        // A FIFO word goes on within a few cycles unless the VOQ store is full.
+        PROBE_OUTPUT:
+          gate_judge(id, edge_now - host_take_edge <= FIFO_DRAIN_EDGES || edge_now - model.crowded_edge <= FIFO_DRAIN_EDGES ||
+                         edge_now - host_reset_edge <= FIFO_DRAIN_EDGES,
+                     $sformatf("with no host descriptor in the %0d edges before and room in the VOQ store", FIFO_DRAIN_EDGES));
+
+        // A beat waits in the parser only while rx_ready is low.
+        PROBE_BEAT:
+          gate_judge(id, rx_valid_seen === 1'b1 || rx_ready_seen !== 1'b1, "with rx_valid low and no beat waiting");
+
+        // the write of uplink_off
+        PROBE_OFF:
+          gate_judge(id, edge_now - model.written_edge[3] >= 0 && edge_now - model.written_edge[3] <= REG_NEW_EDGES,
+                     $sformatf("with no write of uplink_off in the %0d edges before", REG_NEW_EDGES));
+
+        // SRAM clocks: a read or a write
+        default:
+          gate_judge(id, ram_enable[id] === 1'b1, "with ce_in low");
+      endcase
+    end
+  endfunction
+
+  // Levels before the edge that the model has just counted, and reads of
+  // each store at it and at the edge before
+  function automatic void core_gates_sample();
+    int store;
+    if (!voqtx_gate_log::built)
+      return;
+    rx_valid_seen = rx_valid;
+    rx_ready_seen = rx_ready;
+    if (model.last_accept != accept_edge[0])
+      accept_edge = '{model.last_accept, accept_edge[0]};
+    for (int s = 0; s < 2; s++) begin
+      read_seen[s][1] = read_seen[s][0];
+      read_seen[s][0] = 0;
+    end
+    for (int id = PROBE_RELAY_RAM; id < PROBES; id++) begin
+      ram_enable[id] = voqtx_gate_log::enable[id];
+      store = id >= PROBE_VOQ_RAM && id < PROBE_TABLE;
+      if (id != PROBE_TABLE && voqtx_gate_log::enable[id] === 1'b1 && voqtx_gate_log::write[id] === 1'b0)
+        read_seen[store][0] = 1;
+    end
+  endfunction
+
+  function automatic void host_gates_check();
+    bit judged;
+    if (!voqtx_gate_log::built)
+      return;
+    judged = model.host_armed && model.host_low == 0 && model.host_high > RESET_GATE_EDGES;
+    if (new_pulses(PROBE_INPUT) == 0 || !judged)
+      return;
+    gate_judge(PROBE_INPUT, host_valid_seen === 1'b1, "with host_desc_valid low");
+  endfunction
+
+  function automatic void host_gates_sample();
+    if (!voqtx_gate_log::built)
+      return;
+    host_valid_seen = host_desc_valid;
+    if (host_taken)
+      host_take_edge = model.edge_count;
+    if (host_rst_n !== 1'b1 || core_rst_n !== 1'b1)
+      host_reset_edge = model.edge_count;
+  endfunction
+
+  function automatic void gates_report();
+    string text;
+    if (!voqtx_gate_log::built) begin
+      $display("clock gates: not probed, this build has no gate probes");
+      return;
+    end
+    text = "";
+    for (int id = 0; id < PROBES; id++) begin
+      if (!voqtx_gate_log::found[id])
+        model.error($sformatf("no probe in %s", probe_name(id)));
+      text = {text, $sformatf(" %s %0d", probe_name(id), gate_checked[id])};
+    end
+    $display("clock gate pulses checked:%s", text);
+  endfunction
 
   // ==========================================================================
   // Host stream
@@ -666,6 +825,7 @@ module voqtx_tb;
     if (model.seen_off_slots > 0)
       $display("slots with uplinks out of service %0d, first commands on the others %0d, worst latency %0d",
                model.seen_off_slots, model.seen_off_launches, model.off_worst_latency);
+    gates_report();
     if (model.errors == 0)
       $display("BENCH PASS");
     else
@@ -2063,7 +2223,7 @@ module voqtx_tb;
   task automatic set_uplinks_off(int value);
     register_write(3, value);
     rx_wait_idle();
-    while (model.edge_count < model.off_edge + 4)
+    while (model.edge_count < model.written_edge[3] + 4)
       @(negedge core_clk);
   endtask
 
@@ -2170,28 +2330,28 @@ module voqtx_tb;
             @(negedge core_clk);
           push_edge = model.edge_count;
           register_write(3, new_value);
-          while (model.off_edge < push_edge)
+          while (model.written_edge[3] < push_edge)
             @(negedge core_clk);
         end
       join
       edges(40);
-      lag    = model.off_edge - push_edge;
+      lag    = model.written_edge[3] - push_edge;
       edge0  = model.slot.edge0;
-      offset = edge0 - model.off_edge;
+      offset = edge0 - model.written_edge[3];
       on_old = cells_seen(old_uplink, 5, -1, edge0 + 2, 1 << 30);
       on_new = cells_seen(new_uplink, 5, -1, edge0 + 2, 1 << 30);
       seen   = cells_seen(-1, -1, -1, edge0 + 2, 1 << 30);
       took_old = on_old == 2 && seen == 2;
       took_new = on_new == 2 && seen == 2;
-      if (offset <= -OFF_OLD_EDGES && !took_old)
+      if (offset <= -REG_OLD_EDGES && !took_old)
         model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d and %0d cells on uplinks %0d and %0d, old value due",
-                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_old, seen - on_old, old_uplink, new_uplink));
-      else if (offset >= OFF_NEW_EDGES && !took_new)
+                              bits_text(old_value), bits_text(new_value), model.written_edge[3], edge0, on_old, seen - on_old, old_uplink, new_uplink));
+      else if (offset >= REG_NEW_EDGES && !took_new)
         model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d and %0d cells on uplinks %0d and %0d, new value due",
-                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_new, seen - on_new, new_uplink, old_uplink));
+                              bits_text(old_value), bits_text(new_value), model.written_edge[3], edge0, on_new, seen - on_new, new_uplink, old_uplink));
       else if (!took_old && !took_new)
         model.error($sformatf("uplink_off %s to %s at edge %0d, slot at %0d: %0d cells on uplink %0d, %0d on uplink %0d, %0d in all",
-                              bits_text(old_value), bits_text(new_value), model.off_edge, edge0, on_old, old_uplink, on_new, new_uplink, seen));
+                              bits_text(old_value), bits_text(new_value), model.written_edge[3], edge0, on_old, old_uplink, on_new, new_uplink, seen));
       if (offset >= -3 && offset <= 5 && !done[offset + 3]) begin
         done[offset + 3] = 1;
         outcome = took_old ? "old" : "new";
@@ -2232,9 +2392,9 @@ module voqtx_tb;
     slot(53, 30);
     register_write(3, 'hf);
     rx_wait_idle();
-    write_edge = model.off_edge;
+    write_edge = model.written_edge[3];
     edges(40);
-    if (cells_seen(0, 9, -1, write_edge + OFF_NEW_EDGES, 1 << 30) == 0)
+    if (cells_seen(0, 9, -1, write_edge + REG_NEW_EDGES, 1 << 30) == 0)
       model.error("uplink 0 stopped its slot when it was taken out of service");
 
     // A strobe that was not accepted would leave VOQ 9 sending.
@@ -2451,7 +2611,7 @@ module voqtx_tb;
   // land.
   task automatic random_uplinks_off();
     rx_wait_idle();
-    while (model.edge_count < model.off_edge + 8)
+    while (model.edge_count < model.written_edge[3] + 8)
       @(negedge core_clk);
     register_write(3, rng.range(0, 15) | (rng.chance(20) ? rng.range(1, 'h3fff) << 4 : 0));
     edges(rng.range(0, 8));
@@ -2491,6 +2651,215 @@ module voqtx_tb;
     drain();
   endtask
 
+  // --------------------------------------------------------------------------
+  // register_window: writes of registers 0 to 2 near a strobe
+  // --------------------------------------------------------------------------
+
+  // write a register so that the next strobe surely sees the new value
+  task automatic set_register(int number, int value);
+    register_write(number, value);
+    rx_wait_idle();
+    while (model.edge_count < model.written_edge[number] + REG_NEW_EDGES - 1)
+      @(negedge core_clk);
+  endtask
+
+  // Each register has an entry on which a slot shows its value in two counts:
+  // own_rack on entry 58 (peers 5 and 6, 2 cells each), slot_cells on entry
+  // 59 (peer 7, 6 cells), spray_threshold on entry 60 (peer 22 with a credit
+  // of 4, VOQ 9 at 6 to 10 cells and ranked).
+  localparam int WINDOW_INDEX[3] = '{58, 59, 60};
+
+  task automatic window_fill(int number);
+    case (number)
+      0: begin
+        fill_to(5, 2);
+        fill_to(6, 2);
+      end
+      1: fill_to(7, 6);
+      default: begin
+        fill_to(9, 10);
+        peer_offer(22, 4);
+      end
+    endcase
+  endtask
+
+  function automatic void window_due(int number, int value, output int first, output int second);
+    second = 0;
+    case (number)
+      0: begin
+        first  = value == 5 ? 0 : 2;
+        second = value == 6 ? 0 : 2;
+      end
+      1: first = value < 6 ? value : 6;
+      default: first = value <= 6 ? 4 : 0;
+    endcase
+  endfunction
+
+  function automatic void window_seen(int number, int edge0, output int first, output int second);
+    second = 0;
+    case (number)
+      0: begin
+        first  = cells_seen(0, 5, -1, edge0 + 2, 1 << 30);
+        second = cells_seen(1, 6, -1, edge0 + 2, 1 << 30);
+      end
+      1: first = cells_seen(0, 7, -1, edge0 + 2, 1 << 30);
+      default: first = cells_seen(0, 9, KIND_SPRAY, edge0 + 2, 1 << 30);
+    endcase
+  endfunction
+
+  // One or two writes of a register end at edges w1 and w2 = w1 + 1, and a
+  // slot on its entry starts at w1 + offset, for every offset from -4 to 4
+  // past the last write. Write k counts in the slot if it ended 5 or more
+  // edges before edge 0, and must not count if it ended 3 or more after it.
+  task automatic register_near_strobe(int number, int values[$]);
+    string names[$];
+    int    writes;
+    int    last_offset;
+    int    offset;
+    int    lag;
+    int    push_edge;
+    int    target;
+    int    edge0;
+    int    write_edges[$];
+    int    lowest;
+    int    highest;
+    int    seen;
+    int    seen_first;
+    int    seen_second;
+    int    due_first;
+    int    due_second;
+    bit    legal;
+    bit    done[16];
+    string setting;
+    string matched;
+    string allowed;
+    string text;
+
+    writes      = values.size() - 1;
+    if (writes == 1)
+      names = '{"old", "new"};
+    else
+      names = '{"old", "first", "second"};
+    last_offset = writes - 1 + REG_NEW_EDGES;
+    setting     = $sformatf("register %0d %0d", number, values[0]);
+    for (int k = 1; k <= writes; k++)
+      setting = {setting, $sformatf(" to %0d", values[k])};
+    foreach (done[i])
+      done[i] = 0;
+    lag  = 1;
+    text = "";
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      offset = 99;
+      for (int i = last_offset + 4; i >= 0; i--)
+        if (!done[i])
+          offset = i - 4;
+      if (offset == 99)
+        break;
+      set_register(number, values[0]);
+      window_fill(number);
+      host_wait_idle();
+      rx_wait_idle();
+      edges(12);
+      cells_clear();
+      @(negedge core_clk);
+      target = model.edge_count + 10;
+      write_edges.delete();
+      fork
+        strobe_at(target, WINDOW_INDEX[number]);
+        begin
+          while (model.edge_count < target - offset - lag)
+            @(negedge core_clk);
+          push_edge = model.edge_count;
+          for (int k = 1; k <= writes; k++)
+            register_write(number, values[k]);
+          while (write_edges.size() < writes) begin
+            @(negedge core_clk);
+            if (model.written_edge[number] >= push_edge &&
+                (write_edges.size() == 0 || model.written_edge[number] > write_edges[$]))
+              write_edges.push_back(model.written_edge[number]);
+          end
+        end
+      join
+      edges(40);
+      lag    = write_edges[0] - push_edge;
+      edge0  = model.slot.edge0;
+      offset = edge0 - write_edges[0];
+
+      // writes that must and that may count
+      lowest  = 0;
+      highest = 0;
+      foreach (write_edges[k]) begin
+        if (write_edges[k] <= edge0 - REG_NEW_EDGES)
+          lowest = k + 1;
+        if (write_edges[k] <= edge0 + REG_OLD_EDGES - 1)
+          highest = k + 1;
+      end
+      allowed = $sformatf("%0d", values[lowest]);
+      for (int k = lowest + 1; k <= highest; k++)
+        allowed = {allowed, $sformatf(" or %0d", values[k])};
+
+      window_seen(number, edge0, seen_first, seen_second);
+      seen    = cells_seen(-1, -1, -1, edge0 + 2, 1 << 30);
+      legal   = 0;
+      matched = "";
+      for (int k = 0; k <= writes; k++) begin
+        window_due(number, values[k], due_first, due_second);
+        if (seen_first == due_first && seen_second == due_second && seen == due_first + due_second) begin
+          matched = {matched, matched == "" ? "" : "/", names[k]};
+          if (k >= lowest && k <= highest)
+            legal = 1;
+        end
+      end
+      if (!legal)
+        model.error($sformatf("%s at edge %0d, slot at %0d: %0d and %0d cells, %0d in all, value %s due",
+                              setting, write_edges[0], edge0, seen_first, seen_second, seen, allowed));
+      if (offset >= -4 && offset <= last_offset && !done[offset + 4]) begin
+        done[offset + 4] = 1;
+        text = {text, $sformatf(" %0d %s", offset, matched == "" ? "neither" : matched)};
+      end
+    end
+    if (writes > 1)
+      $display("%s, slot edge 0 less first write edge:%s", setting, text);
+    else
+      $display("%s, slot edge 0 less write edge:%s", setting, text);
+    foreach (done[i])
+      if (i <= last_offset + 4 && !done[i])
+        model.error($sformatf("%s: no slot at offset %0d of the write", setting, i - 4));
+  endtask
+
+  task automatic run_register_window();
+    keep_cells = 1;
+    start();
+    register_write(0, OWN_RACK);
+    table_write(58, entry4(5, 6, -1, -1));
+    table_write(59, entry4(7, -1, -1, -1));
+    table_write(60, entry4(22, -1, -1, -1));
+    rx_wait_idle();
+
+    // own_rack idles the uplink of its peer
+    register_near_strobe(0, '{OWN_RACK, 5});
+    register_near_strobe(0, '{5, OWN_RACK});
+    register_near_strobe(0, '{OWN_RACK, 5, 6});
+    set_register(0, OWN_RACK);
+
+    // slot_cells caps the cells of the slot
+    register_near_strobe(1, '{2, 5});
+    register_near_strobe(1, '{5, 2});
+    register_near_strobe(1, '{2, 5, 3});
+    set_register(1, 512);
+
+    // spray_threshold makes VOQ 9 eligible or not, with the ranking at rest
+    fill_to(9, 10);
+    host_wait_idle();
+    edges(1100);
+    register_near_strobe(2, '{20, 5});
+    register_near_strobe(2, '{5, 20});
+    register_near_strobe(2, '{20, 5, 20});
+    set_register(2, 16);
+    close_slot();
+    drain();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      run_workload();
@@ -2506,6 +2875,7 @@ module voqtx_tb;
       "random":        run_random();
       "uplink_off":    run_uplink_off();
       "uplink_random": run_uplink_random();
+      "register_window": run_register_window();
       default: begin
         $display("BENCH FAIL: unknown test %s", name);
         $finish;
