@@ -77,8 +77,8 @@ RENAME
 fi
 
 # Both netlists are gates of the library, so nothing is read as word cells.
-# The run starts from both resets, and the patch's two island gates may
-# stand for the one gate of the new register. Scan shift is held off as in
+# The run starts from both resets, and a patch's island gates may stand for
+# the one gate of a register of the RTL. Scan shift is held off as in
 # the design's use; both clocks are checked at once, so glitches and
 # crossings are left to sign-off's crossing check.
 cat > "$work_dir/job.yaml" <<JOB
