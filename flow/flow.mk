@@ -222,19 +222,21 @@ spare-report-case: $(FLOW_DIR)/5_3_place.odb
 spare-report-gates-case: $(FLOW_DIR)/9_final.odb
 	$(FLOW_ENV) SPARE_CASE=tests/cases/spare_gates_bad.tcl SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_gates_case.txt \
 		$(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_gates_case.log 2>&1
-	grep -E '^  spare_[0-9]+_[0-9]+_gate_core_clk/CLK does not come from the root gate' \
+	grep -E '^  spare_[0-9]+_[0-9]+_gate_core_clk/CLK does not come from a root gate' \
 		$(FLOW_DIR)/reports/spare_report_gates_case.txt
-	grep '^  spare_root_core_clk_enable/B is not on a tie net' $(FLOW_DIR)/reports/spare_report_gates_case.txt
+	grep -E '^  spare_root_[0-9]+_core_clk_enable/B is not on a tie net' $(FLOW_DIR)/reports/spare_report_gates_case.txt
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_gates_case.txt
 
 # On a patched layout the check must fail when the edit file leaves out a
-# used spare, which then counts as a spare that lost its tie.
+# used spare (SPARE_LEFT_OUT), which then counts as a spare that lost its tie.
+SPARE_LEFT_OUT ?=
+
 spare-report-eco-case: $(FLOW_DIR)/9_final.odb
-	test -f "$(SPARE_USED)"
-	grep -v 'spare_18_0_aoi22x1_0' $(SPARE_USED) > $(FLOW_DIR)/reports/spare_used_case.edits
+	test -f "$(SPARE_USED)" -a -n "$(SPARE_LEFT_OUT)"
+	grep -v '$(SPARE_LEFT_OUT) ' $(SPARE_USED) > $(FLOW_DIR)/reports/spare_used_case.edits
 	$(FLOW_ENV) SPARE_USED=$(FLOW_DIR)/reports/spare_used_case.edits SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_eco_case.txt \
 		$(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_eco_case.log 2>&1
-	grep -E '^  spare_18_0_aoi22x1_0/(A1|Y) ' $(FLOW_DIR)/reports/spare_report_eco_case.txt
+	grep -E '^  $(SPARE_LEFT_OUT)/' $(FLOW_DIR)/reports/spare_report_eco_case.txt
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_eco_case.txt
 
 .PHONY: spare-report spare-report-case spare-report-gates-case spare-report-eco-case check-spares

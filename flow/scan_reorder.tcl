@@ -219,6 +219,52 @@ proc reorder_leaf {flops} {
     return $order
 }
 
+# ---------------------------------------------------------------- spare flops
+
+# The spare flops of an island follow the nearest other flop of their clock.
+# Walked along their own trunk, they formed one run from island to island,
+# whose links crossed the die on M5 to M7, and a patch that used one of them
+# changed those masks.
+proc place_spares {order} {
+    set kept {}
+    set groups [dict create]
+    foreach inst $order {
+        if {[string match spare_* [$inst getName]]} {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        } else {
+            lappend kept $inst
+        }
+    }
+    set after [dict create]
+    foreach key [lsort [dict keys $groups]] {
+        set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $groups $key]]
+        lassign [[lindex $members 0] getLocation] x y
+        set best 0
+        set best_distance 1e18
+        set index 0
+        foreach inst $kept {
+            lassign [$inst getLocation] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $index
+            }
+            incr index
+        }
+        dict lappend after $best {*}$members
+    }
+    set placed {}
+    set index 0
+    foreach inst $kept {
+        lappend placed $inst
+        if {[dict exists $after $index]} {
+            lappend placed {*}[dict get $after $index]
+        }
+        incr index
+    }
+    return $placed
+}
+
 # ---------------------------------------------------------------- new chains
 
 set new_chains [dict create]
@@ -235,6 +281,7 @@ dict for {clock count} $scan_chains {
     if {[llength $order] != [dict size $flop_set]} {
         error "$clock: the tree reaches [llength $order] of [dict size $flop_set] chained flops"
     }
+    set order [place_spares $order]
 
     # Equal shares of the walk, given to the scan ports from west to east in
     # the order of the shares' mean x.

@@ -51,17 +51,17 @@ if {$used_from ne ""} {
 # repair, with the count of inverters passed
 proc source_of {net} {
     set inversions 0
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] - kind]} {
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] - kind]} {
             return [list $driver $net $inversions]
         }
-        if {$kind eq "INV"} {
+        if {$kind in {INV CKINV}} {
             incr inversions
         }
         set net [[$driver findITerm A] getNet]
@@ -69,21 +69,20 @@ proc source_of {net} {
     return [list "" $net $inversions]
 }
 
-proc from_reset {net} {
+proc from_reset {net clock} {
     lassign [source_of $net] driver - inversions
-    foreach {clock pattern} $::spare_reset_sources {
-        if {$driver ne "" && $inversions % 2 == 0 && [string match $pattern [$driver getName]]} {
-            return 1
-        }
-    }
-    return 0
+    set pattern [dict get $::spare_reset_sources $clock]
+    return [expr {$driver ne "" && $inversions % 2 == 0 && [string match $pattern [$driver getName]]}]
 }
 
 # An enable OR: A on the reset, B on a tie net, Y on its gate's enable alone
 proc check_enable {inst tie_pattern} {
     set name [$inst getName]
-    if {![from_reset [[$inst findITerm A] getNet]]} {
-        lappend ::failures "$name/A does not come from a reset synchronizer"
+    if {![regexp {^spare_root_[0-9]+_(.*)_enable$} $name - clock]} {
+        regexp {_gate_(.*)_enable$} $name - clock
+    }
+    if {![from_reset [[$inst findITerm A] getNet] $clock]} {
+        lappend ::failures "$name/A does not come from the reset synchronizer of $clock"
     }
     set tie [[$inst findITerm B] getNet]
     if {$tie eq "NULL" || ![string match $tie_pattern [$tie getName]]} {
@@ -109,6 +108,11 @@ proc check_enable {inst tie_pattern} {
 # A spare gate: enable from its own OR, clock from its root gate or port
 proc check_gate {inst} {
     set name [$inst getName]
+    lassign [source_of [[$inst findITerm SE] getNet]] driver net
+    if {$driver ne "" || $net eq "NULL" || [$net getBTerms] eq ""
+            || [[lindex [$net getBTerms] 0] getName] ne $::test_mode_port} {
+        lappend ::failures "$name/SE is not on $::test_mode_port"
+    }
     if {![regsub {^(spare_root_.*)_gate$} $name {\1_enable} enable]} {
         set enable ${name}_enable
     }
@@ -117,14 +121,14 @@ proc check_gate {inst} {
         lappend ::failures "$name/ENA does not come from $enable"
     }
     lassign [source_of [[$inst findITerm CLK] getNet]] driver net
-    if {[regexp {^spare_root_(.*)_gate$} $name - clock]} {
+    if {[regexp {^spare_root_[0-9]+_(.*)_gate$} $name - clock]} {
         if {$driver ne "" || $net eq "NULL" || [$net getBTerms] eq ""
                 || [[lindex [$net getBTerms] 0] getName] ne $clock} {
             lappend ::failures "$name/CLK does not come from port $clock"
         }
-    } elseif {![regexp {_gate_(.*)$} $name - clock]
-              || $driver eq "" || [$driver getName] ne "spare_root_${clock}_gate"} {
-        lappend ::failures "$name/CLK does not come from the root gate of its clock"
+    } elseif {![regexp {_gate_(.*)$} $name - clock] || $driver eq ""
+              || ![regexp "^spare_root_\[0-9\]+_${clock}_gate\$" [$driver getName]]} {
+        lappend ::failures "$name/CLK does not come from a root gate of its clock"
     }
 }
 
@@ -169,6 +173,11 @@ foreach inst [$block getInsts] {
     }
     if {[string match ICG* $master]} {
         check_gate $inst
+    } elseif {[string match SDFH* $master]} {
+        set driver [lindex [source_of [[$inst findITerm CLK] getNet]] 0]
+        if {$driver eq "" || ![string match spare_${island_label}_*_gate_* [$driver getName]]} {
+            lappend failures "$name/CLK does not come from a gate of its island"
+        }
     } elseif {[string match *_gate_*_enable $name]} {
         check_enable $inst spare_${island_label}_*_low
         set tied {}
@@ -195,16 +204,18 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- root gates
 
 set root_cells 0
-foreach {clock pattern} $spare_reset_sources {
-    set gate [$block findInst spare_root_${clock}_gate]
-    if {$gate eq "NULL"} {
-        lappend failures "no root gate for the spares of $clock"
-        continue
-    }
+set root_gates [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^spare_root_[0-9]+_.*_gate$} [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+if {[llength $root_gates] == 0 && [dict size $by_island]} {
+    lappend failures "no root gate for the spare gates"
+}
+foreach gate_name $root_gates {
+    regsub {_gate$} $gate_name {} prefix
     foreach suffix {gate enable tielo tiehi} {
-        set inst [$block findInst spare_root_${clock}_$suffix]
+        set inst [$block findInst ${prefix}_$suffix]
         if {$inst eq "NULL"} {
-            lappend failures "spare_root_${clock}_$suffix is missing"
+            lappend failures "${prefix}_$suffix is missing"
             continue
         }
         incr root_cells
@@ -215,12 +226,12 @@ foreach {clock pattern} $spare_reset_sources {
             dict set used [$inst getName] [list root [[$inst getMaster] getName]]
         }
     }
-    if {![dict exists $used [$gate getName]]} {
-        check_gate $gate
+    if {![dict exists $used $gate_name]} {
+        check_gate [$block findInst $gate_name]
     }
-    set enable [$block findInst spare_root_${clock}_enable]
+    set enable [$block findInst ${prefix}_enable]
     if {$enable ne "NULL" && ![dict exists $used [$enable getName]]} {
-        check_enable $enable spare_root_${clock}_low
+        check_enable $enable ${prefix}_low
     }
 }
 
@@ -264,9 +275,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "stage            $stage"
-puts $report [format "spare cells      %d of %d placed cells (%.2f %%), %d islands, %.1f um2" $total $placed \
-                  [expr {100.0 * $total / max($placed, 1)}] [dict size $by_island] $spare_area]
-puts $report "root gate cells  $root_cells"
+puts $report [format "spare cells      %d of %d placed cells (%.2f %%) with %d root gate cells, %d islands, %.1f um2" \
+                  [expr {$total + $root_cells}] $placed [expr {100.0 * ($total + $root_cells) / max($placed, 1)}] \
+                  $root_cells [dict size $by_island] $spare_area]
 puts $report "by master"
 dict for {master count} [lsort -stride 2 -index 0 $by_master] {
     puts $report [format "  %-24s %5d" $master $count]
@@ -289,7 +300,7 @@ if {[dict size $used]} {
                 lappend pins "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"
             }
         }
-        puts $report [format "  %-28s %3d  %-22s %s" $name {*}$place [join $pins " "]]
+        puts $report [format "  %-28s %4s  %-22s %s" $name {*}$place [join $pins " "]]
     }
 }
 puts $report "reach from control registers to the nearest island centre (um, Manhattan)"

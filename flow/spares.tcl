@@ -186,9 +186,9 @@ set spare_names {}
 
 # ---------------------------------------------------------------- root gates
 
-# Each clock's island gates hang on one root gate beside its clock port, so
-# that the spare trunk switches only in reset. Every spare gate's enable is
-# an OR of the reset and a tie of its own: a patch moves the tie input alone,
+# The island gates hang on root gates that open only in reset, so the spare
+# trunk stays still in idle and under load. Every spare gate's enable is an
+# OR of the reset and a tie of its own: a patch moves the tie input alone,
 # and the reset net, which crosses the die on M5 to M7, keeps its wire.
 proc add_enable {name reset_net low_net x y} {
     set enable [add_spare $name $::spare_gate_enable $x $y]
@@ -200,19 +200,56 @@ proc add_enable {name reset_net low_net x y} {
     return $enable_net
 }
 
+# The clocks that an island's spare flops take: each clock that serves a
+# quarter of its registers
+proc island_clocks {served clock_counts} {
+    set clocks {}
+    foreach pair [split $clock_counts ,] {
+        lassign [split $pair :] clock count
+        if {$count * 4 >= $served} {
+            lappend clocks $clock
+        }
+    }
+    return $clocks
+}
+
+# A root gate for each quarter of the die and clock, at the middle of the
+# island gates that it feeds, so that a patch that opens one sets a quarter
+# of the spare trunk going.
 set core_box [$block getCoreArea]
+proc quarter_of {x y} {
+    set box [[ord::get_db_block] getCoreArea]
+    return [expr {($x >= [$box xCenter]) + 2 * ($y >= [$box yCenter])}]
+}
+set root_places [dict create]
+set island_file [open $islands_file r]
+foreach line [split [read $island_file] "\n"] {
+    if {[lindex $line 0] ne "island"} {
+        continue
+    }
+    lassign $line - index x_um y_um served clock_counts kits
+    set x [expr {$x_um * $dbu}]
+    set y [expr {$y_um * $dbu}]
+    foreach clock [island_clocks $served $clock_counts] {
+        dict lappend root_places [list [quarter_of $x $y] $clock] [list $x $y]
+    }
+}
+close $island_file
+
 set root_nets [dict create]
-dict for {clock reset_net} $reset_nets {
-    set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    set inset [expr {2.0 * $dbu}]
-    set x [expr {min(max([$port_box xCenter], [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
-    set y [expr {min(max([$port_box yCenter], [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
-    set prefix spare_root_$clock
+foreach key [lsort [dict keys $root_places]] {
+    lassign $key quarter clock
+    set places [dict get $root_places $key]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+    set prefix spare_root_${quarter}_$clock
+    set reset_net [dict get $reset_nets $clock]
 
     set tie_low  [add_spare ${prefix}_tielo $spare_tie_low $x $y]
     set tie_high [add_spare ${prefix}_tiehi $spare_tie_high $x $y]
     set low_net  [odb::dbNet_create $block ${prefix}_low]
     [$tie_low findITerm L] connect $low_net
+    [$tie_high findITerm H] connect [odb::dbNet_create $block ${prefix}_high]
     lappend spare_names [$tie_low getName] [$tie_high getName]
 
     set gate [add_spare ${prefix}_gate $spare_root_gate $x $y]
@@ -223,8 +260,9 @@ dict for {clock reset_net} $reset_nets {
     [$gate findITerm CLK] connect [[$block findBTerm $clock] getNet]
     [$gate findITerm GCLK] connect $gated_net
     lappend spare_names [$gate getName]
-    dict set root_nets $clock $gated_net
-    puts [format "spares: root gate of %s at %.1f %.1f um" $clock [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    dict set root_nets $key $gated_net
+    puts [format "spares: root gate %s at %.1f %.1f um for %d islands" [$gate getName] [expr {$x / $dbu}] \
+              [expr {$y / $dbu}] [llength $places]]
 }
 
 set island_file [open $islands_file r]
@@ -268,6 +306,7 @@ foreach line [split [read $island_file] "\n"] {
         set tie_high [add_spare ${prefix}_${kit}_tiehi $spare_tie_high $x $row_y]
         set low_net  [odb::dbNet_create $block ${prefix}_${kit}_low]
         [$tie_low findITerm L] connect $low_net
+        [$tie_high findITerm H] connect [odb::dbNet_create $block ${prefix}_${kit}_high]
         lappend spare_names [$tie_low getName] [$tie_high getName]
         set cell 0
         foreach {master_name count} $spare_kit {
@@ -292,7 +331,7 @@ foreach line [split [read $island_file] "\n"] {
                 [$gate findITerm ENA] connect [add_enable ${prefix}_${kit}_gate_${clock}_enable \
                                                    [dict get $reset_nets $clock] $low_net $x $gate_y]
                 [$gate findITerm SE] connect $test_mode
-                [$gate findITerm CLK] connect [dict get $root_nets $clock]
+                [$gate findITerm CLK] connect [dict get $root_nets [list [quarter_of $x $y] $clock]]
                 [$gate findITerm GCLK] connect $gated_net
                 dict set gated $clock $gated_net
                 lappend spare_names [$gate getName]

@@ -15,11 +15,14 @@ $gate setDoNotTouch 0
 $gate setDoNotTouch 1
 puts "case: [$gate getName]/CLK on core_clk"
 
-# The root gate's enable OR with its tie input on the reset net
-set enable [$block findInst spare_root_core_clk_enable]
+# The first root gate's enable OR with its tie input on the reset net
+set enables [lsort [lmap inst [$block getInsts] {
+    expr {[regexp {^spare_root_[0-9]+_core_clk_enable$} [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set enable [$block findInst [lindex $enables 0]]
 set reset_net [[$enable findITerm A] getNet]
 $enable setDoNotTouch 0
 [$enable findITerm B] disconnect
 [$enable findITerm B] connect $reset_net
 $enable setDoNotTouch 1
-puts "case: spare_root_core_clk_enable/B on [$reset_net getName]"
+puts "case: [$enable getName]/B on [$reset_net getName]"
