@@ -145,6 +145,7 @@ set spare_gate_enable   OR2x2_ASAP7_75t_L
 set spare_reset_sources {core_clk u_core_reset_sync.stage2* host_clk u_host_if.u_host_reset_sync.stage2*}
 set spare_tie_low       TIELOx1_ASAP7_75t_L
 set spare_tie_high      TIEHIx1_ASAP7_75t_L
+set test_mode_port      test_mode
 
 # ----------------------------------------------------------------- clock tree
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -168,7 +169,17 @@ set sram_clock_window   {u_match_table.* -20 20 * -40 20}
 set sram_clock_guard    8
 set sram_clock_tries    6
 set sram_tap_buffer     BUFx8_ASAP7_75t_L
+# A tap further from its gate had its wire buffered by the clock net repair
+# after the choice, 207 um away it came 31 ps late.
+set sram_tap_reach      100
 set sram_tap_delay      15
+# Delay cells after a tap, each about this many ps at SS
+set sram_delay_cells    3
+set sram_delay_step     22
+# Buffers after a spare root gate, each about this many ps at SS
+set spare_trunk_buffer  BUFx4_ASAP7_75t_L
+set spare_trunk_step    15
+set spare_trunk_buffers 6
 
 # ----------------------------------------------------------------- eco
 # A metal-only patch may change M1 to M4 and their vias alone, so the masks
