@@ -292,3 +292,127 @@ The cases below were worked through and hold.
   latency of the uplinks in service is unchanged.
 - Idle power. The island gates stay closed outside a write and reset, as
   they did outside reset in release 1.2.
+
+4 Review of the spare plan and clock tree of release 1.4
+========================================================
+
+The revised spare plan (specification, section 11) and the clock tree fix
+(sections 8.1 and 8.2) of release 1.4 were reviewed before the release
+layout against the specification and the interface. The review read the
+plan, the spare and clock tree stages, the spare report, the settings and
+the scan reorder as they stood on a trial layout, with the earlier review
+and the run records of the spare gates. The flow's timer and the spare
+report were run on a copy of that trial layout's database; no simulation
+or routing was run. Two findings are high: the spare report could not pass
+any patch that uses a spare flip-flop, and the spare scan links climbed
+above M4, which the plan says a patch leaves alone. The findings and their
+fixes are listed below.
+
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                  |
++=====+==========+======================================+======================================+=============================+
+| R27 | high     | make spare-report with the           | The used-spare line prints the       | spare-report and            |
+|     |          | rehearsal's edit file stopped on a   | island as text. The eco case leaves  | spare-report-eco-case on    |
+|     |          | used root cell, whose line printed   | out the spare named by               | the rehearsal patch         |
+|     |          | the word root with an integer        | SPARE_LEFT_OUT, as eco-equiv-case    |                             |
+|     |          | format, so no patch that uses a      | takes its wrong line from            |                             |
+|     |          | spare flip-flop could pass the       | ECO_CASE_LINE.                       |                             |
+|     |          | report. spare-report-eco-case still  |                                      |                             |
+|     |          | named a spare of release 1.3.        |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R28 | high     | The tree walk reached the spare      | The clock tree stage puts an         | count of spare QN nets with |
+|     |          | trunk as one subtree, so the 131     | island's spare flops into the chain  | wire above M4 on the        |
+|     |          | core_clk spares were flops 0 to 130  | after the nearest other flop of      | release layout (run         |
+|     |          | of chain 12, linked island to island | their clock (section 11.2).          | record); the rehearsal's    |
+|     |          | (up to 301 um), and 46 of the 138    |                                      | layer comparison            |
+|     |          | spare QN nets reached M5 to M7. A    |                                      |                             |
+|     |          | patch that takes Q from such a flop  |                                      |                             |
+|     |          | changes V4 and up.                   |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R29 | medium   | The skew limit did not reach the     | The spare trunks are built after the | clock tree stage log;       |
+|     |          | spare trunk. Spare flops were        | registers' tree, and each root gate  | sign-off timing of the      |
+|     |          | clocked up to 70 ps at SS before the | moves beside the driver of the trunk | release (shift-mode hold on |
+|     |          | registers within 25 um, so the       | net that brings its spare flops'     | the spare scan links) and   |
+|     |          | rehearsal's spare lost 59 ps of      | mean arrival nearest the other       | of the rehearsal            |
+|     |          | setup on head_valid's D and its      | registers'; delay cells after the    |                             |
+|     |          | loads 21 ps of hold at FF.           | root gate make up the rest (section  |                             |
+|     |          |                                      | 11.2).                               |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R30 | medium   | Every spare-flop patch opens the     | Idle measured shut and open: with    | idle power check on the     |
+|     |          | root gate, and from then on the      | one root gate for the die, opening   | release layout and on the   |
+|     |          | whole spare trunk switches on every  | it on the rehearsal took the idle    | rehearsal                   |
+|     |          | edge; in release 1.3 that trunk left | ratio from 12.7% to 15.4%. The root  |                             |
+|     |          | the idle ratio at 14.98% against     | is split into one gate for each      |                             |
+|     |          | 15%.                                 | quarter of the die and clock, so     |                             |
+|     |          |                                      | that a patch opens a quarter         |                             |
+|     |          |                                      | (sections 11.2 and 11.5).            |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R31 | medium   | The guard (8 ps) lay below the 14 ps | The stage takes every gate a second  | clock tree stage log; make  |
+|     |          | difference of estimate and routed    | time with the others in place, adds  | sram-clocks with sign-off's |
+|     |          | arrival, the stage kept the best     | delay cells ahead of a tap where the | parasitics on the release   |
+|     |          | candidate silently when none fitted, | nearest trunk net is early, warns    | layout                      |
+|     |          | and never took an earlier gate       | for a macro within the guard and     |                             |
+|     |          | again; the table drifted to 7.6 ps   | stops for one outside its window.    |                             |
+|     |          | inside its late edge.                |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R32 | medium   | The targets of 320 and 260 ps were   | Targets kept; section 8.2 gives the  | make sram-clocks on the     |
+|     |          | set for registers clocked at about   | slacks of release 1.4 at each macro, | release layout              |
+|     |          | 300 ps at SS; the tree of release    | from sign-off's parasitics, and the  |                             |
+|     |          | 1.4 clocks them at 355 to 395 ps, so | integration notes list them.         |                             |
+|     |          | the table's read and the relay       |                                      |                             |
+|     |          | store's address setup have less      |                                      |                             |
+|     |          | margin than section 8.2 gives.       |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R33 | low      | The clock tree stage's skew report   | The stage prints the spread of       | clock tree stage log; run   |
+|     |          | read 315 ps for core_clk, from the   | register clock arrivals of each      | record                      |
+|     |          | reset synchronizer to the root spare | clock at SS from global routes.      |                             |
+|     |          | gate, and no report gave the skew    |                                      |                             |
+|     |          | between registers that the 65 ps     |                                      |                             |
+|     |          | limit bounds.                        |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R34 | low      | The tie-high cells had no connected  | Every tie-high drives a net of its   | frozen check of the         |
+|     |          | pin in the base, and sign-off's      | own in the base, so a patch adds     | rehearsal                   |
+|     |          | frozen check counted such a cell as  | loads only.                          |                             |
+|     |          | added when a patch connected it      |                                      |                             |
+|     |          | (r19).                               |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R35 | low      | The spare report passed a gate       | The report checks input A against    | spare-report;               |
+|     |          | enable on the other clock's reset, a | its own clock's synchronizer, each   | spare-report-gates-case     |
+|     |          | spare flop on the free clock or      | spare flop's clock against its       | covers the gate clock and   |
+|     |          | another island's gate, and a gate    | island's gates, and each gate's test | the tie input               |
+|     |          | whose test enable is not on          | enable against test_mode.            |                             |
+|     |          | test_mode.                           |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R36 | low      | Section 11.2 named only the core and | Section 11.2 names the reset of the  | not covered: no patch on    |
+|     |          | host resets for a used spare; the    | register group that the spare joins, | the FIFO's core side was    |
+|     |          | core side of the host FIFO is        | that synchronizer included.          | made                        |
+|     |          | cleared by either, through           |                                      |                             |
+|     |          | u_host_if.u_core_reset_sync, so a    |                                      |                             |
+|     |          | spare made that way would keep its   |                                      |                             |
+|     |          | value through a host reset.          |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R37 | low      | No rehearsal puts a write-loaded     | Left open: the rehearsal opens both  | not covered                 |
+|     |          | register behind both gates, with its | gates with ties; release 1.3's patch |                             |
+|     |          | decode on the island gate, through   | showed the island-gate decode on the |                             |
+|     |          | the proof and the ECO stage.         | earlier plan.                        |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R38 | low      | Sections 11.4 and 11.5 gave the      | Counts of release 1.4 in section 11  | make spare-report on the    |
+|     |          | counts of release 1.3, and the       | and its run record; the report's     | release layout              |
+|     |          | report's share left out the root     | share counts the root cells.         |                             |
+|     |          | cells.                               |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+
+
+The cases below were worked through and hold.
+
+- An enable held at 1, tied or through the OR, passes the clock in the
+  flow's timer and in sign-off's, so a patch that opens a gate with a tie
+  leaves its flip-flops timed.
+- All spare flip-flops are clocked in both modes, and the unconstrained
+  endpoints are the three of release 1.1.
+- The reset reaches the gate enables with over 300 ps of setup at SS and
+  147 ps of hold at FF, and root and island gates open in the same low
+  phase, so the spares load on the first reset edge, from X too.
+- Nothing behind the root gates switches in idle or under load while they
+  are shut.
+- The SRAM gates are taken in a fixed order, so the stage repeats exactly.

@@ -450,12 +450,17 @@ Each SRAM's routed arrival at SS must lie within a window around its
 target: 40 ps early to 20 ps late for the stores, and 20 ps either way for
 the matching table. The clock tree stage aims at the middle of the window
 (310 ps for the stores, 260 ps for the table) and reads the arrivals from
-global routes of the built tree with the extraction rules. It tries the six
-trunk nets nearest the wanted arrival for each gate, and keeps the one
-whose macros lie furthest inside their window, with a guard of 8 ps on
-both sides. In releases 1.2 and 1.3 the arrival was set on the placement's
-estimate, which read the stores' clocks 13 to 48 ps later than the routed
-layout, and one macro was clocked 45.7 ps early. On the same database the
+global routes of the built tree with the extraction rules. For each gate
+it tries the six trunk nets nearest the wanted arrival, each with none to
+three delay cells (BUFx4) ahead of the tap, since trunk nets lie 25 to 50
+ps apart, and keeps the choice whose macros lie furthest inside their
+window, with a guard of 8 ps on both sides. A second round takes each gate
+again with the others in place. The delay cells then go in one at a time
+while the macros are early by more than half a cell's delay. The stage
+reports a macro within the guard and stops on one outside its window. In
+releases 1.2 and 1.3 the arrival was set on the placement's estimate,
+which read the stores' clocks 13 to 48 ps later than the routed layout,
+and one macro was clocked 45.7 ps early. On the same database the
 estimate from global routes was within 14 ps of the routed arrival. Early arrival costs address and write setup, which has
 at least 155 ps at SS on the stores and 500 ps on the table, so 40 ps early
 leaves over 100 ps. Late arrival costs the table's read, which has about
@@ -704,29 +709,40 @@ flip-flops, described below. A kit has 22 cells and 2.5 um2.
 The spare flip-flops of an island are clocked through the island's spare
 clock gate (ICGx2), one for each clock of its flip-flops: core_clk, or
 host_clk where host registers make a quarter or more of those the island
-serves. The island gates of a clock take their clock from one root spare
-gate (ICGx4) beside that clock's port, so the root gate is the only spare
-sink on the free tree. The tree builder builds the spare trunk behind the
-root gate with every gate and flip-flop in place, so using a spare changes
-no clock wire.
+serves. The island gates of each quarter of the die take their clock from
+one root spare gate (ICGx4) of that quarter and clock, so the root gates
+are the only spare sinks on the free tree. The clock tree stage builds the
+spare trunk behind each root gate after the registers' tree, with every
+gate and flip-flop in place, so using a spare changes no clock wire. It
+then moves each root gate, with its enable OR and ties, beside the driver
+of the trunk net that brings its spare flip-flops' mean arrival at SS
+nearest that of the clock's other registers, so that the wire into the
+quarter runs behind the gate, and puts BUFx4 delay cells after the gate
+while the spares are still early by more than 7.5 ps. Built together with
+the registers' tree, the spare trunks moved it from 890 to 1,430 buffers
+between two spare plans of the same placement.
 
 Each spare gate has an enable of its own, an OR2x2 beside it. Input A is
 the inverted output of its clock's reset synchronizer, which is high only
 while the block is held in reset. Input B is a tie-low: the kit's at an
-island, and a TIELOx1 of its own at the root, which also has a TIEHIx1.
-The gates are therefore open only in reset. The spares load their tied 0
-there and stay still after it, and neither the spare trunk nor the island
-gates switch in idle or under load. A gate with its enable tied low would
-keep them still too, but the timer then takes the spare flip-flops as
-unclocked in every mode, and the scan links after them as unconstrained
-(run r17). The enable net stays within a few microns of its gate, so a
-patch that moves input B leaves the reset net, which crosses the die on M5
-to M7, and its wire as they are.
+island, and a TIELOx1 of its own at a root gate, which also has a TIEHIx1.
+Every tie-high cell drives a net of its own (spare_<island>_<kit>_high,
+spare_root_<quarter>_<clock>_high), so a patch only adds loads to it. The
+gates are therefore open only in reset. The spares load their tied 0 there
+and stay still after it, and neither the spare trunk nor the island gates
+switch in idle or under load. A gate with its enable tied low would keep
+them still too, but the timer then takes the spare flip-flops as unclocked
+in every mode, and the scan links after them as unconstrained (run r17).
+The enable net stays within a few microns of its gate, so a patch that
+moves input B leaves the reset net, which crosses the die on M5 to M7, and
+its wire as they are.
 
 The gates' test enable is on test_mode like every other gate, so in shift
 mode the spares shift. Each spare flip-flop is in a scan chain, with D
-tied low, its scan enable on the nearest scan-enable net, and its place in
-the chain set by the clock tree stage. A used spare has its D rewired and
+tied low and its scan enable on the nearest scan-enable net. The clock
+tree stage puts an island's spare flip-flops into the chain after the
+nearest other flip-flop of their clock, so their scan links stay within
+the island's reach and below M5. A used spare has its D rewired and
 keeps its scan links, so the chain stays whole.
 
 The control registers of the design have a synchronous reset and most sit
@@ -738,16 +754,20 @@ behind clock gates. A used spare takes them as follows.
   of one island need different enables, the gate is opened and each spare
   holds its value through an AO22x1 select (D = EN ? next : Q, Q from an
   inverter on QN).
-- Root gate: input B of the root gate's OR is moved from the root's
-  tie-low to its tie-high, so that the spare trunk runs on every edge.
-  The other island gates stay shut, since their ORs see only the reset.
-  The trunk then costs what the free trunk to the islands cost in
-  release 1.3, given in section 11.5. A register that is loaded only on a
-  rare write could open the root gate with its own enable instead, but
-  that wire runs from the island to the clock port, above M4.
-- Reset: the next state is ANDed with the inverted core_reset (or the host
-  reset) from the reset synchronizer, by a NOR2x1 of the reset and the
-  inverted next state, or an AND2x2 and an inverter.
+- Root gate: input B of the OR of the island's root gate is moved from
+  the root's tie-low to its tie-high net, so that the spare trunk of that
+  quarter runs on every edge. The other island gates stay shut, since
+  their ORs see only the reset, and the other quarters' trunks stay still.
+  The cost of an open quarter is given in section 11.5. A register that
+  is loaded only on a rare write could open the root gate with its own
+  enable instead, but that wire runs from the island to the root gate,
+  mostly above M4.
+- Reset: the next state is ANDed with the inverted reset of the register
+  group that the spare joins, by a NOR2x1 of the reset and the inverted
+  next state, or an AND2x2 and an inverter. That is the core reset or the
+  host reset from its synchronizer, and for the core side of the host
+  FIFO, which a reset of either domain clears, the output of
+  u_host_if.u_core_reset_sync.
 
 11.3 Ties and keeping
 ---------------------
