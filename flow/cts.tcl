@@ -378,7 +378,7 @@ foreach entry $spare_roots {
         $inst setDoNotTouch 0
         insert_buffer -net [[$inst findITerm GCLK] getNet] -buffer_cell $spare_trunk_buffer \
             -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
-            -buffer_name ${prefix}_delay -net_name ${prefix}_delay
+            -buffer_name ${prefix}_delay -net_name ${prefix}_delayed
         $inst setDoNotTouch 1
         [[$inst findITerm GCLK] getNet] setSigType CLOCK
         routed_estimate
@@ -400,7 +400,7 @@ foreach round {1 2} {
         if {![dict exists $taps $gate]} {
             set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] \
                          sram_clock_tap_[dict size $taps]]
-            set tap_net [odb::dbNet_create $block [$tap getName]]
+            set tap_net [odb::dbNet_create $block [$tap getName]_out]
             $tap_net setSigType CLOCK
             [$tap findITerm Y] connect $tap_net
             set reference [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - $sram_tap_delay}]
@@ -497,7 +497,7 @@ foreach gate $gates {
     while {$count < $sram_delay_cells && $offset < -$step / 2.0} {
         insert_buffer -load_pins [get_pins [$tap getName]/A] -buffer_cell $spare_trunk_buffer \
             -location [list [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}]] \
-            -buffer_name [$tap getName]_delay -net_name [$tap getName]_delay
+            -buffer_name [$tap getName]_delay -net_name [$tap getName]_delayed
         [[$tap findITerm A] getNet] setSigType CLOCK
         routed_estimate
         set previous $offset
