@@ -3,6 +3,12 @@
 # ----------------------------------------------------------------------------
 design = "design.json"
 
+# The constraint audit of each mode's slow corner ran past its 60 minutes in
+# the first run of release 1.4 (r21), whose clock network has five spare
+# root gates and their trunks, 53 island gates and SRAM taps beside the
+# gates of release 1.3, where it took about 40; it is given twice as long.
+patience = 6
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
