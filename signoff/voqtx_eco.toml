@@ -18,16 +18,15 @@ gds   = "$eco/voqtx_final.gds"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The base layers, fill included, and the masks from V6 up are those of the
-# routed release. The ECO stage routes new nets on M2 to M4 and keeps the
-# wire of every routed net that it touches, so above M4 only the branches
-# that lead to pins that left a net, and the new pins of nets that already
-# climbed there, can change V4 to M6; make eco lists them.
+# The base layers, fill included, and the masks from V4 up are those of the
+# routed release. A patch on the spares of release 1.4 moves tie inputs of
+# the gates' enable ORs, which stand beside their gates, and reaches its
+# loads on M2 and M3.
 [frozen]
 start  = "$release/flow/voqtx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the patch is made in metal alone, below M7"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the patch is made in metal alone, below V4"
 
 # ----------------------------------------------------------------------------
 # Goals
