@@ -741,8 +741,8 @@ The gates' test enable is on test_mode like every other gate, so in shift
 mode the spares shift. Each spare flip-flop is in a scan chain, with D
 tied low and its scan enable on the nearest scan-enable net. The clock
 tree stage puts an island's spare flip-flops into the chain after the
-nearest other flip-flop of their clock, so their scan links stay within
-the island's reach and below M5. A used spare has its D rewired and
+nearest other flip-flop of their clock, so their scan links stay short:
+on the release layout 128 of the 138 run below M5, and ten reach M5 to M7. A used spare has its D rewired and
 keeps its scan links, so the chain stays whole.
 
 The control registers of the design have a synchronous reset and most sit
@@ -795,43 +795,46 @@ channels. The site that reaches the most registers within 25 um
 island then serves its nearest registers and gets one kit for each 450 of
 them, three at most, so dense control logic has more spares.
 
-The reach sets the count. At 25 um the plan gives 43 islands with 63 kits
-(1,431 cells with the 45 spare clock gates, 1.6% of placed cells), and a control register
-lies 14 um from its island on average. At 18 um the plan would need 79
+The reach sets the count. At 25 um the plan of release 1.4 gives 48
+islands with 69 kits: 1,624 cells with the 53 island gates and their enable
+ORs, and 20 cells at the five root gates (four on core_clk, one on
+host_clk), 1,644 in all or 1.8% of placed cells. A control register lies
+13 um from its island on average. At 18 um the plan would need 79
 islands and 90 kits, and at 15 um 115 islands and 116 kits (about 2.9% of
 placed cells).
 
 11.5 Cost
 ---------
 
-The cost of the spares, from the release run r18 against release 1.1
-(r16), is given below. Power is sign-off's, at TT on the workload; the idle
-ratio is the project's own check.
+The cost of the spares in release 1.4 (run r21) is given below against
+release 1.3 (run r20, the layout of release 1.2 with its patch) and
+release 1.1 (run r16), which had none. Power is sign-off's, at TT on the
+workload; the idle ratio is the project's own check.
 
-+------------------------------+--------------+--------------+---------------------------+
-| Figure                       | r16          | r18          | Of which the spares       |
-+==============================+==============+==============+===========================+
-| Placed cells                 | 89,871       | 91,521       | 1,431                     |
-+------------------------------+--------------+--------------+---------------------------+
-| Cell area                    | 15,452 um2   | 15,603 um2   | 168.6 um2                 |
-+------------------------------+--------------+--------------+---------------------------+
-| Standard-cell leakage        | 149.8 uW     | 148.8 uW     | 1.1 uW                    |
-+------------------------------+--------------+--------------+---------------------------+
-| Clock tree buffers, power    | 802, 1.58 mW | 660, 1.63 mW | spare gates 0.016 mW      |
-+------------------------------+--------------+--------------+---------------------------+
-| Standard-cell power          | 5.15 mW      | 5.16 mW      | 0.017 mW                  |
-+------------------------------+--------------+--------------+---------------------------+
-| Idle ratio                   | 12.0%        | 15.0%        |                           |
-+------------------------------+--------------+--------------+---------------------------+
++------------------------------+--------------+--------------+--------------+
+| Figure                       | r16 (1.1)    | r20 (1.3)    | r21 (1.4)    |
++==============================+==============+==============+==============+
+| Placed cells                 | 89,871       | 91,521       | 92,598       |
++------------------------------+--------------+--------------+--------------+
+| Spare cells                  |              | 1,431        | 1,644        |
++------------------------------+--------------+--------------+--------------+
+| Cell area                    | 15,452 um2   | 15,603 um2   | 15,762 um2   |
++------------------------------+--------------+--------------+--------------+
+| Standard-cell power          | 5.15 mW      | 5.16 mW      | 5.16 mW      |
++------------------------------+--------------+--------------+--------------+
+| Idle ratio                   | 12.0%        | 14.98%       | 13.2%        |
++------------------------------+--------------+--------------+--------------+
 
-The spares themselves draw little, because only their gates' clock pins
-switch. The clock tree to those 45 gates extends the free trunk to every
-island, and the free trunk is the part of the tree that runs in idle: idle
-clock power rose from 0.38 to 0.54 mW in the own check, while full load
-stayed at 5.87 mW, so the idle ratio rose to 14.98% against its limit of
-15%. The tree builder's result also moves with the small displacements
-that the islands cause, by up to 400 buffers between trial layouts, which
-is why the tree has fewer buffers than in release 1.1.
+The spares switch only in reset, and so do the trunks behind the root
+gates, so in idle only the five root gates' clock pins remain of the spare
+plan: the idle clock power of the own check is 0.441 mW, against
+0.54 mW in release 1.3, where the free trunk reached every island gate.
+A patch that opens a quarter's root gate sets that quarter's trunk and
+island gate clock pins switching on every edge. On the rehearsal of
+release 1.4, which opens quarter 3 (26 spare flip-flops, 11 island gates),
+idle power rose from 0.774 to 0.839 mW and the idle ratio from 13.2% to
+14.1%, against its limit of 15%. With the single root gate of the first
+1.4 layout, the same rehearsal took it to 15.4%.
 
 11.6 Metal-only changes
 -----------------------
@@ -870,7 +873,9 @@ resynthesized RTL there, so that equivalence compares with it.
 Release 1.3 adds configuration register 3, uplink_off, which takes uplinks
 out of service (interface, sections 3.1, 3.5 and 3.7). It is made in metal
 alone on the spare cells of release 1.2, whose base layers, placement,
-clock tree and M8 and M9 stay as they are.
+clock tree and M8 and M9 stay as they are. Release 1.4 builds the same RTL
+anew, so the register is ordinary logic there, and no spare is used; this
+section records the patch of release 1.3.
 
 12.1 Function
 -------------
