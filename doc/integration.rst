@@ -13,12 +13,16 @@ Mattoon-VOQTX integration notes
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
 interface, section 2.1). Every port is registered inside the block. The
-figures in this document come from run r18, the run of release 1.2 built
-from commit abae1cc, unless another run is named beside them.
+figures in this document come from run r21, the release run of release 1.4
+built from commit b923a4b, unless another run is named beside them.
 
-The block is signed off: ``make signoff`` from a clean checkout of that
-commit ended in SIGNOFF PASS, and every project check passed (Mattoon-VOQTX,
-sections 1 and 2).
+The block is not signed off. ``make signoff`` from a clean checkout of that
+commit ended with an error, and its sign-off verdict reads ``SIGNOFF FAIL
+voqtx (not signed off): 24 passed; failed: clocks, sdc, constrained,
+exceptions; not applicable: frozen, antenna, rebuilt, levels, faults,
+record``. The four failed checks gave no result: each stopped because the
+timer's audit run of the functional mode at SS had not finished after 60
+minutes. The other 24 checks passed, and so did every project check.
 
 1.1 Outline
 -----------
@@ -50,22 +54,22 @@ pins are marked USE CLOCK in the abstract.
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Interface       | Edge  | Layer | Ports, in order                     | Span (um)           |
 +=================+=======+=======+=====================================+=====================+
-| Clocks, resets  | west  | M4    | core_clk, core_rst_n, host_clk      | y 39.468 to 39.660  |
+| Clocks, resets  | west  | M4    | core_clk, core_rst_n, host_clk      | y 50.700 to 50.892  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Host stream     | west  | M4    | host_desc_data[127:0],              | y 39.756 to 52.236  |
+| Host stream     | west  | M4    | host_desc_data[127:0],              | y 50.988 to 63.468  |
 |                 |       |       | host_desc_ready, host_desc_valid,   |                     |
 |                 |       |       | host_rst_n                          |                     |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Slot strobe     | north | M5    | slot_index[5:0], slot_strobe        | x 122.988 to 123.564|
+| Slot strobe     | north | M5    | slot_index[5:0], slot_strobe        | x 122.892 to 123.468|
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Receive stream  | north | M5    | rx_data[63:0], rx_first, rx_last,   | x 134.124 to 140.652|
 |                 |       |       | rx_ready, rx_relay_ready, rx_valid  |                     |
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Uplink 0        | east  | M4    | up0_cmd, up0_ready, up0_valid       | y 96.780 to 106.092 |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Uplink 1        | east  | M4    | up1_*                               | y 80.844 to 90.156  |
+| Uplink 1        | east  | M4    | up1_*                               | y 80.268 to 89.580  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
-| Uplink 2        | east  | M4    | up2_*                               | y 65.964 to 75.276  |
+| Uplink 2        | east  | M4    | up2_*                               | y 66.636 to 75.948  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
 | Uplink 3        | east  | M4    | up3_*                               | y 54.252 to 63.564  |
 +-----------------+-------+-------+-------------------------------------+---------------------+
@@ -113,26 +117,28 @@ carries 1.5 mW and the fakeram7_64x28 0.3 mW on top of its Liberty power
 The worst drop of each rail is listed below.
 
 +------+----------------+-----------------------------+-----------------------------+
-| Rail | Block's share  | r16 (release 1.1)           | r18 (release 1.2)           |
+| Rail | Block's share  | r20 (release 1.3)           | r21 (release 1.4)           |
 +======+================+=============================+=============================+
-| VDD  | 2% at most     | 0.27% (1.89 mV)             | 0.22% (1.55 mV)             |
+| VDD  | 2% at most     | 0.22% (1.55 mV)             | 0.23% (1.58 mV)             |
 +------+----------------+-----------------------------+-----------------------------+
-| VSS  | 2% at most     | 0.25% (1.78 mV)             | 0.23% (1.63 mV)             |
+| VSS  | 2% at most     | 0.23% (1.63 mV)             | 0.23% (1.58 mV)             |
 +------+----------------+-----------------------------+-----------------------------+
 
-Both figures come from the ir check of each run's sign-off. In r18 the worst
-drop lies near a leaf buffer of the core_clk tree in the centre of the die
-(clkbuf_leaf_0_core_clk, 85.05, 73.71 um on VDD).
+Both figures come from the ir check of each run's sign-off. In r21 the worst
+drop of both rails lies at the matching table's SRAM on the north edge of
+the die (u_match_table.u_sram.u_macro, 110.755, 156.384 um on VDD), where
+r20 had it near a leaf buffer of the core_clk tree in the centre.
 
-The power check of the r18 sign-off gives 19.14 mW for the block at the
+The power check of the r21 sign-off gives 19.14 mW for the block at the
 typical corner on the workload, of which 13.98 mW are in the nine SRAMs,
-the assumed 12.3 mW included, and 5.16 mW in the standard cells (5.15 mW in
-release 1.1, 6.75 mW in release 1.0). The project's idle power check of r18
-gives the standard cells alone, without the SRAMs, at the typical corner,
-from its own simulation window. They draw 5.867 mW at full load and 0.879
-mW in idle, which is 14.98% of full load against a limit of 15%. The free
-clock trunk to the spare clock gates (section 8) accounts for most of the
-rise from 12.0% in release 1.1.
+the assumed 12.3 mW included, and 5.16 mW in the standard cells, as in
+release 1.3. The project's idle power check of r21 gives the standard cells
+alone, without the SRAMs, at the typical corner, from its own simulation
+window. They draw 5.880 mW at full load and 0.774 mW in idle, which is
+13.2% of full load against a limit of 15%. In release 1.3 the free clock
+trunk ran to every spare clock gate and the ratio stood at 14.98%. The
+spare trunks now stand behind root gates that are shut outside reset
+(section 8), so the idle clock power fell from 0.537 to 0.441 mW.
 
 1.5 Memories
 ------------
@@ -190,7 +196,7 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the Liberty views of r18 at the smallest input transition
+are read from the Liberty views of r21 at the smallest input transition
 (the clock tree path and minimum period of each clock pin). The shortest
 period includes the uncertainty and the derates.
 
@@ -198,17 +204,17 @@ period includes the uncertainty and the derates.
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1250 ps      | 10 ns      | SS     | 201 to 302 ps       | 1219 ps (estimate) |
+| core_clk | 1250 ps      | 10 ns      | SS     | 229 to 365 ps       | 1245 ps (estimate) |
 |          | (800 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 151 to 226 ps       | 929 ps             |
+|          |              |            | TT     | 166 to 274 ps       | 931 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 123 to 185 ps       | 776 ps (estimate)  |
+|          |              |            | FF     | 131 to 222 ps       | 762 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 120 to 138 ps       | 672 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 136 to 169 ps       | 752 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 90 to 104 ps        | 458 ps             |
+|          |              |            | TT     | 103 to 125 ps       | 523 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 73 to 85 ps         | 342 ps (estimate)  |
+|          |              |            | FF     | 85 to 100 ps        | 395 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
@@ -224,57 +230,70 @@ paths between the block's registers read the same within 0.2 ps, and
 registers behind input ports read up to 4.5 ps worse when the parent drives
 the clock port from a weak leaf (a BUFx4 60 um away, at SS). The margin
 covers that (Mattoon-VOQTX specification, section 4.1); a parent that
-drives the clock ports harder loses less. Sign-off of r18 reads a worst
-hold slack of 7.2 ps, at the fast corner. The flat measurement was made on
-the layout of release 1.1, whose worst hold of 7.4 ps read 4.8 ps behind the
-weak leaf (Mattoon-VOQTX runs, record 2.19); it was not repeated on r18.
+drives the clock ports harder loses less. Sign-off of r21 reads a worst
+hold slack of 8.2 ps, at the fast corner. The flat hold check of r21
+repeats the measurement at every corner and in both modes, with each clock
+port driven by a BUFx16f 10 um away, a BUFx12f 30 um away or the weak BUFx4
+60 um away. The worst hold stays at 8.16 ps at FF in every parent. Of the
+paths with less than 30 ps of hold, those from registers read the same
+within 0.1 ps, and those from input ports read up to 3.58 ps worse at FF
+and 3.88 ps at TT behind the weak leaf.
 
 2.2 SRAM clocks
 ---------------
 
 Each SRAM's clock pin is driven by a buffer of its own, fed by the gate of
-its bank pair (ICGx4), and each gate takes its clock from the core_clk trunk
-net that puts its macros nearest a target arrival at SS: 320 ps for the
-descriptor stores, close to their registers, and 260 ps for the matching
-table, whose read is used in the cycle it is made (Mattoon-VOQTX
-specification, section 8.2). The table below gives the arrival at each
-macro's clock pin, late at SS and early at FF, the worst setup slack of its
-address (with chip enable), write (data and write enable) and read paths at
-SS and FF, and the worst hold at its inputs at FF, from the final layout of
-r18 with sign-off's parasitics. Store reads have two cycles. The routed
-arrival must lie within 40 ps early to 20 ps late of the target for the
-stores, and within 20 ps either way for the matching table.
+its bank pair (ICGx4). Each gate takes its clock through a tap buffer
+(BUFx8) beside the driver of a core_clk trunk net, so that the trunk sees
+one pin and not the wire to the macros, with up to three delay cells
+(BUFx4) ahead of the tap. The trunk net and the delay cells are chosen on
+global routes of the built tree with the extraction rules, so that the
+macros arrive near a target at SS: 320 ps for the descriptor stores, close
+to their registers, and 260 ps for the matching table, whose read is used
+in the cycle it is made (Mattoon-VOQTX specification, section 8.2). In r21
+none of the five gates needed a delay cell. The routed arrival must lie
+within 40 ps early to 20 ps late of the target for the stores, and within
+20 ps either way for the matching table. The table below gives the arrival
+at each macro's clock pin, late at SS and early at FF, the worst setup
+slack of its address (with chip enable), write (data and write enable) and
+read paths at SS and FF, and the worst hold at its inputs at FF, from the
+final layout of r21 with sign-off's parasitics. Store reads have two
+cycles.
 
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
 | SRAM                             | Target  | Arrival (ps)  | Address       | Write         | Read          | Hold    |
 |                                  | at SS   | SS, FF        | setup (ps)    | setup (ps)    | setup (ps)    | FF (ps) |
 |                                  |         |               | SS, FF        | SS, FF        | SS, FF        |         |
 +==================================+=========+===============+===============+===============+===============+=========+
-| u_match_table.u_sram.u_macro     | 260 ps  | 240.9, 125.8  | 584.7, 845.2  | 608.0, 853.3  | 41.3, 478.7   | 52.6    |
+| u_match_table.u_sram.u_macro     | 260 ps  | 269.0, 133.5  | 539.9, 831.3  | 579.6, 852.0  | 16.6, 491.2   | 51.5    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b0_hi.u_macro    | 320 ps  | 290.2, 153.1  | 159.6, 602.7  | 318.3, 676.1  | 880.9, 924.8  | 25.4    |
+| u_relay_store.u_b0_hi.u_macro    | 320 ps  | 318.6, 160.9  | 146.7, 593.3  | 274.2, 650.9  | 908.9, 945.8  | 30.5    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b0_lo.u_macro    | 320 ps  | 274.2, 139.5  | 153.5, 598.0  | 313.0, 671.2  | 893.4, 937.7  | 14.9    |
+| u_relay_store.u_b0_lo.u_macro    | 320 ps  | 300.6, 145.6  | 135.8, 583.1  | 265.7, 643.2  | 929.4, 963.9  | 40.7    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b1_hi.u_macro    | 320 ps  | 296.1, 156.1  | 195.3, 611.2  | 310.2, 677.4  | 872.4, 920.5  | 21.2    |
+| u_relay_store.u_b1_hi.u_macro    | 320 ps  | 315.3, 158.2  | 134.0, 586.7  | 247.5, 627.5  | 909.7, 947.9  | 23.8    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_relay_store.u_b1_lo.u_macro    | 320 ps  | 282.6, 142.9  | 188.8, 604.0  | 303.6, 669.3  | 884.7, 934.2  | 18.2    |
+| u_relay_store.u_b1_lo.u_macro    | 320 ps  | 305.1, 147.5  | 130.0, 580.9  | 243.9, 622.1  | 922.2, 962.1  | 31.2    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b0_hi.u_macro      | 320 ps  | 305.0, 158.7  | 474.0, 801.3  | 539.3, 836.3  | 812.3, 903.8  | 24.7    |
+| u_voq_store.u_b0_hi.u_macro      | 320 ps  | 320.8, 166.5  | 407.3, 768.3  | 418.4, 785.2  | 850.6, 926.4  | 49.9    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b0_lo.u_macro      | 320 ps  | 301.8, 155.8  | 485.0, 809.2  | 546.0, 842.5  | 840.8, 918.2  | 23.2    |
+| u_voq_store.u_b0_lo.u_macro      | 320 ps  | 317.8, 163.9  | 414.6, 775.1  | 465.6, 803.8  | 856.2, 924.0  | 29.1    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b1_hi.u_macro      | 320 ps  | 307.1, 160.0  | 497.4, 815.7  | 568.8, 849.6  | 807.8, 901.6  | 24.7    |
+| u_voq_store.u_b1_hi.u_macro      | 320 ps  | 321.9, 167.2  | 379.6, 753.1  | 419.1, 784.0  | 847.0, 925.0  | 49.2    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
-| u_voq_store.u_b1_lo.u_macro      | 320 ps  | 302.9, 156.4  | 504.4, 822.8  | 575.9, 856.3  | 839.1, 917.4  | 22.8    |
+| u_voq_store.u_b1_lo.u_macro      | 320 ps  | 318.6, 164.2  | 387.5, 760.7  | 437.7, 791.3  | 854.9, 923.6  | 30.1    |
 +----------------------------------+---------+---------------+---------------+---------------+---------------+---------+
 
-u_relay_store.u_b0_lo.u_macro arrives 45.8 ps early and misses its window
-by 5.8 ps; its paths keep 153.5 ps of address setup at SS and 14.9 ps of
-input hold at FF. The matching table arrives 19.1 ps early, and its read at
-SS has 41.3 ps, the block's worst setup path. In release 1.0 the stores
-were clocked at 440 to 510 ps at SS, one gate and one buffer after their
-registers, and 730 hold buffers stood on their pins.
+Every macro lies within its window. The stores arrive between 300.6 and
+321.9 ps, from 19.4 ps early to 1.9 ps late, and the matching table at
+269.0 ps, 9.0 ps late. The least address setup of a store at SS is 130.0 ps
+(u_relay_store.u_b1_lo.u_macro) and the least input hold at FF 23.8 ps
+(u_relay_store.u_b1_hi.u_macro). The matching table's read at SS keeps
+16.6 ps here, and that read into the slot decision is sign-off's worst setup
+path at SS (+29.2 ps). In release 1.3 u_relay_store.u_b0_lo.u_macro arrived
+45.7 ps early and missed its window. In release 1.0 the stores were clocked
+at 440 to 510 ps at SS, one gate and one buffer after their registers, and
+730 hold buffers stood on their pins.
 
 2.3 Crossings
 -------------
@@ -457,20 +476,24 @@ it reports 0.
 
 Full scan uses 16 chains. They are stitched by location after the first
 global placement and stitched again along the clock tree once it is built,
-leaf by leaf, so that a shift link crosses between clock leaves at 1,573 of
-the 20,984 links (Mattoon-VOQTX specification, section 8.4). Chains 0 to 13
+leaf by leaf, so that a shift link crosses between clock leaves at 1,799 of
+the 21,000 links (Mattoon-VOQTX specification, section 8.4). Chains 0 to 13
 shift on core_clk and chains 14 and 15 on host_clk, chain N from scan_in[N]
 to scan_out[N]. No chain mixes clocks, and none ends on the first stage of a
 synchronizer. The reset synchronizers are the only flip-flops off the
-chains. The chains hold 20,984 flip-flops, the 126 spare flip-flops of
+chains. The chains hold 21,000 flip-flops, the 138 spare flip-flops of
 section 8 among them, as listed below.
 
 +------------------------+----------+--------+-------------------+
 | Chains                 | Clock    | Length | scan_out inverted |
 +========================+==========+========+===================+
-| 0 to 13                | core_clk | 1415   | yes               |
+| 0 to 5, 7 to 13        | core_clk | 1416   | no                |
 +------------------------+----------+--------+-------------------+
-| 14, 15                 | host_clk | 587    | yes               |
+| 6                      | core_clk | 1415   | yes               |
++------------------------+----------+--------+-------------------+
+| 14                     | host_clk | 589    | yes               |
++------------------------+----------+--------+-------------------+
+| 15                     | host_clk | 588    | no                |
 +------------------------+----------+--------+-------------------+
 
 The ASAP7 scan flip-flop has only an inverted output, so each flip-flop
@@ -481,7 +504,7 @@ it holds the inverse of the bit that entered the chain.
 
 In shift mode scan_en and test_mode are 1, and both clocks run at 10 ns
 (100 MHz). test_mode opens every clock gate and holds the synchronized
-resets released. A load of the longest chain takes 1415 shift cycles.
+resets released. A load of the longest chain takes 1416 shift cycles.
 
 7 Hand-off views
 ================
@@ -548,24 +571,115 @@ against the mean clock arrival at the port registers.
 8 Spare cells
 =============
 
-The layout carries 1,431 spare cells (1.6% of placed cells) in 43 islands,
-so that a small change of the control logic can be made in metal alone on
-the base layers of the release (Mattoon-VOQTX specification, section 11).
-Every spare is named ``spare_<island>_<kit>_<kind>``, is marked dont_touch,
-and appears in both netlists of the hand-off. The spare gates' inputs are
-tied to their kit's TIELOx1 and their outputs are open; they have no effect
-on function or timing, and draw only their leakage. The spare clock gates'
-clock pins load the free clock trunk, which costs clock power in idle as
-under load (section 1.4).
+The layout carries 1,644 spare cells (1.78% of placed cells), so that a
+small change of the control logic can be made in metal alone on the base
+layers of the release (Mattoon-VOQTX specification, section 11). Island
+spares are named ``spare_<island>_<kit>_<kind>`` and those of the root gates
+``spare_root_<quarter>_<clock>_<kind>``. Every spare is marked dont_touch
+and appears in both netlists of the hand-off. The spare report of r21 counts
+them as listed below.
 
-Each island's spare flip-flops (126 in all) sit behind a spare clock gate
-of their own, on the free tree of core_clk (four of them on host_clk, in
-two islands). The
-gate's enable is the inverted output of the clock's reset synchronizer, so
-the spares load their tied 0 while the block is held in reset and do not
-switch afterwards. They are in the scan chains like every other flip-flop,
-so the chain lengths of section 6 include them. Equivalence and gate
-simulation treat them as registers that drive only scan links.
++------------------------------------------------+-------+---------------------------+
+| Spares                                         | Count | Cells                     |
++================================================+=======+===========================+
+| Kits of 22 cells, in 48 islands                | 69    | 1,518                     |
++------------------------------------------------+-------+---------------------------+
+| Island gates (ICGx2 and enable OR2x2)          | 53    | 106                       |
++------------------------------------------------+-------+---------------------------+
+| Root gates (ICGx4, enable OR2x2, TIELOx1 and   | 5     | 20                        |
+| TIEHIx1)                                       |       |                           |
++------------------------------------------------+-------+---------------------------+
+| All spares                                     |       | 1,644 of 92,598 placed    |
+|                                                |       | cells, 190.3 um2          |
++------------------------------------------------+-------+---------------------------+
+
+Of the 48 islands, 28 have one kit, 19 two and one three. The kits hold 138
+spare flip-flops, 131 on core_clk and 7 on host_clk. An island has a gate
+for core_clk and, where host registers make a quarter or more of those it
+serves (5 islands), one for host_clk. The island gates of each quarter of
+the die take their clock from the root gate of that quarter and clock, so
+the root gates are the only spare sinks on the clock tree. Quarter 0 is the
+south-west of the core, 1 the south-east, 2 the north-west and 3 the
+north-east. The root gates are listed below.
+
++-----------------------------+---------+----------+--------------+------------------+
+| Root gate                   | Quarter | Clock    | Island gates | Spare flip-flops |
++=============================+=========+==========+==============+==================+
+| spare_root_0_core_clk_gate  | 0       | core_clk | 18           | 47               |
++-----------------------------+---------+----------+--------------+------------------+
+| spare_root_0_host_clk_gate  | 0       | host_clk | 5            | 7                |
++-----------------------------+---------+----------+--------------+------------------+
+| spare_root_1_core_clk_gate  | 1       | core_clk | 8            | 18               |
++-----------------------------+---------+----------+--------------+------------------+
+| spare_root_2_core_clk_gate  | 2       | core_clk | 11           | 40               |
++-----------------------------+---------+----------+--------------+------------------+
+| spare_root_3_core_clk_gate  | 3       | core_clk | 11           | 26               |
++-----------------------------+---------+----------+--------------+------------------+
+
+The spare trunk behind each root gate was built after the registers' tree,
+with every gate and flip-flop in place, and each root gate stands beside the
+driver of the trunk net that brings its spare flip-flops' mean arrival
+nearest that of the clock's other registers. Using a spare therefore
+changes no clock wire.
+
+Every spare gate, root or island, has an enable of its own, an OR2x2 beside
+it. Input A is the inverted output of its clock's reset synchronizer, which
+is high only while the block is held in reset. Input B is a tie-low: the
+kit's at an island gate, and the root's own TIELOx1 at a root gate. Every
+TIEHIx1 drives a net of its own (``spare_<island>_<kit>_high``,
+``spare_root_<quarter>_<clock>_high``) with no load yet, so a patch only
+adds loads to it. The gates are therefore open only in reset. The spare
+flip-flops load their tied 0 there and stay still after it, and neither the
+spare trunks nor the island gates switch in idle or under load. The other
+spare gates' inputs are tied to their kit's TIELOx1 and their outputs are
+open, so they have no effect on function or timing and draw only their
+leakage.
+
+The spare flip-flops are in the scan chains like every other flip-flop,
+each after the nearest other flip-flop of its clock, so the chain lengths
+of section 6 include them. Their gates' test enable is test_mode, so they
+shift in shift mode. Equivalence and gate simulation treat them as
+registers that drive only scan links. Those links are short, but 10 of the
+138 spare QN nets of r21 still have wire above M4, as listed below.
+
++--------------------------+-------------------+
+| Spare flip-flop (QN net) | Wire above M4     |
++==========================+===================+
+| spare_00_1_flop_0        | M5, M6, M7        |
++--------------------------+-------------------+
+| spare_01_1_flop_1        | M5                |
++--------------------------+-------------------+
+| spare_08_1_flop_1        | M5, M6            |
++--------------------------+-------------------+
+| spare_09_0_flop_1        | M5                |
++--------------------------+-------------------+
+| spare_15_1_flop_1        | M5                |
++--------------------------+-------------------+
+| spare_19_0_flop_1        | M5, M6            |
++--------------------------+-------------------+
+| spare_23_1_flop_1        | M5, M6, M7        |
++--------------------------+-------------------+
+| spare_26_1_flop_1        | M5                |
++--------------------------+-------------------+
+| spare_39_0_flop_1        | M5, M6, M7        |
++--------------------------+-------------------+
+| spare_40_0_flop_1        | M5                |
++--------------------------+-------------------+
+
+A patch that uses a spare flip-flop moves input B of two ORs. The island
+gate's OR takes the enable of the register group that the spare joins, or
+the kit's tie-high net for a register that runs on every edge, and the OR
+of its quarter's root gate takes the root's tie-high net. Both ORs stand
+beside their gates, so the change stays in M1 to M3 around them, and the
+reset net keeps its wire. A patch that takes Q from one of the ten
+flip-flops above routes its QN net again, and so also changes the layers
+above M4 that the net reaches.
+
+An open root gate sets the spare trunk of its quarter going on every edge,
+in idle as under load. On a rehearsal of the same layout with the root gate
+of quarter 3 and the gate of island 45 open (section 9.3), the project's
+idle power check read 0.839 mW in idle, against 0.774 mW with every spare
+gate shut, which took the idle ratio from 13.2% to 14.1% (limit 15%).
 
 A parent needs no view of its own for the spares, and must not remove them
 when it flattens or optimises the block. A change that uses them is made by
@@ -573,26 +687,71 @@ when it flattens or optimises the block. A change that uses them is made by
 signoff/voqtx_eco.toml; its netlist, DEF, GDS and SPEF then replace the
 release's views.
 
-9 Release 1.3
+9 Release 1.4
 =============
 
-Release 1.3, commit eae94b0, adds configuration register 3, uplink_off, in
-metal alone on the spare cells of release 1.2 (Mattoon-VOQTX specification,
-section 12). The figures of this section come from its release run r20,
-whose sign-off on the patched layout ended in SIGNOFF PASS. The timing,
-power and drop figures of sections 1 to 5 are those of release 1.2; in r20
-the worst slacks moved by 1.2 ps at most and the power by 0.0002 mW.
-Ports, pins, outline, placement, clock tree and every base layer are those
-of release 1.2, so the parent's floorplan, blockages, supply and clock
-connections of sections 1 to 4 stay as they are. The views of section 7 are
-rebuilt from the patched database by ``make patch-handoff`` into
-build/handoff_patch, with the same files, and replace those of release 1.2.
+Release 1.4, commit b923a4b, lays out the RTL of release 1.3 anew on a new
+set of base-layer masks. The clock tree is built on its own aims, without
+the data paths, with leaves of 32 sinks at most within 50 um and a skew
+limit of 65 ps, and the SRAM clocks are set on global routes through tap
+buffers and delay cells (Mattoon-VOQTX specification, sections 8.1 and
+8.2). The spares follow the plan of section 8. Ports, pin order, outline,
+clocks, modes and interface are those of release 1.3, and so are the
+blockage rules and the supply pins of sections 1.3 and 1.4.
 
-9.1 New register
-----------------
+The pins keep their edges, layers and order, but pin placement put 251 of
+them at other places than in release 1.3. The west group of clocks, resets
+and host stream lies 8.064 um further north, the slot strobe 0.576 um
+further west and uplink 1 0.288 um further south, and 12 scan_out pins
+moved by 0.096 to 4.032 um along the south edge. The spans of section 1.2
+and the abstract are those of release 1.4, and the parent's wires to these
+pins must follow them.
 
-The register is written by the receive stream's register-write packet like
-the others (Mattoon-VOQTX interface, sections 2.3, 3.1, 3.5 and 3.7).
+The views of section 7 are rebuilt by ``make handoff`` from the database of
+release 1.4 into build/handoff, with the same files, and replace those of
+release 1.3. The figures of sections 1 to 8 come from the release run r21.
+Its main figures are compared below with those of r20, the release run of
+release 1.3.
+
++--------------------------------------+----------------------------+----------------------------+
+| Figure (sign-off unless named)       | r20 (release 1.3)          | r21 (release 1.4)          |
++======================================+============================+============================+
+| Sign-off verdict                     | SIGNOFF PASS               | SIGNOFF FAIL, with clocks, |
+|                                      |                            | sdc, constrained and       |
+|                                      |                            | exceptions without a       |
+|                                      |                            | result                     |
++--------------------------------------+----------------------------+----------------------------+
+| Setup, func SS / TT / FF             | +50.8 / +274.9 / +352.6 ps | +29.2 / +277.3 / +346.5 ps |
++--------------------------------------+----------------------------+----------------------------+
+| Setup, shift SS                      | +859.4 ps                  | +880.9 ps                  |
++--------------------------------------+----------------------------+----------------------------+
+| Hold, SS / TT / FF                   | +20.9 / +11.8 / +7.2 ps    | +18.5 / +13.8 / +8.2 ps    |
++--------------------------------------+----------------------------+----------------------------+
+| Block power, standard cells (TT,     | 19.140, 5.164 mW           | 19.138, 5.161 mW           |
+| workload)                            |                            |                            |
++--------------------------------------+----------------------------+----------------------------+
+| Static drop, VDD / VSS               | 0.22 / 0.23 %              | 0.23 / 0.23 %              |
++--------------------------------------+----------------------------+----------------------------+
+| Idle ratio (own check)               | 14.98% (0.879 of 5.868 mW) | 13.2% (0.774 of 5.880 mW)  |
++--------------------------------------+----------------------------+----------------------------+
+| SRAM clock window (own check)        | one macro 45.7 ps early    | every macro within         |
++--------------------------------------+----------------------------+----------------------------+
+| Placed cells, cell area              | 91,521, 15,603 um2         | 92,598, 15,762 um2         |
++--------------------------------------+----------------------------+----------------------------+
+| Spare cells (own count)              | 1,431, 23 used             | 1,644, none used           |
++--------------------------------------+----------------------------+----------------------------+
+| Scan flip-flops                      | 20,984                     | 21,000                     |
++--------------------------------------+----------------------------+----------------------------+
+
+9.1 Register 3
+--------------
+
+Configuration register 3, uplink_off, which release 1.3 made in metal on
+the spare cells of release 1.2, is ordinary logic in release 1.4,
+synthesized with the other configuration registers from the same RTL. It is
+written by the receive stream's register-write packet like the others
+(Mattoon-VOQTX interface, sections 2.3, 3.1, 3.5 and 3.7), and its function
+is unchanged. No spare cell is in use: the spare report of r21 counts none.
 
 +--------+------------+-------+-------+-------------------------------------------+
 | Number | Register   | Bits  | Reset | Meaning                                   |
@@ -605,75 +764,48 @@ the others (Mattoon-VOQTX interface, sections 2.3, 3.1, 3.5 and 3.7).
 9.2 Masks
 ---------
 
-The masks of release 1.3 against those of release 1.2 are listed below,
-from the patch's layer comparison and sign-off's frozen check.
+The masks of release 1.4 against those of release 1.3 are listed below,
+from the final DEFs of r21 and r20.
 
 +------------------------------+--------------------------------------------------+
 | Masks                        | State                                            |
 +==============================+==================================================+
-| Base layers, fill included   | unchanged                                        |
+| Base layers, fill included   | changed: placement, clock tree and spares laid   |
+|                              | out anew                                         |
 +------------------------------+--------------------------------------------------+
-| M1, V1, M2, V2, M3, V3, M4   | changed: the patch's 17 new nets, the pins that  |
-|                              | 19 routed nets gained or lost, and one           |
-|                              | neighbouring net moved on M2 and M3              |
+| M1 to M7, V1 to V6           | changed: every signal net routed anew            |
 +------------------------------+--------------------------------------------------+
-| V4, M5, V5, M6               | changed on four nets: branches removed from the  |
-|                              | reset synchronizer's net and the written flag's  |
-|                              | net, and two scan links that reach their new     |
-|                              | loads over M5 and M6                             |
-+------------------------------+--------------------------------------------------+
-| V6, M7, V7, M8, V8, M9       | unchanged                                        |
+| V7, M8, V8, M9               | the same shapes: they carry only the supply      |
+|                              | grid, which is drawn as in release 1.3           |
 +------------------------------+--------------------------------------------------+
 
-9.3 Spare cells used
---------------------
+9.3 Metal-only rehearsal
+------------------------
 
-The patch uses 23 of the 1,431 spare cells, in islands 42 and 18; the other
-1,408 stay tied and unused. The cells and their function are listed below.
+The ECO stage was rehearsed on the layout of release 1.4 with a patch that
+keeps the function and uses a spare flip-flop as a real change would. The
+parser's head_valid register moves to spare_45_0_flop_0, 4 um away, which
+takes the register's D and its three logic loads, while the register keeps
+only its scan links. The OR of island 45's gate and the OR of quarter 3's
+root gate take their tie-high nets. The results are listed below.
 
-+------------------------------+--------+---------------------------------------------+
-| Instance                     | Island | Function in the patch                       |
-+==============================+========+=============================================+
-| spare_42_0_nand2x1_0         | 42     | ~(register write & head_data[49])           |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_nand2x1_1         | 42     | ~(~head_data[50] & ~head_data[51])          |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_or2x2_0           | 42     | write decode without bit 48, inverted       |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_invx1_2           | 42     | ~reset                                      |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_oai21x1_0         | 42     | gate enable: reset or write of register 3   |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_gate_core_clk     | 42     | clock gate of bits 0 and 3                  |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_gate_core_clk     | 18     | clock gate of bits 1 and 2                  |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_flop_0            | 42     | uplink_off[0]                               |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_flop_0            | 18     | uplink_off[1]                               |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_flop_1            | 18     | uplink_off[2]                               |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_flop_1            | 42     | uplink_off[3]                               |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_aoi21x1_0         | 42     | D of bit 0: head_data[0] & ~reset           |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_aoi21x1_0         | 18     | D of bit 1                                  |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_aoi22x1_0         | 18     | D of bit 2                                  |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_aoi22x1_0         | 42     | D of bit 3                                  |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_invx1_0, _1       | 42     | uplink_off[0], [3] from the flops' QN       |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_invx1_0, _1       | 18     | uplink_off[1], [2] from the flops' QN       |
-+------------------------------+--------+---------------------------------------------+
-| spare_42_0_nor2x1_0, _1      | 42     | read_written & ~uplink_off[0], [3]          |
-+------------------------------+--------+---------------------------------------------+
-| spare_18_0_nor2x1_0, _1      | 18     | read_written & ~uplink_off[1], [2]          |
-+------------------------------+--------+---------------------------------------------+
++---------------------------------------------+------------------------------------+
+| Check                                       | Result                             |
++=============================================+====================================+
+| Equivalence of the patched netlist with the | EQUIVALENT                         |
+| base, before routing                        |                                    |
++---------------------------------------------+------------------------------------+
+| Cells added, removed, moved or resized      | 0, 0, 0, 0                         |
++---------------------------------------------+------------------------------------+
+| Nets routed again                           | 7                                  |
++---------------------------------------------+------------------------------------+
+| Masks changed                               | M1, V1, M2, V2, M3                 |
++---------------------------------------------+------------------------------------+
+| Masks held                                  | V4 and every mask above it         |
++---------------------------------------------+------------------------------------+
+| Idle ratio (project check), one quarter     | 14.1% (0.839 of 5.945 mW)          |
+| open                                        |                                    |
++---------------------------------------------+------------------------------------+
 
-The four spare flip-flops keep their places in the scan chains, so the
-chain lengths of section 6 and the scan order file are those of release
-1.2. Their clock gates open only on a write of register 3 and in reset, and
-the spares stay dont_touch.
+V3 and M4 did not change either. The rehearsal's sign-off is recorded in
+the run records.
