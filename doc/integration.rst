@@ -16,13 +16,10 @@ interface, section 2.1). Every port is registered inside the block. The
 figures in this document come from run r21, the release run of release 1.4
 built from commit b923a4b, unless another run is named beside them.
 
-The block is not signed off. ``make signoff`` from a clean checkout of that
-commit ended with an error, and its sign-off verdict reads ``SIGNOFF FAIL
-voqtx (not signed off): 24 passed; failed: clocks, sdc, constrained,
-exceptions; not applicable: frozen, antenna, rebuilt, levels, faults,
-record``. The four failed checks gave no result: each stopped because the
-timer's audit run of the functional mode at SS had not finished after 60
-minutes. The other 24 checks passed, and so did every project check.
+The block is not signed off. Sign-off of r21 passed 24 checks and timed
+out in the constraint audit at the default patience, and a run with
+``--release`` on the same build at d508205, which gives the audit twice as
+long, ended in ``SIGNOFF FAIL voqtx (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults``. Every project check passed on the layout of r21.
 
 1.1 Outline
 -----------
