@@ -6,12 +6,16 @@ voqtx,bench_window_start_ns,8986.3
 voqtx,cell_area_um2,15762.2
 voqtx,core_area_um2,37550.4
 voqtx,die_area_um2,38582.6
+voqtx,excepted_endpoints,556
+voqtx,exceptions,8
 voqtx,hold_slack_ns,0.008155
+voqtx,max_delays_ns,1.25
 voqtx,period_ns,1.25
 voqtx,power_mw,19.1377
 voqtx,setup_slack_ns,0.029175
 voqtx,standard_cell_power_mw,5.16108
 voqtx,synth_cells,81446
+voqtx,timed_endpoints,88240
 voqtx,wire_length_um,779490
 voqtx_eco,bench_gbps,404.8
 voqtx_eco,bench_slot_latency,11
