@@ -21,17 +21,17 @@ voqtx_eco,bench_gbps,404.8
 voqtx_eco,bench_slot_latency,11
 voqtx_eco,bench_window_end_ns,19347.5
 voqtx_eco,bench_window_start_ns,8986.3
-voqtx_eco,cell_area_um2,15603.1
+voqtx_eco,cell_area_um2,15762.2
 voqtx_eco,core_area_um2,37550.4
 voqtx_eco,die_area_um2,38582.6
 voqtx_eco,excepted_endpoints,556
 voqtx_eco,exceptions,8
-voqtx_eco,hold_slack_ns,0.007235
+voqtx_eco,hold_slack_ns,0.008155
 voqtx_eco,max_delays_ns,1.25
 voqtx_eco,period_ns,1.25
-voqtx_eco,power_mw,19.1405
-voqtx_eco,setup_slack_ns,0.050763
-voqtx_eco,standard_cell_power_mw,5.16385
+voqtx_eco,power_mw,19.2032
+voqtx_eco,setup_slack_ns,0.029175
+voqtx_eco,standard_cell_power_mw,5.2266
 voqtx_eco,synth_cells,81446
-voqtx_eco,timed_endpoints,88180
-voqtx_eco,wire_length_um,761794
+voqtx_eco,timed_endpoints,88238
+voqtx_eco,wire_length_um,779500
