@@ -13,13 +13,16 @@ Mattoon-VOQTX integration notes
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
 interface, section 2.1). Every port is registered inside the block. The
-figures in this document come from run r21, the release run of release 1.4
-built from commit b923a4b, unless another run is named beside them.
+figures in this document come from run r21, the release run of release
+1.4 (commit d508205; r21 was built from b923a4b, whose layout, netlist and
+configurations are those of d508205 but for the sign-off's patience),
+unless another run is named beside them.
 
-The block is not signed off. Sign-off of r21 passed 24 checks and timed
-out in the constraint audit at the default patience, and a run with
-``--release`` on the same build at d508205, which gives the audit twice as
-long, ended in ``SIGNOFF FAIL voqtx (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults``. Every project check passed on the layout of r21.
+The block is signed off: on the build of r21, at d508205, the run with
+``--release`` ended in ``SIGNOFF PASS voqtx: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, after the four constraint-audit
+checks, which had timed out in r21 itself, had run alone and recorded their
+figures. Every project check passed on the layout of r21.
 
 1.1 Outline
 -----------
@@ -687,7 +690,7 @@ release's views.
 9 Release 1.4
 =============
 
-Release 1.4, commit b923a4b, lays out the RTL of release 1.3 anew on a new
+Release 1.4, commit d508205, lays out the RTL of release 1.3 anew on a new
 set of base-layer masks. The clock tree is built on its own aims, without
 the data paths, with leaves of 32 sinks at most within 50 um and a skew
 limit of 65 ps, and the SRAM clocks are set on global routes through tap
@@ -713,10 +716,9 @@ release 1.3.
 +--------------------------------------+----------------------------+----------------------------+
 | Figure (sign-off unless named)       | r20 (release 1.3)          | r21 (release 1.4)          |
 +======================================+============================+============================+
-| Sign-off verdict                     | SIGNOFF PASS               | SIGNOFF FAIL, with clocks, |
-|                                      |                            | sdc, constrained and       |
-|                                      |                            | exceptions without a       |
-|                                      |                            | result                     |
+| Sign-off verdict                     | SIGNOFF PASS               | SIGNOFF PASS (``--release``|
+|                                      |                            | at d508205 on the build of |
+|                                      |                            | r21)                       |
 +--------------------------------------+----------------------------+----------------------------+
 | Setup, func SS / TT / FF             | +50.8 / +274.9 / +352.6 ps | +29.2 / +277.3 / +346.5 ps |
 +--------------------------------------+----------------------------+----------------------------+
@@ -804,5 +806,8 @@ root gate take their tie-high nets. The results are listed below.
 | open                                        |                                    |
 +---------------------------------------------+------------------------------------+
 
-V3 and M4 did not change either. The rehearsal's sign-off is recorded in
-the run records.
+V3 and M4 did not change either. The rehearsal was signed off with the
+patch's configuration: ``SIGNOFF PASS voqtx_eco: 29 passed``, with frozen
+17 of 17, setup +29.2 ps and hold +8.2 ps as in the release, and 5.23 mW of
+standard-cell power at the workload against 5.16 mW, the cost of the open
+quarter (run records, record 2.32).

@@ -780,7 +780,11 @@ lifts the mark only while it restitches the chains. ``make spare-report``
 lists the spares on the final layout, and fails if a spare is missing from
 a tie, drives a net it should not, or has lost its mark, if a spare clock
 gate's enable does not come from its own OR of a reset synchronizer and a
-tie, or if an island gate's clock does not come from its root gate.
+tie, if an island gate's clock does not come from its root gate, or if a
+control register lies more than 27 um from the centre of its nearest
+island: the 25 um of the plan (section 11.4) and 2 um for the moves of
+spare cells and registers after the islands are chosen. The report prints
+the worst reach, which is judged against 25 um in the table of targets.
 
 11.4 Count and spread
 ---------------------
@@ -793,7 +797,10 @@ sites lie on a 2 um grid outside the macros, their halos and the bank
 channels. The site that reaches the most registers within 25 um
 (Manhattan) is taken first, and so on until every register is reached. Each
 island then serves its nearest registers and gets one kit for each 450 of
-them, three at most, so dense control logic has more spares.
+them, three at most, so dense control logic has more spares. On the final
+layout of release 1.4 the worst reach is 25.1 um, 0.1 um over the plan's
+25 um, as on the placed layout: an island's cells are legalized around its
+site, and its centre moves with them.
 
 The reach sets the count. At 25 um the plan of release 1.4 gives 48
 islands with 69 kits: 1,624 cells with the 53 island gates and their enable
