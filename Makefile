@@ -275,4 +275,22 @@ signoff-patch: patch
 		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(PATCH_SIGNOFF) || status=$$?; \
 	$(MAKE) patch-checks || status=1; exit $$status
 
-.PHONY: base patch patch-checks signoff-patch
+# The second rehearsal (design review, R37): the parser's uplink_off[0],
+# loaded only on its write, on a spare flop behind both gates, with the
+# island gate's enable on the register's write decode. The targets above
+# serve it with these settings.
+PATCH_WRITE_ARGS = PATCH_EDITS=flow/eco/rehearsal_write.edits PATCH_DIR=$(BUILD_DIR)/patch_write \
+                   PATCH_LEFT_OUT=spare_45_0_flop_0 PATCH_CASE="connect    spare_45_0_flop_0 D _047872_" \
+                   PATCH_WRONG="connect    spare_45_0_flop_0 D _018550_" \
+                   PATCH_CHECKS=$(BUILD_DIR)/checks_patch_write PATCH_SIGNOFF=$(BUILD_DIR)/signoff/voqtx_eco_write
+
+patch-write:
+	$(MAKE) patch $(PATCH_WRITE_ARGS)
+
+patch-write-checks:
+	$(MAKE) patch-checks $(PATCH_WRITE_ARGS)
+
+signoff-patch-write:
+	$(MAKE) signoff-patch $(PATCH_WRITE_ARGS)
+
+.PHONY: base patch patch-checks signoff-patch patch-write patch-write-checks signoff-patch-write
