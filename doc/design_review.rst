@@ -391,10 +391,11 @@ fixes are listed below.
 |     |          | spare made that way would keep its   |                                      |                             |
 |     |          | value through a host reset.          |                                      |                             |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
-| R37 | low      | No rehearsal puts a write-loaded     | Left open: the rehearsal opens both  | not covered                 |
-|     |          | register behind both gates, with its | gates with ties; release 1.3's patch |                             |
-|     |          | decode on the island gate, through   | showed the island-gate decode on the |                             |
-|     |          | the proof and the ECO stage.         | earlier plan.                        |                             |
+| R37 | low      | No rehearsal puts a write-loaded     | A second rehearsal moves the         | make patch-write (proof,    |
+|     |          | register behind both gates, with its | parser's uplink_off[0] to a spare    | wrong case, ECO stage,      |
+|     |          | decode on the island gate, through   | whose island gate takes the          | layer comparison) and make  |
+|     |          | the proof and the ECO stage.         | register's write decode (run         | patch-write-checks on the   |
+|     |          |                                      | records, record 2.33).               | base of release 1.4         |
 +-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
 | R38 | low      | Sections 11.4 and 11.5 gave the      | Counts of release 1.4 in section 11  | make spare-report on the    |
 |     |          | counts of release 1.3, and the       | and its run record; the report's     | release layout              |

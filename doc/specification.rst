@@ -753,7 +753,9 @@ behind clock gates. A used spare takes them as follows.
   kit's tie-high for a register that runs on every edge. Where the spares
   of one island need different enables, the gate is opened and each spare
   holds its value through an AO22x1 select (D = EN ? next : Q, Q from an
-  inverter on QN).
+  inverter on QN). The second rehearsal on release 1.4 moves the parser's
+  uplink_off[0] this way, with island 45's OR on the enable of the
+  parser's uplink_off gate (Mattoon-VOQTX runs, record 2.33).
 - Root gate: input B of the OR of the island's root gate is moved from
   the root's tie-low to its tie-high net, so that the spare trunk of that
   quarter runs on every edge. The other island gates stay shut, since
