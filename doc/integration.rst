@@ -811,3 +811,14 @@ patch's configuration: ``SIGNOFF PASS voqtx_eco: 29 passed``, with frozen
 17 of 17, setup +29.2 ps and hold +8.2 ps as in the release, and 5.23 mW of
 standard-cell power at the workload against 5.16 mW, the cost of the open
 quarter (run records, record 2.32).
+
+A second rehearsal moves the parser's uplink_off[0], which loads only on a
+write of register 3, to the same spare flip-flop, with island 45's OR on
+the enable of the parser's uplink_off clock gate, so that the island gate
+opens only on that write and in reset; the root gate of quarter 3 takes
+its tie-high. Its proof passed, no cell was added, removed, moved or
+resized, M1 to M4 and V1 to V3 changed on 7 nets (M4 and V3 on the
+register's D net and its old output, which reach the spare), V4 and every
+mask above were held, the spare report passed with the used spares, and
+the idle ratio was 14.1%. It was signed off with the patch's configuration (SIGNOFF PASS voqtx_eco, 30
+checks; run records, record 2.33).
