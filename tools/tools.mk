@@ -36,6 +36,8 @@ EQUIV_JOB      = tools/eqcheck/make_job.sh
 EQUIV_ENV      = SYNTH_TOOL=$(SYNTH_TOOL) RTL_FILES="$(RTL_FILES)" NUM_VOQ=$(NUM_VOQ)
 EQUIV_RUN      = cd $(EQUIV_REAL_DIR) && $(EQUIV_TOOL) --config job.yaml
 PATCH_EQUIV_JOB = tools/eqcheck/make_patch_job.sh
+# The bad case of a patch proof: passes only when the checker fails the patch
+PATCH_EQUIV_CASE = EQUIV_TOOL=$(EQUIV_TOOL) tools/eqcheck/check_case.sh
 
 # ----------------------------------------------------------------------------
 # Simulation
