@@ -791,7 +791,7 @@ root gate take their tie-high nets. The results are listed below.
 +---------------------------------------------+------------------------------------+
 | Check                                       | Result                             |
 +=============================================+====================================+
-| Equivalence of the patched netlist with the | EQUIVALENT                         |
+| Equivalence of the patched netlist with the | equivalent (exit status 0)         |
 | base, before routing                        |                                    |
 +---------------------------------------------+------------------------------------+
 | Cells added, removed, moved or resized      | 0, 0, 0, 0                         |

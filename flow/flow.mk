@@ -9,7 +9,7 @@ FLOW_SDC       ?= constraints/voqtx.sdc
 FLOW_DIR       ?= $(BUILD_DIR)/flow
 FLOW_NETLIST   ?= $(SYNTH_DIR)/voqtx.v
 FLOW_LOG_DIR   := $(FLOW_DIR)/logs
-SIGNOFF_CONFIG ?= signoff/voqtx.toml
+SIGNOFF_CONFIG ?= signoff/voqtx_900.toml
 
 PICTURE_TOOL   ?= openroad
 GDS_TOOL       ?= klayout
@@ -317,9 +317,9 @@ eco-equiv: eco-netlist $(SYNTH_DIR)/voqtx.v
 
 # The proof must fail on a wrong patch: the edit line ECO_CASE_LINE of the
 # edit file is replaced by ECO_CASE_WRONG. The checker ends that search
-# either with the difference (exit 1) or, when its budget runs out first,
-# with no answer (exit 2); both fail the patch, and a setup fault (3 to 5)
-# fails the case.
+# either with the difference (exit status 1) or, when its budget runs out
+# first, with no answer (exit status 2); both fail the patch, and a proof
+# or a setup fault (3 to 5) fails the case (tools/ reads the verdict).
 ECO_CASE_LINE  ?=
 ECO_CASE_WRONG ?=
 
@@ -332,9 +332,7 @@ eco-equiv-case: $(SYNTH_DIR)/voqtx.v
 	$(MAKE) eco-netlist ECO_EDITS=$(ECO_DIR)/case/wrong.edits ECO_DIR=$(ECO_DIR)/case
 	$(PATCH_EQUIV_JOB) $(SYNTH_DIR)/voqtx.v $(PLATFORM_DIR) "$(SYNTH_VT)" $(ECO_EQUIV_DIR)_case \
 		$(ECO_DIR)/case/voqtx_patched.v $(ECO_REGISTERS)
-	cd $(ECO_EQUIV_DIR)_case && { status=0; $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || status=$$?; \
-		test $$status -eq 1 -o $$status -eq 2; }
-	grep -m1 -E 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' $(ECO_EQUIV_DIR)_case/run.log
+	$(PATCH_EQUIV_CASE) $(ECO_EQUIV_DIR)_case
 
 eco:
 	test -f "$(ECO_EDITS)" || { echo "ECO_EDITS must name a file of edits" >&2; exit 1; }

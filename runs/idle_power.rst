@@ -294,15 +294,10 @@ Equivalence ran three times, with the macros compared at their pins. The
 new synthesized netlist is equal to the new RTL. The placed netlist of r06
 is equal to the new RTL with the stores and the match table as before, which
 proves that the three register gates keep the function. Against the whole
-new RTL it differs first at a macro clock pin, which is the intended change:
-
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 9
-   Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden,
-            5145 in the candidate
-   Found difference for PO: u_match_table.u_sram.u_macro.clk (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
+new RTL it differs first at a macro clock pin, which is the intended change.
+The first two proofs ended equivalent (exit status 0), with the nine macros
+compared at their pins; the third found that difference (exit status 1).
+The checker's verdict lines stand in tools/eqcheck/log_excerpts.rst.
 
 The checker cannot see that a macro with ce_in low keeps its array, so the
 SRAM gates rest on the argument of section 5, on the testbench and on the
