@@ -9,7 +9,7 @@ PLATFORM_DIR   := $(BUILD_DIR)/platform/asap7
 SYNTH_DIR      := $(BUILD_DIR)/synth
 EQUIV_DIR      := $(BUILD_DIR)/equiv
 EQUIV_REAL_DIR  = $(abspath $(shell realpath -m $(EQUIV_DIR)))
-SIGNOFF_CONFIG := signoff/voqtx.toml
+SIGNOFF_CONFIG := signoff/voqtx_900.toml
 STAMP_DIR      := $(BUILD_DIR)/stamps
 STAMP_TOOL     := flow/content_stamp.sh
 
@@ -100,7 +100,7 @@ equiv-final: $(FLOW_DIR)/voqtx_final.v $(SYNTH_DIR)/voqtx.v $(EQUIV_JOB)
 # Each partial run keeps its own folder
 signoff-ci:
 	signoff validate $(SIGNOFF_CONFIG)
-	signoff validate signoff/voqtx_eco.toml
+	signoff validate signoff/voqtx_900_eco.toml
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 
 early: $(SYNTH_DIR)/voqtx.v

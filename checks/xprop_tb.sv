@@ -6,7 +6,7 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD_NS = 1.25;
+  localparam real CORE_PERIOD_NS = 1.111;  // the 900 MHz grade
   localparam real HOST_PERIOD_NS = 1.666;
   localparam real HOST_START_NS  = 0.37;
   localparam real RESET_NS       = 6.7;

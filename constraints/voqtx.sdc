@@ -11,11 +11,14 @@ if {![info exists sdc_mode]} {
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
+# The 900 MHz speed grade: core_clk 1111 ps, host_clk 600 MHz, scan shift
+# at 100 MHz. The core-side port budgets keep their share of the core period.
+set core_func_period 1111
 if {$sdc_mode eq "shift"} {
     set core_period 10000
     set host_period 10000
 } else {
-    set core_period 1250
+    set core_period $core_func_period
     set host_period 1666
 }
 
@@ -68,7 +71,7 @@ source /opt/signoff/sdc.tcl
 set host_reference [at_mean_arrival host_clk]
 set core_reference [at_mean_arrival core_clk]
 
-# Host stream, west edge
+# Host stream, west edge: 42% of the host period
 set host_inputs  [get_ports {host_desc_valid host_desc_data[*]}]
 set host_outputs [get_ports host_desc_ready]
 set_input_delay  {*}$host_reference -max 700 $host_inputs
@@ -76,29 +79,29 @@ set_input_delay  {*}$host_reference -min 0   $host_inputs
 set_output_delay {*}$host_reference -max 700 $host_outputs
 set_output_delay {*}$host_reference -min 0   $host_outputs
 
-# Receive stream, north edge
+# Receive stream, north edge: 45% of the core period
 set rx_inputs  [get_ports {rx_valid rx_data[*] rx_first rx_last}]
 set rx_outputs [get_ports {rx_ready rx_relay_ready}]
-set_input_delay  {*}$core_reference -max 560 $rx_inputs
+set_input_delay  {*}$core_reference -max 500 $rx_inputs
 set_input_delay  {*}$core_reference -min 0   $rx_inputs
-set_output_delay {*}$core_reference -max 560 $rx_outputs
+set_output_delay {*}$core_reference -max 500 $rx_outputs
 set_output_delay {*}$core_reference -min 0   $rx_outputs
 
-# Slot strobe, north edge
+# Slot strobe, north edge: 54% of the core period
 set slot_inputs [get_ports {slot_strobe slot_index[*]}]
-set_input_delay {*}$core_reference -max 680 $slot_inputs
+set_input_delay {*}$core_reference -max 600 $slot_inputs
 set_input_delay {*}$core_reference -min 0   $slot_inputs
 
-# Uplinks, east edge
+# Uplinks, east edge: 50% of the core period
 set uplink_inputs  [get_ports {up0_ready up1_ready up2_ready up3_ready}]
 set uplink_outputs [get_ports {up*_valid up*_cmd[*]}]
-set_input_delay  {*}$core_reference -max 625 $uplink_inputs
+set_input_delay  {*}$core_reference -max 556 $uplink_inputs
 set_input_delay  {*}$core_reference -min 0   $uplink_inputs
-set_output_delay {*}$core_reference -max 625 $uplink_outputs
+set_output_delay {*}$core_reference -max 556 $uplink_outputs
 set_output_delay {*}$core_reference -min 0   $uplink_outputs
 
 # Test, south edge: chains 0 to 13 shift on core_clk, 14 and 15 on host_clk
-set scan_budget [expr {0.4 * $core_period}]
+set scan_budget [expr {round(0.4 * $core_period)}]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
 set host_chains {14 15}
 set core_scan_inputs  [get_ports [lmap chain $core_chains {string cat scan_in\[$chain\]}]]
@@ -135,13 +138,13 @@ set_input_delay {*}$host_reference -min 0 $test_enable -add_delay
 # ----------------------------------------------------------------------------
 # Gray pointers and the qualified FIFO words cross between the asynchronous
 # clocks: bound the skew between their bits to one core period, without hold.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+set_max_delay $core_func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 
 # The raw resets are asynchronous and reach only the first stages of the
 # reset synchronizers: bound them to one core period, without hold.
 set raw_resets [get_ports {core_rst_n host_rst_n}]
-set_max_delay 1250 -ignore_clock_latency -from $raw_resets
+set_max_delay $core_func_period -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets

@@ -24,8 +24,8 @@ sdc  = ["constraints/voqtx_shift.sdc"]
 # Ports
 # ----------------------------------------------------------------------------
 # Every port, clocks included, is driven by the main flavour's BUFx2 and loads
-# 4 fF. Shift mode keeps the functional budgets, and the scan ports take 40% of
-# the 10 ns shift period.
+# 4 fF. Shift mode keeps the functional budgets of the 900 MHz grade, and the
+# scan ports take 40% of the 10 ns shift period.
 [[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
@@ -40,19 +40,19 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name      = "rx_*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.560]
-output_ns = [0.0, 0.560]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name     = "slot_*"
 modes    = ["shift"]
-input_ns = [0.0, 0.680]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name      = "up*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns  = [0.0, 0.556]
+output_ns = [0.0, 0.556]
 
 [[timing.port]]
 name      = "scan_in*"
@@ -60,16 +60,16 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 
 # In functional mode the scan ports only reach the scan inputs of flops that
-# scan_en holds off, and they keep 40% of the core period.
+# scan_en holds off, and they keep 40% of the core period (444 ps).
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.0, 0.444]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.444]
 
 [[timing.port]]
 name      = "scan_out*"

@@ -59,11 +59,18 @@ def passed(log):
     return any(line == "BENCH PASS" for line in lines) and lines[-1] == "BENCH PASS"
 
 
+# The core clock's period from the design description, as sign-off runs the bench
+def core_period_ns():
+    with open("design.json") as handle:
+        clocks = json.load(handle)["clocks"]
+    return [clock["period_ns"] for clock in clocks if clock["port"] == "core_clk"][0]
+
+
 # First failing run, or None when every run passes
 def run_bench(simulator, top, files, runs, folder, timeout):
     folder.mkdir(parents=True, exist_ok=True)
     for number, plusargs in enumerate(runs):
-        command = simulator.split() + [top] + files + plusargs.split() + ["+period_ns=1.25"]
+        command = simulator.split() + [top] + files + plusargs.split() + ["+period_ns=%g" % core_period_ns()]
         log_file = folder / ("run%d.log" % number)
         try:
             result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
