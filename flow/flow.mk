@@ -169,6 +169,31 @@ early-place: $(FLOW_DIR)/5_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/5_3_place.def --out $(BUILD_DIR)/signoff_early_place
 
 # ----------------------------------------------------------------------------
+# Timing plan
+# ----------------------------------------------------------------------------
+# Every failing setup endpoint of a stage at the slow corner, one line each,
+# and their classes by unit, ends, logic levels and wire span. TIMING_STAGE
+# 9_final reads the stage's SPEF (TIMING_SPEF names another).
+TIMING_STAGE   ?= 5_3_place
+TIMING_SPEF    ?=
+TIMING_BELOW   ?= 0
+
+# It reads the stage as it stands and builds none: FLOW_DIR may name the
+# folder of another run.
+timing-plan: $(call stamps,flow/timing_plan.tcl flow/timing_classes.py)
+	test -f $(FLOW_DIR)/$(TIMING_STAGE).odb
+	mkdir -p $(FLOW_LOG_DIR) $(FLOW_DIR)/reports
+	$(FLOW_ENV) TIMING_STAGE=$(TIMING_STAGE) TIMING_SPEF=$(TIMING_SPEF) TIMING_BELOW=$(TIMING_BELOW) \
+		TIMING_OUT=$(FLOW_DIR)/reports/$(TIMING_STAGE)_failing.tsv $(PNR_RUN) flow/timing_plan.tcl \
+		> $(FLOW_LOG_DIR)/$(TIMING_STAGE)_timing_plan.log 2>&1 \
+		|| { tail -5 $(FLOW_LOG_DIR)/$(TIMING_STAGE)_timing_plan.log; exit 1; }
+	python3 flow/timing_classes.py $(FLOW_DIR)/reports/$(TIMING_STAGE)_failing.tsv \
+		> $(FLOW_DIR)/reports/$(TIMING_STAGE)_classes.txt
+	cat $(FLOW_DIR)/reports/$(TIMING_STAGE)_classes.txt
+
+.PHONY: timing-plan
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 # Clock arrival of each SRAM and the slack of its address, write and read
