@@ -1044,3 +1044,158 @@ at the workload was 5.1638 mW against 5.1637 mW in r18, the idle ratio
 14.98% as before, and the worst setup slack at SS +50.8 ps, on the same
 path. The register's clock gates are shut outside its writes and reset,
 as the spare gates were outside reset.
+
+13 900 MHz speed grade
+======================
+
+13.1 The grade
+--------------
+
+Release 2.0 is a faster speed grade of the same block: core_clk at 900 MHz
+(1.111 ns) at SS, 0.63 V, 100 C, with the 5% OCV and the uncertainties of
+the 800 MHz part (38 ps setup, 8 ps hold). host_clk stays at 600 MHz and
+scan shift at 100 MHz. It drops into the NIC floorplan in place of release
+1.4: the outline (240.570 x 160.380 um), the ports, their order and edges,
+the modes, the nine macros, NUM_VOQ = 48 and the interface at the cycle
+level are those of release 1.4. The core-side port budgets keep their share
+of the core period: rx_* 500 ps (45%), slot_* 600 ps (54%), up* 556 ps
+(50%), and the scan ports 444 ps (40%) in functional mode; host_desc_*
+keeps 700 ps (42% of host_clk). The crossings' and raw resets' maximum
+delay is one core period, 1.111 ns. The macro power of the IR check is
+scaled by the clock: 1.69 mW per 256x64 and 0.34 mW per 64x28.
+
+Every other target of section 10 holds at 900 MHz. The throughput goal is
+400 Gb/s scaled by 900/800, at least 450 Gb/s. The bench counts each core
+cycle of its measured window as 1.25 ns whatever period it runs at, so the
+grade's figure is the bench's times 1.25 ns over the period: the bench's
+404.8 Gb/s at 1.111 ns is 455.4 Gb/s. That the bench's figure does not
+follow its period is a weakness of the bench, which is locked for this
+grade; it is listed in the README and the design review.
+
+13.2 Release 1.4 at 900 MHz
+---------------------------
+
+The routed layout of release 1.4 (run r21) was timed with the grade's
+constraints at SS with OCV, the scan flops, clock gates and uncertainty in,
+on the flow's extracted parasitics (``make timing-plan TIMING_STAGE=9_final``
+on r21's folder, trial r22a of the run records). 2,175 endpoints lie at or
+below zero slack: worst -134.3 ps, total -32.1 ns. They fall in the classes
+below; levels count the cells of each path, and the span adds the
+pin-to-pin Manhattan distances of its nets. The last column is the worst
+slack of the same endpoints on the first layout of the grade (trial r22c,
+section 13.4), where ">= 60" means that none of them lies below 60 ps.
+
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| #  | Class: start to end              | Endpoints | Worst  | Levels | Span    | At r22c  |
+|    |                                  |           | (ps)   |        | (um)    | (ps)     |
++====+==================================+===========+========+========+=========+==========+
+| 1  | ranker top_voq to the slot       | 13        | -134.3 | 22-25  | 35-44   | +46.6    |
+|    | decision's spray places          |           |        |        |         |          |
+|    | (s2_candidate_place)             |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 2  | packers' current queue and kind, | 209       | -103.7 | 23-31  | 30-130  | +51.2    |
+|    | rack-table events, to the VOQ    |           |        |        |         |          |
+|    | and relay backlog counters       |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 3  | slot decision quotas to the link | 836       | -53.7  | 22-30  | 154-306 | >= 60    |
+|    | row and group gate enables of    |           |        |        |         |          |
+|    | both queue managers              |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 4  | slot decision quotas to the link | 1,040     | -33.9  | 25-31  | 114-277 | >= 60    |
+|    | rows and free lists              |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 5  | queue manager free counts to     | 10        | -56.3  | 16-24  | 124-294 | >= 60    |
+|    | return entries and free lists;   |           |        |        |         |          |
+|    | relay fresh count to the parser  |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 6  | slot decision quotas to the      | 12        | -28.7  | 15-20  | 199-267 | >= 60    |
+|    | relay store's address (SRAM)     |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 7  | packer address and offset to the | 10        | -24.6  | 19-30  | 112-147 | >= 60    |
+|    | cell command and count           |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 8  | slot decision quotas to the      | 11        | -21.7  | 24-26  | 160-171 | >= 60    |
+|    | packers' next source and the     |           |        |        |         |          |
+|    | parser                           |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 9  | ranker list depths (sort step)   | 32        | -10.3  | 19-22  | 24-49   | >= 60    |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+| 10 | rack-table credit to the         | 2         | -12.5  | 13     | 185-186 | >= 60    |
+|    | packers' output gate enables     |           |        |        |         |          |
++----+----------------------------------+-----------+--------+--------+---------+----------+
+
+No endpoint of the stores' read data fails: a store's read has two cycles
+(section 5), so the word that spans two macros reaches the bank mux and its
+register with time to spare. The selection muxes of the slot decision over
+the 192 backlog and credit values (edge 3) do not fail either; the
+counters themselves do (class 2), through the decode of the packers'
+queue numbers into each rack's add and take and the 18-bit add. The wide
+enables of class 3 are the link-row and group gates of the queue managers,
+decoded from the slot's quotas; no spare root gate's enable is among the
+failing endpoints.
+
+A placed trial of release 1.4's netlist under the grade's constraints
+(trial r22b: the release's synthesized netlist through the flow of head to
+detailed placement) meets the grade at placement with +30.4 ps and no
+endpoint below zero. Its 57 endpoints within 60 ps are classes 1 and 2
+(the backlog counters from +30.4 ps, the spray places from the matching
+table's read at +40.4 ps), the voq free list (+44.2 ps) and the slot
+decision's direct quotas (+44.6 ps). The difference between r22b and
+r22a is the clock tree, routing and the repair at 1.25 ns that r21 was
+built with: a placed layout times with ideal clocks, and after the tree
+the gate enables of class 3 lose the latency of the registers that
+launch them.
+
+13.3 Fixes by class
+-------------------
+
+The floorplan, macro placement and pin order stay those of release 1.4.
+The fixes, in the order in which they are tried on each class:
+
+- Synthesis at the grade's clock. The netlist is mapped at 1.111 ns; its
+  estimate misses by 57 ps (class 2, a ripple add behind the rack decode),
+  and it spends SLVT on the paths that its estimate finds short (7.4% of
+  cells in SLVT against 3.4% at 1.25 ns).
+- Sizing, buffering and Vt by path in the layout's repair at 1.111 ns, at
+  placement, after the tree and after global and detailed routing, within
+  the SLVT cap of 32% of instances. Classes 3, 4, 6 and 8 are long nets
+  from the slot decision's quota registers across the die (span up to 306
+  um): buffering and sizing on those nets, and SLVT on their last levels.
+  Classes 1, 2, 5, 7, 9 and 10 are deep logic in one place (24 to 31
+  levels): sizing and SLVT.
+- Useful skew: none is used. The SRAM clocks keep the targets and window
+  of section 8.2: the stores' reads have two cycles and their address
+  paths over 100 ps, and the matching table's read (class 1 at r22c, +46.6
+  ps) keeps the table's target of 260 ps.
+- RTL retiming, where the layout's repair leaves a class below zero: class
+  1 by counting the spray places over a parallel prefix instead of the
+  running sum over 16 places, and class 2 by moving the decode of the
+  packers' queue numbers ahead of the edge at which the counters add,
+  with the counters' values unchanged at every edge. Neither is needed: at r22c every class has +46.6 ps or more, so the RTL of release
+  1.4 stands unchanged for the grade.
+
+13.4 First layout of the grade
+------------------------------
+
+Trial r22c ran the flow of head at 1.111 ns from synthesis to GDS. The
+clock tree stage's SRAM taps took a second round as before, and at first
+stopped: two store gates chose one trunk net in turn, and the first was
+then 26 ps late, outside its window. The stage now runs further rounds
+(up to four) on the gates outside their window, and each gate tries the
+net that it holds beside the nearest candidates; all nine macros then lay
+within their windows (section 8.2). r22c ended at +46.6 ps of setup and
++6.8 ps of hold at SS on the flow's extraction, with no routing violation,
+98,091 cells (16,292 um2) and 10.50% of instances in SLVT, against 92,598
+cells (15,762 um2) and 7.51% in release 1.4. The figures of the release
+run and the cost of the grade are given in the README.
+
+13.5 Spares at the grade
+------------------------
+
+The spare plan is that of section 11, with one change: the report allows
+nothing beyond 25 um, and the cover chooses island sites at 24 um, since
+an island's cells are legalized around its site and its centre moves
+(release 1.4 chose at 25 um and reached 25.1 um; a trial chosen at 24 um
+reached 24.1 um). ``make spare-report-reach-case`` moves a control register
+of the rack tables to the spot of the core furthest from every island, and
+the report must fail on it.
