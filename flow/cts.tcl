@@ -389,14 +389,39 @@ foreach entry $spare_roots {
 # that the trunk sees one pin and not the wire to the macros: hung on the
 # trunk itself, that wire slowed the registers behind the same driver and
 # moved their skew from one layout to the next.
-# Two rounds: the second takes each gate again with the others in place,
-# since gates that share a trunk net load it for each other.
+# Two rounds at least: the second takes each gate again with the others in
+# place, since gates that share a trunk net load it for each other. A gate
+# that a later choice pushed outside its window is taken again in a further
+# round, up to sram_clock_rounds (at 900 MHz, two stores' gates chose one
+# trunk net in turn and the first then lay 26 ps late). From the second
+# round on, each gate also tries the net that it has.
+proc sram_outside {} {
+    set outside {}
+    foreach entry $::sram_gates {
+        lassign $entry gate inst
+        set name [$inst getName]
+        set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [sram_aim $name]}]
+        if {abs($offset) > [sram_window_width $name] / 2.0 - $::sram_clock_guard} {
+            lappend outside $gate
+        }
+    }
+    return [lsort -unique $outside]
+}
+
 routed_estimate
 set gates [lsort -unique [lmap entry $sram_gates {lindex $entry 0}]]
 set taps [dict create]
 set delay_cells [dict create]
-foreach round {1 2} {
-    foreach gate $gates {
+set round_gates $gates
+for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
+    if {$round > 2} {
+        routed_estimate
+        set round_gates [sram_outside]
+        if {![llength $round_gates]} {
+            break
+        }
+    }
+    foreach gate $round_gates {
         if {![dict exists $taps $gate]} {
             set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] \
                          sram_clock_tap_[dict size $taps]]
@@ -438,11 +463,20 @@ foreach round {1 2} {
         if {[llength $near]} {
             set ranked $near
         }
+        set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]]
+        set held [[$tap findITerm A] getNet]
+        if {$held ne "NULL" && $held ni [lmap entry $ranked {lindex $entry 1}]} {
+            foreach candidate $trunk {
+                if {[lindex $candidate 0] eq $held} {
+                    lappend ranked [list 0.0 $held [lindex $candidate 1]]
+                }
+            }
+        }
 
         set tap_input [$tap findITerm A]
         set best ""
         set best_cost 1e18
-        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
+        foreach entry $ranked {
             lassign $entry - net driver
             if {[$tap_input getNet] ne "NULL"} {
                 $tap_input disconnect

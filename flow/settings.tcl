@@ -168,6 +168,7 @@ set sram_clock_arrival  {u_match_table.* 260 * 320}
 set sram_clock_window   {u_match_table.* -20 20 * -40 20}
 set sram_clock_guard    8
 set sram_clock_tries    6
+set sram_clock_rounds   4
 set sram_tap_buffer     BUFx8_ASAP7_75t_L
 # A tap further from its gate had its wire buffered by the clock net repair
 # after the choice, 207 um away it came 31 ps late.
