@@ -264,7 +264,17 @@ spare-report-eco-case: $(FLOW_DIR)/9_final.odb
 	grep -E '^  $(SPARE_LEFT_OUT)/' $(FLOW_DIR)/reports/spare_report_eco_case.txt
 	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_eco_case.txt
 
-.PHONY: spare-report spare-report-case spare-report-gates-case spare-report-eco-case check-spares
+# The check must fail on a control register moved out of every island's
+# reach: the report allows nothing beyond 25 um.
+spare-report-reach-case: $(FLOW_DIR)/9_final.odb
+	$(FLOW_ENV) SPARE_CASE=tests/cases/spare_reach_bad.tcl SPARE_REPORT=$(FLOW_DIR)/reports/spare_report_reach_case.txt \
+		$(PNR_RUN) flow/spare_report.tcl > $(FLOW_LOG_DIR)/spare_report_reach_case.log 2>&1
+	grep '^case: ' $(FLOW_LOG_DIR)/spare_report_reach_case.log
+	grep -E '^  a control register lies [0-9.]+ um from the nearest island' \
+		$(FLOW_DIR)/reports/spare_report_reach_case.txt
+	grep '^FAIL spares' $(FLOW_DIR)/reports/spare_report_reach_case.txt
+
+.PHONY: spare-report spare-report-case spare-report-gates-case spare-report-reach-case spare-report-eco-case check-spares
 
 # ----------------------------------------------------------------------------
 # Hold in a parent

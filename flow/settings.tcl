@@ -125,10 +125,14 @@ set routed_hold_margin  5
 
 # ----------------------------------------------------------------- spares
 # Islands reach every register of the control units within 25 um, with a kit
-# for each 450 registers served, three at most.
+# for each 450 registers served, three at most. The report allows nothing
+# beyond 25 um. The cover chooses sites at 24 um, since an island's cells
+# are legalized around its site and its centre moves: chosen at 25 um, the
+# legalized centres of release 1.4 reached 25.1 um, and chosen at 24 um a
+# trial of that release reached 24.1 um.
 set spare_units         {u_parser u_slot_decide u_rack_tables u_ranker u_packer? u_voq_queue u_relay_queue u_host_if}
 set spare_reach         25
-set spare_reach_tolerance 2
+set spare_island_reach  24
 set spare_per_kit       450
 set spare_max_kits      3
 set spare_kit           {INVx1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1

@@ -314,7 +314,7 @@ dict for {unit distances} $reach {
 if {$total == 0} {
     lappend failures "no spare cells"
 }
-if {$worst > $spare_reach + $spare_reach_tolerance} {
+if {$worst > $spare_reach} {
     lappend failures [format "a control register lies %.1f um from the nearest island" $worst]
 }
 foreach failure [lrange $failures 0 19] {

@@ -62,7 +62,7 @@ puts "spares: [llength $control_flops] control registers"
 # ---------------------------------------------------------------- islands
 
 set islands_file $report_dir/spare_islands.txt
-puts [exec python3 flow/spare_islands.py $places_file $islands_file --reach $spare_reach \
+puts [exec python3 flow/spare_islands.py $places_file $islands_file --reach $spare_island_reach \
           --per-kit $spare_per_kit --max-kits $spare_max_kits]
 
 # ---------------------------------------------------------------- scan heads
