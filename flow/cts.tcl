@@ -395,12 +395,19 @@ foreach entry $spare_roots {
 # round, up to sram_clock_rounds (at 900 MHz, two stores' gates chose one
 # trunk net in turn and the first then lay 26 ps late). From the second
 # round on, each gate also tries the net that it has.
+# A gate counts with the delay cells that its choice planned, which go in
+# after the rounds.
 proc sram_outside {} {
     set outside {}
     foreach entry $::sram_gates {
         lassign $entry gate inst
         set name [$inst getName]
-        set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [sram_aim $name]}]
+        set planned 0
+        if {[dict exists $::delay_cells $gate]} {
+            set planned [dict get $::delay_cells $gate]
+        }
+        set offset [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $planned * $::sram_delay_step
+                          - [sram_aim $name]}]
         if {abs($offset) > [sram_window_width $name] / 2.0 - $::sram_clock_guard} {
             lappend outside $gate
         }
@@ -413,11 +420,15 @@ set gates [lsort -unique [lmap entry $sram_gates {lindex $entry 0}]]
 set taps [dict create]
 set delay_cells [dict create]
 set round_gates $gates
-for {set round 1} {$round <= $sram_clock_rounds} {incr round} {
+for {set round 1} {$round <= $sram_clock_rounds + 1} {incr round} {
     if {$round > 2} {
         routed_estimate
         set round_gates [sram_outside]
         if {![llength $round_gates]} {
+            break
+        }
+        if {$round > $sram_clock_rounds} {
+            puts "warning: after $sram_clock_rounds rounds [join [lmap gate $round_gates {$gate getName}]] lie outside their windows' guard"
             break
         }
     }

@@ -173,10 +173,13 @@ early-place: $(FLOW_DIR)/5_3_place.odb
 # ----------------------------------------------------------------------------
 # Every failing setup endpoint of a stage at the slow corner, one line each,
 # and their classes by unit, ends, logic levels and wire span. TIMING_STAGE
-# 9_final reads the stage's SPEF (TIMING_SPEF names another).
+# 9_final reads the stage's SPEF (TIMING_SPEF names another). TIMING_AFTER
+# names the list of another layout, whose slack of the same endpoints is
+# added beside each class.
 TIMING_STAGE   ?= 5_3_place
 TIMING_SPEF    ?=
 TIMING_BELOW   ?= 0
+TIMING_AFTER   ?=
 
 # It reads the stage as it stands and builds none: FLOW_DIR may name the
 # folder of another run.
@@ -188,7 +191,7 @@ timing-plan: $(call stamps,flow/timing_plan.tcl flow/timing_classes.py)
 		> $(FLOW_LOG_DIR)/$(TIMING_STAGE)_timing_plan.log 2>&1 \
 		|| { tail -5 $(FLOW_LOG_DIR)/$(TIMING_STAGE)_timing_plan.log; exit 1; }
 	python3 flow/timing_classes.py $(FLOW_DIR)/reports/$(TIMING_STAGE)_failing.tsv \
-		> $(FLOW_DIR)/reports/$(TIMING_STAGE)_classes.txt
+		$(if $(TIMING_AFTER),--after $(TIMING_AFTER)) > $(FLOW_DIR)/reports/$(TIMING_STAGE)_classes.txt
 	cat $(FLOW_DIR)/reports/$(TIMING_STAGE)_classes.txt
 
 .PHONY: timing-plan

@@ -35,6 +35,12 @@ def register(name, kind):
     return head + ("/" + pin if kind in ("sram", "gate") else "")
 
 
+def same(name):
+    """A register pin without the cell type that synthesis appends ($_DFF_P_,
+    $_DFFE_PP_), so that endpoints match across netlists."""
+    return re.sub(r"\$_[A-Z0-9_]+_(?=/)", "", name)
+
+
 def path_class(row):
     if row["start_kind"] == "sram":
         return "SRAM read data"
@@ -89,7 +95,7 @@ def main():
         if not below:
             print("FAIL %s does not say below which slack it lists" % arguments[2])
             sys.exit(2)
-        after = ({row["endpoint"]: row["slack_ps"] for row in after_rows}, float(below.group(1)))
+        after = ({same(row["endpoint"]): row["slack_ps"] for row in after_rows}, float(below.group(1)))
         arguments = arguments[:1]
     if len(arguments) != 1:
         sys.exit("usage: timing_classes.py LIST.tsv [--after OTHER.tsv]")
@@ -110,7 +116,7 @@ def main():
         groups[key].append(row)
 
     def after_slack(members):
-        listed = [after[0][r["endpoint"]] for r in members if r["endpoint"] in after[0]]
+        listed = [after[0][same(r["endpoint"])] for r in members if same(r["endpoint"]) in after[0]]
         return "%9.1f" % min(listed) if listed else "%9s" % (">=%g" % after[1])
 
     def table(title, groups, width):

@@ -1,16 +1,14 @@
 # ----------------------------------------------------------------------------
 # spare_reach_bad.tcl : a control register out of every island's reach
 # ----------------------------------------------------------------------------
-# Finds the spot of the core furthest from every island's centre (a 5 um
-# grid, Manhattan), and moves there the first scan flop of the rack tables.
-# The spare report must then fail on the reach of 25 um.
+# The spare report must fail on a control register just beyond the reach.
 
 set block [ord::get_db_block]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
 set sums [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_([0-9]+)_} [$inst getName]] -> island} {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> island]} {
         set box [$inst getBBox]
         dict lappend sums $island [list [expr {[$box xCenter] / $dbu}] [expr {[$box yCenter] / $dbu}]]
     }
@@ -20,28 +18,53 @@ set centres [lmap {island places} $sums {
          [expr {[tcl::mathop::+ {*}[lmap p $places {lindex $p 1}]] / [llength $places]}]
 }]
 
-set core [$block getCoreArea]
-set best_d 0.0
-for {set x [expr {[$core xMin] / $dbu + 5}]} {$x < [$core xMax] / $dbu - 5} {set x [expr {$x + 5}]} {
-    for {set y [expr {[$core yMin] / $dbu + 5}]} {$y < [$core yMax] / $dbu - 5} {set y [expr {$y + 5}]} {
-        set d 1e18
-        foreach centre $centres {
-            set d [expr {min($d, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
-        }
-        if {$d > $best_d} {
-            set best_d $d
-            set best [list $x $y]
-        }
+proc nearest {x y} {
+    set d 1e18
+    foreach centre $::centres {
+        set d [expr {min($d, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
     }
+    return $d
 }
 
-set flops [lsort [lmap inst [$block getInsts] {
-    expr {[string match u_rack_tables.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
-          ? [$inst getName] : [continue]}
-}]]
-set flop [$block findInst [lindex $flops 0]]
+# A rack-table register moved straight away from its nearest island until it
+# lies between 25.5 and 26.5 um from every island: beyond the reach of 25 um,
+# and within the 27 um that release 1.4's allowance passed.
+set core [$block getCoreArea]
+set moved ""
+foreach inst [$block getInsts] {
+    if {![string match u_rack_tables.* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {[$box xCenter] / $dbu}]
+    set y [expr {[$box yCenter] / $dbu}]
+    foreach direction {{1 0} {-1 0} {0 1} {0 -1}} {
+        lassign $direction dx dy
+        for {set step 0.5} {$step < 30} {set step [expr {$step + 0.5}]} {
+            set nx [expr {$x + $dx * $step}]
+            set ny [expr {$y + $dy * $step}]
+            if {$nx < [$core xMin] / $dbu + 2 || $nx > [$core xMax] / $dbu - 2
+                    || $ny < [$core yMin] / $dbu + 2 || $ny > [$core yMax] / $dbu - 2} {
+                break
+            }
+            set d [nearest $nx $ny]
+            if {$d >= 25.5 && $d <= 26.5} {
+                set moved [list $inst $nx $ny $d]
+                break
+            }
+        }
+        if {$moved ne ""} {
+            break
+        }
+    }
+    if {$moved ne ""} {
+        break
+    }
+}
+if {$moved eq ""} {
+    error "case: no rack-table register could be moved to 25.5 to 26.5 um from every island"
+}
+lassign $moved flop x y d
 set box [$flop getBBox]
-$flop setLocation [expr {round([lindex $best 0] * $dbu - [$box getDX] / 2)}] \
-                  [expr {round([lindex $best 1] * $dbu - [$box getDY] / 2)}]
-puts [format "case: %s moved to (%.1f, %.1f) um, %.1f um from the nearest island centre" \
-          [$flop getName] {*}$best $best_d]
+$flop setLocation [expr {round($x * $dbu - [$box getDX] / 2)}] [expr {round($y * $dbu - [$box getDY] / 2)}]
+puts [format "case: %s moved to (%.1f, %.1f) um, %.1f um from the nearest island centre" [$flop getName] $x $y $d]
