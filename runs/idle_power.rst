@@ -297,7 +297,7 @@ proves that the three register gates keep the function. Against the whole
 new RTL it differs first at a macro clock pin, which is the intended change.
 The first two proofs ended equivalent (exit status 0), with the nine macros
 compared at their pins; the third found that difference (exit status 1).
-The checker's verdict lines stand in tools/eqcheck/log_excerpts.rst.
+The checker's verdict lines stand in tools/equivalence_excerpts.rst.
 
 The checker cannot see that a macro with ce_in low keeps its array, so the
 SRAM gates rest on the argument of section 5, on the testbench and on the
