@@ -532,6 +532,14 @@ proc sram_offset {gate} {
     return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
 }
 
+# The clock net repair buffers the long wire from a tap to its gate. At 900
+# MHz every gate took the root net, whose driver stands 250 um from the
+# gates, and the buffer that the repair put on that wire after the check
+# made one store 24 ps late. The repair now comes before the delay cells and
+# the check, which then see its buffers.
+detailed_placement
+repair_clock_nets
+
 routed_estimate
 foreach gate $gates {
     set tap [dict get $taps $gate]
@@ -580,7 +588,6 @@ dict for {clock pins} $register_pins {
 set_estimate_model openroad
 
 detailed_placement
-repair_clock_nets
 
 # ---------------------------------------------------------------- repair
 
