@@ -76,7 +76,8 @@ serves prefetches and the free lists' upkeep; after an append has waited on
 it, the next cycle's link read goes to the free list.
 
 With all four uplinks busy the engine issues one cell command a core cycle,
-409.6 Gb/s counted at 512 bits a command. A slot of 512 cells per uplink lasts
+409.6 Gb/s at 800 MHz and 460.8 Gb/s at 900 MHz, counted at 512 bits a
+command. A slot of 512 cells per uplink lasts
 2,048 core cycles, of which the slot start costs about 12.
 
 2.4 Configuration
@@ -137,7 +138,7 @@ The block has two clocks, asynchronous to each other.
 +----------+------------+-------------------+-----------------+------------------------------+
 | Clock    | Port       | Period, func      | Period, shift   | Registers                    |
 +==========+============+===================+=================+==============================+
-| core_clk | core_clk   | 1250 ps (800 MHz) | 10 ns           | all but the host write side  |
+| core_clk | core_clk   | 1111 ps (900 MHz) | 10 ns           | all but the host write side  |
 +----------+------------+-------------------+-----------------+------------------------------+
 | host_clk | host_clk   | 1666 ps (600 MHz) | 10 ns           | host input register, FIFO    |
 |          |            |                   |                 | storage and write pointer    |
@@ -172,7 +173,8 @@ The only crossings between the clocks are the FIFO's Gray write and read
 pointers, each through a two-stage synchronizer, and the FIFO words, which
 the read side takes only after the synchronized write pointer shows them. The
 raw resets enter each domain through voqtx_reset_sync. Each crossing path is
-bounded to one core_clk period (1.25 ns) in the constraints.
+bounded to one core_clk period (1.111 ns at the 900 MHz grade, 1.25 ns in
+release 1.4) in the constraints.
 
 4.4 Resets
 ----------
@@ -387,11 +389,11 @@ flavour, and its load 4 fF.
 +================+=======+===========+==========+==============================+
 | Host stream    | west  | host_clk  | 700 ps   | 42%                          |
 +----------------+-------+-----------+----------+------------------------------+
-| Receive stream | north | core_clk  | 560 ps   | 45%                          |
+| Receive stream | north | core_clk  | 500 ps   | 45%                          |
 +----------------+-------+-----------+----------+------------------------------+
-| Slot strobe    | north | core_clk  | 680 ps   | 54%                          |
+| Slot strobe    | north | core_clk  | 600 ps   | 54%                          |
 +----------------+-------+-----------+----------+------------------------------+
-| Uplinks        | east  | core_clk  | 625 ps   | 50%                          |
+| Uplinks        | east  | core_clk  | 556 ps   | 50%                          |
 +----------------+-------+-----------+----------+------------------------------+
 
 8 Clock tree, gating and scan
@@ -455,7 +457,11 @@ it tries the six trunk nets nearest the wanted arrival, each with none to
 three delay cells (BUFx4) ahead of the tap, since trunk nets lie 25 to 50
 ps apart, and keeps the choice whose macros lie furthest inside their
 window, with a guard of 8 ps on both sides. A second round takes each gate
-again with the others in place. The delay cells then go in one at a time
+again with the others in place, since gates that share a trunk net load it
+for each other, and up to two more rounds take the gates still outside
+their window's guard, counting the delay cells that their choice planned;
+from the second round on each gate also tries the net that it holds. The
+delay cells then go in one at a time
 while the macros are early by more than half a cell's delay. The stage
 reports a macro within the guard and stops on one outside its window. In
 releases 1.2 and 1.3 the arrival was set on the placement's estimate,
@@ -783,10 +789,11 @@ lists the spares on the final layout, and fails if a spare is missing from
 a tie, drives a net it should not, or has lost its mark, if a spare clock
 gate's enable does not come from its own OR of a reset synchronizer and a
 tie, if an island gate's clock does not come from its root gate, or if a
-control register lies more than 27 um from the centre of its nearest
-island: the 25 um of the plan (section 11.4) and 2 um for the moves of
-spare cells and registers after the islands are chosen. The report prints
-the worst reach, which is judged against 25 um in the table of targets.
+control register lies more than 25 um from the centre of its nearest
+island (section 11.4), with no allowance for the moves of spare cells and
+registers after the islands are chosen. ``make spare-report-reach-case``
+moves a rack-table register to 25.5 to 26.5 um from every island, and the
+report must fail on it.
 
 11.4 Count and spread
 ---------------------
@@ -799,10 +806,11 @@ sites lie on a 2 um grid outside the macros, their halos and the bank
 channels. The site that reaches the most registers within 25 um
 (Manhattan) is taken first, and so on until every register is reached. Each
 island then serves its nearest registers and gets one kit for each 450 of
-them, three at most, so dense control logic has more spares. On the final
-layout of release 1.4 the worst reach is 25.1 um, 0.1 um over the plan's
-25 um, as on the placed layout: an island's cells are legalized around its
-site, and its centre moves with them.
+them, three at most, so dense control logic has more spares. An island's
+cells are legalized around its site, and its centre moves with them: on
+the final layout of release 1.4, whose sites were chosen at 25 um, the
+worst reach was 25.1 um. From release 2.0 the sites are chosen at 24 um,
+and the report holds the legalized centres to 25 um.
 
 The reach sets the count. At 25 um the plan of release 1.4 gives 48
 islands with 69 kits: 1,624 cells with the 53 island gates and their enable
@@ -1060,8 +1068,10 @@ the modes, the nine macros, NUM_VOQ = 48 and the interface at the cycle
 level are those of release 1.4. The core-side port budgets keep their share
 of the core period: rx_* 500 ps (45%), slot_* 600 ps (54%), up* 556 ps
 (50%), and the scan ports 444 ps (40%) in functional mode; host_desc_*
-keeps 700 ps (42% of host_clk). The crossings' and raw resets' maximum
-delay is one core period, 1.111 ns. The macro power of the IR check is
+keeps 700 ps (42% of host_clk). The scan budget is 40% of the core period
+for every scan port, those of the host_clk chains and scan_en included, as
+in release 1.4, so it falls from 500 to 444 ps there too. The crossings'
+and raw resets' maximum delay is one core period, 1.111 ns. The macro power of the IR check is
 scaled by the clock: 1.69 mW per 256x64 and 0.34 mW per 64x28.
 
 Every other target of section 10 holds at 900 MHz. The throughput goal is
@@ -1071,6 +1081,11 @@ grade's figure is the bench's times 1.25 ns over the period: the bench's
 404.8 Gb/s at 1.111 ns is 455.4 Gb/s. That the bench's figure does not
 follow its period is a weakness of the bench, which is locked for this
 grade; it is listed in the README and the design review.
+
+The goals of release 1.2 (5.40 mW of standard-cell power at the workload,
+93,000 placed cells, 15,891 um2 of cell area) are widened for the grade:
+power by the clock, 900/800, and every goal by 10% for the grade's sizing,
+buffering and SLVT. That gives 6.68 mW, 102,300 cells and 17,480 um2.
 
 13.2 Release 1.4 at 900 MHz
 ---------------------------
@@ -1158,15 +1173,17 @@ The fixes, in the order in which they are tried on each class:
   cells in SLVT against 3.4% at 1.25 ns).
 - Sizing, buffering and Vt by path in the layout's repair at 1.111 ns, at
   placement, after the tree and after global and detailed routing, within
-  the SLVT cap of 32% of instances. Classes 3, 4, 6 and 8 are long nets
-  from the slot decision's quota registers across the die (span up to 306
-  um): buffering and sizing on those nets, and SLVT on their last levels.
-  Classes 1, 2, 5, 7, 9 and 10 are deep logic in one place (24 to 31
-  levels): sizing and SLVT.
+  the SLVT cap of 32% of instances. Classes 3 to 8 and 10 cross the die
+  from the slot decision, the queue managers, the packers or the rack
+  tables (spans of 112 to 306 um): buffering and sizing on their long
+  nets, and SLVT on their last levels. Classes 1, 2 and 9 are deep logic
+  in one place (19 to 31 levels within 130 um): sizing and SLVT.
 - Useful skew: none is used. The SRAM clocks keep the targets and window
-  of section 8.2: the stores' reads have two cycles and their address
-  paths over 100 ps, and the matching table's read (class 1 at r22c, +46.6
-  ps) keeps the table's target of 260 ps.
+  of section 8.2. The stores' reads have two cycles, and their address
+  paths (class 6) are long nets from the slot decision that an earlier
+  store clock would only shorten. The matching table's read binds the
+  spray places (class 1 at r22c, +46.6 ps), and a later table clock would
+  take from it, so the table keeps its target of 260 ps.
 - RTL retiming, where the layout's repair leaves a class below zero: class
   1 by counting the spray places over a parallel prefix instead of the
   running sum over 16 places, and class 2 by moving the decode of the

@@ -9,3 +9,22 @@ include = ["signoff/voqtx_900.limits.toml", "signoff/voqtx.common.toml"]
 synth = "build/synth/voqtx.v"
 def   = "build/flow/voqtx_final.def"
 gds   = "build/flow/voqtx_final.gds"
+
+# ----------------------------------------------------------------------------
+# Goals of the grade
+# ----------------------------------------------------------------------------
+# The goals of release 1.2, widened for the grade: power by the clock
+# (900/800) and 10% for the grade's sizing, buffering and SLVT; cells and
+# area by those 10%.
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 6.68
+
+[[goal]]
+figure = "placed_cells"
+max    = 102300
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 17480

@@ -7,7 +7,7 @@ include = ["signoff/voqtx_900.limits.toml", "signoff/voqtx.common.toml"]
 # The release build that the patch starts from, the patch's own folder, and
 # the synthesized netlist of the RTL that the patch implements
 [vars]
-release = "build/base/src/build"
+release = "build"
 eco     = "build/patch"
 synth   = "build/synth/voqtx.v"
 
@@ -28,3 +28,20 @@ start  = "$release/flow/voqtx_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the patch is made in metal alone, below V4"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# The patch keeps the goals of the release that it starts from.
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 6.68
+
+[[goal]]
+figure = "placed_cells"
+max    = 102300
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 17480
