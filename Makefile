@@ -209,6 +209,7 @@ signoff: handoff
 	$(MAKE) checks || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) spare-report-gates-case || status=1; \
+	$(MAKE) spare-report-reach-case || status=1; \
 	$(MAKE) sram-clocks || status=1; \
 	$(MAKE) flat-hold || status=1; \
 	exit $$status
