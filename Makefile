@@ -217,49 +217,30 @@ signoff: handoff
 .PHONY: views handoff picture-doc signoff
 
 # ----------------------------------------------------------------------------
-# Metal-only patches on the base of release 1.4
+# Metal-only patches on this commit's layout
 # ----------------------------------------------------------------------------
-# The base is release 1.4 rebuilt from its commit in a folder of its own, at
-# the thread count of its release run, and the build stops if its final
-# files differ from those that the release run signed off. The patch is the
-# rehearsal of flow/eco/rehearsal.edits.
-BASE_COMMIT    := d5082053c6726fa75562bc841a30cf17fb6a8d7c
-BASE_DIR       := $(BUILD_DIR)/base
-BASE_SUMS      := runs/base_1.4.sums
-BASE_THREADS   := 8
-BASE_FLOW      := $(BASE_DIR)/src/build/flow
-
-PATCH_EDITS    := flow/eco/rehearsal.edits
+# The base is the routed layout that this commit builds, release 2.0 at its
+# own commit. The patch is the rehearsal of flow/eco/rehearsal_900.edits.
+# The rehearsals on release 1.4 run from that release's last commits.
+PATCH_FROM     := $(FLOW_DIR)
+PATCH_EDITS    := flow/eco/rehearsal_900.edits
 PATCH_DIR      := $(BUILD_DIR)/patch
 PATCH_HELD     ?= V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-PATCH_LEFT_OUT := spare_45_0_flop_0
-PATCH_CASE     := connect    spare_45_0_flop_0 D _080922_
-PATCH_WRONG    := connect    spare_45_0_flop_0 D _020702_
-PATCH_SIGNOFF  := $(BUILD_DIR)/signoff/voqtx_eco
+PATCH_LEFT_OUT := spare_24_0_flop_0
+PATCH_CASE     := connect    spare_24_0_flop_0 D net17255
+PATCH_WRONG    := connect    spare_24_0_flop_0 D _020702_
+PATCH_SIGNOFF  := $(BUILD_DIR)/signoff/voqtx_900_eco
 PATCH_CHECKS   := $(BUILD_DIR)/checks_patch
 PATCH_MADE     := -o $(PATCH_DIR)/9_final.odb -o $(PATCH_DIR)/voqtx_final.gds -o $(PATCH_DIR)/voqtx_final.spef \
                   -o $(PATCH_DIR)/voqtx_final.v -o $(PATCH_DIR)/scan_chains.txt
 
-base: $(BASE_DIR)/base.sums
-
-$(BASE_DIR)/base.sums: $(call stamps,$(BASE_SUMS) flow/base_sums.py)
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -C $(BASE_DIR)/src gds THREADS=$(BASE_THREADS) \
-		FLOW_HOME=$(FLOW_HOME) > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }
-	python3 flow/base_sums.py $(BASE_FLOW) > $(BASE_DIR)/rebuilt.sums
-	grep -v '^#' $(BASE_SUMS) | diff - $(BASE_DIR)/rebuilt.sums \
-		|| { echo "the rebuilt base differs from release 1.4; the patch stops here" >&2; exit 1; }
-	cp $(BASE_DIR)/rebuilt.sums $@
-
 # The proof of the patched netlist and its wrong case come before routing.
-patch: base synth
-	$(MAKE) eco-equiv ECO_FROM=$(BASE_FLOW) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS)
-	$(MAKE) eco-equiv-case ECO_FROM=$(BASE_FLOW) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS) \
+patch: $(FLOW_DIR)/voqtx_final.gds synth
+	$(MAKE) eco-equiv ECO_FROM=$(PATCH_FROM) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS)
+	$(MAKE) eco-equiv-case ECO_FROM=$(PATCH_FROM) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS) \
 		ECO_CASE_LINE="$(PATCH_CASE)" ECO_CASE_WRONG="$(PATCH_WRONG)"
-	$(MAKE) eco ECO_FROM=$(BASE_FLOW) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS) ECO_HELD="$(PATCH_HELD)"
-	cp $(BASE_FLOW)/scan_chains.txt $(PATCH_DIR)/scan_chains.txt
+	$(MAKE) eco ECO_FROM=$(PATCH_FROM) ECO_DIR=$(PATCH_DIR) ECO_EDITS=$(PATCH_EDITS) ECO_HELD="$(PATCH_HELD)"
+	cp $(PATCH_FROM)/scan_chains.txt $(PATCH_DIR)/scan_chains.txt
 
 # The spare report with the used spares and its case, and the idle check,
 # which gives the cost of the quarter that the patch opens
@@ -272,26 +253,8 @@ patch-checks:
 	exit $$status
 
 signoff-patch: patch
-	status=0; signoff run signoff/voqtx_eco.toml -D release=$(BASE_DIR)/src/build -D eco=$(PATCH_DIR) \
+	status=0; signoff run signoff/voqtx_900_eco.toml -D release=$(BUILD_DIR) -D eco=$(PATCH_DIR) \
 		-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(PATCH_SIGNOFF) || status=$$?; \
 	$(MAKE) patch-checks || status=1; exit $$status
 
-# The second rehearsal (design review, R37): the parser's uplink_off[0],
-# loaded only on its write, on a spare flop behind both gates, with the
-# island gate's enable on the register's write decode. The targets above
-# serve it with these settings.
-PATCH_WRITE_ARGS = PATCH_EDITS=flow/eco/rehearsal_write.edits PATCH_DIR=$(BUILD_DIR)/patch_write \
-                   PATCH_LEFT_OUT=spare_45_0_flop_0 PATCH_CASE="connect    spare_45_0_flop_0 D _047872_" \
-                   PATCH_WRONG="connect    spare_45_0_flop_0 D _018550_" \
-                   PATCH_CHECKS=$(BUILD_DIR)/checks_patch_write PATCH_SIGNOFF=$(BUILD_DIR)/signoff/voqtx_eco_write
-
-patch-write:
-	$(MAKE) patch $(PATCH_WRITE_ARGS)
-
-patch-write-checks:
-	$(MAKE) patch-checks $(PATCH_WRITE_ARGS)
-
-signoff-patch-write:
-	$(MAKE) signoff-patch $(PATCH_WRITE_ARGS)
-
-.PHONY: base patch patch-checks signoff-patch patch-write patch-write-checks signoff-patch-write
+.PHONY: patch patch-checks signoff-patch
