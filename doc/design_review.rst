@@ -417,3 +417,98 @@ The cases below were worked through and hold.
 - Nothing behind the root gates switches in idle or under load while they
   are shut.
 - The SRAM gates are taken in a fixed order, so the stage repeats exactly.
+
+5 Review of the 900 MHz grade
+=============================
+
+The timing plan of the 900 MHz grade (specification, section 13) and the
+changes from release 1.4 to the grade's release layout were reviewed before
+that layout was built, against the specification and the interface. The
+review read the constraints, the sign-off configurations, the design
+description, the clock tree, spare and timing-plan scripts, the checks that
+read the clock period, and the documents. It ran no tool. The RTL is not
+changed for the grade. One finding is high: the trials behind the plan had
+no run record. The findings and their fixes are listed below.
+
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| ID  | Severity | Failing case                         | Fix                                  | Covered by                  |
++=====+==========+======================================+======================================+=============================+
+| R39 | high     | Section 13 rested on trials r22a to  | Run record 2.34 gives the trials,    | make timing-plan on r21 and |
+|     |          | r22c and a synthesis at 1.111 ns,    | their commands and class tables, and | on the release layout       |
+|     |          | none of which had a run record.      | the README the grade's figures.      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R40 | medium   | The class table matched endpoints of | Endpoints match by register and pin  | the class table of record   |
+|     |          | two layouts by full pin name, so an  | without the cell type; make          | 2.34                        |
+|     |          | endpoint that synthesis mapped to    | timing-plan takes TIMING_AFTER.      |                             |
+|     |          | another flop type read as met.       |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R41 | medium   | Section 13.3 called classes 5, 7 and | The text groups classes 3 to 8 and   | not covered (document)      |
+|     |          | 10 deep logic in one place, against  | 10 as long nets and 1, 2 and 9 as    |                             |
+|     |          | spans of 112 to 294 um, and gave the | deep logic, and gives the stores'    |                             |
+|     |          | stores' address paths 100 ps that    | address paths as a class that met    |                             |
+|     |          | class 6 did not have on r21.         | by buffering.                        |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R42 | medium   | The SRAM windows kept their reasons  | Section 13.4 gives each macro's      | make sram-clocks and        |
+|     |          | from 800 MHz, and the table's read   | arrival and its address and read     | sign-off setup on the       |
+|     |          | is the worst path of r22c.           | slack on the release layout.         | release layout              |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R43 | medium   | The plan gave hold only at SS, while | Section 13.4 and the README give     | sign-off hold and make      |
+|     |          | FF binds, on a layout with more SLVT | hold at SS and FF in both modes and  | flat-hold on the release    |
+|     |          | and cells.                           | the flat hold of the release layout. | layout                      |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R44 | medium   | The goals of release 1.2 (5.40 mW,   | The grade's goals stand in           | sign-off goals              |
+|     |          | 93,000 cells, 15,891 um2) left with  | signoff/voqtx_900.toml with their    |                             |
+|     |          | the 800 MHz configuration and        | reasons (section 13.1).              |                             |
+|     |          | nothing replaced them.               |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R45 | medium   | make signoff-patch named the deleted | The patch targets take this commit's | signoff validate in make    |
+|     |          | 800 MHz patch configuration, and the | layout as their base and the grade's | signoff-ci; make            |
+|     |          | grade's patch configuration took its | patch configuration; the rehearsals  | signoff-patch on the        |
+|     |          | base from the rebuild of release     | on release 1.4 run from that         | release layout              |
+|     |          | 1.4.                                 | release's last commits.              |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R46 | medium   | The specification and the interface  | Both give the 900 MHz figures beside | not covered (documents)     |
+|     |          | gave the 800 MHz clock, budgets and  | release 1.4's; the integration notes |                             |
+|     |          | uplink rate outside section 13.      | have a section for the grade.        |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R47 | medium   | The grade's 455.4 Gb/s scaled a      | The bench ran at 1.111 ns (404.8     | sign-off bench and the      |
+|     |          | figure measured at 1.25 ns, and the  | Gb/s by its count, 455.4 Gb/s at the | grade_gbps goal             |
+|     |          | bench's count of 1.25 ns cycles was  | grade); the README lists the count   |                             |
+|     |          | listed nowhere. At 1.111 ns the host | and the host feed's give-up as       |                             |
+|     |          | feed gets fewer host edges a core    | weaknesses of the locked bench.      |                             |
+|     |          | edge, and its wait gives up after    |                                      |                             |
+|     |          | 3,000 core edges without failing.    |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R48 | low      | The reach case moved a register so   | The case moves a register to 25.5 to | make                        |
+|     |          | far that the old 27 um rule failed   | 26.5 um, make signoff runs it, and   | spare-report-reach-case on  |
+|     |          | it too, and no make target of the    | sections 11.3 and 11.4 give the      | the release layout          |
+|     |          | release ran it.                      | reach without allowance.             |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R49 | low      | The SRAM tap rounds took again gates | The rounds count the planned delay   | clock tree stage log of the |
+|     |          | that planned delay cells, and named  | cells and name the gates left        | release layout              |
+|     |          | no gate left outside after the last. | outside; section 8.2 gives the       |                             |
+|     |          |                                      | rounds.                              |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R50 | low      | The scan budget of 444 ps binds the  | Section 13.1 says so; 40% of the     | sign-off sdc check          |
+|     |          | host_clk chains and scan_en too,     | core period binds every scan port,   |                             |
+|     |          | which had 500 ps in release 1.4.     | as before.                           |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+| R51 | low      | Run records cited the checker's      | The excerpts stand at a path under   | grep for the tools' names   |
+|     |          | excerpts by a path that named the    | tools/ that names no tool.           | outside tools/              |
+|     |          | tool.                                |                                      |                             |
++-----+----------+--------------------------------------+--------------------------------------+-----------------------------+
+
+The cases below were worked through and hold.
+
+- The SDC and the grade's limits agree in both modes: 1111 and 1666 ps,
+  38 and 8 ps of uncertainty, the derates, and budgets of 700, 500, 600,
+  556 and 444 ps, with 4 ns on the scan ports in shift mode.
+- The macro power is 900/800 of release 1.4's, and the grade's throughput
+  follows the bench's count.
+- The design description, the unknown-output check and the uplink-off
+  mutant runner read 1.111 ns. The RTL, the bench and the SRAM models are
+  those of release 1.4.
+- The crossings and the raw resets are bounded to one core period, which
+  is tighter than host_clk needs.
+- The port registers of r21 spread 21.3 ps from their mean arrival at SS,
+  within 5% of the grade's period (55.6 ps).

@@ -16,7 +16,7 @@ and a transfer on a valid/ready pair happens at an edge where both are high.
 +------------------+-----+-------+-----------+------------------------------------------+
 | Port             | Dir | Width | Clock     | Function                                 |
 +==================+=====+=======+===========+==========================================+
-| core_clk         | in  | 1     |           | core clock, 800 MHz                      |
+| core_clk         | in  | 1     |           | core clock, 900 MHz (800 MHz in 1.4)     |
 +------------------+-----+-------+-----------+------------------------------------------+
 | core_rst_n       | in  | 1     |           | core reset, active low, asynchronous     |
 +------------------+-----+-------+-----------+------------------------------------------+
@@ -333,8 +333,8 @@ low until the first command of the new slot. A withdrawn cell was not sent;
 it stays at the head of its queue and is sent later.
 
 Each uplink has at most one transfer in any four consecutive edges (a
-transfer at edge k and the next at edge k+4 or later). This is 102.4 Gb/s for
-each uplink, counting 512 bits a cell.
+transfer at edge k and the next at edge k+4 or later). This is 115.2 Gb/s for
+each uplink at 900 MHz (102.4 Gb/s at 800 MHz), counting 512 bits a cell.
 
 The first command of a slot is launched by edge 14 (valid high after edge
 14 at the latest) on every active uplink that has a cell to send at the

@@ -1191,20 +1191,53 @@ The fixes, in the order in which they are tried on each class:
   with the counters' values unchanged at every edge. Neither is needed: at r22c every class has +46.6 ps or more, so the RTL of release
   1.4 stands unchanged for the grade.
 
-13.4 First layout of the grade
-------------------------------
+13.4 Layouts of the grade
+-------------------------
 
 Trial r22c ran the flow of head at 1.111 ns from synthesis to GDS. The
 clock tree stage's SRAM taps took a second round as before, and at first
 stopped: two store gates chose one trunk net in turn, and the first was
-then 26 ps late, outside its window. The stage now runs further rounds
-(up to four) on the gates outside their window, and each gate tries the
-net that it holds beside the nearest candidates; all nine macros then lay
-within their windows (section 8.2). r22c ended at +46.6 ps of setup and
-+6.8 ps of hold at SS on the flow's extraction, with no routing violation,
-98,091 cells (16,292 um2) and 10.50% of instances in SLVT, against 92,598
-cells (15,762 um2) and 7.51% in release 1.4. The figures of the release
-run and the cost of the grade are given in the README.
+then 26 ps late, outside its window. The stage now runs up to two more
+rounds on the gates outside their window's guard, counting the delay
+cells that each choice planned, and each gate also tries the net that it
+holds (section 8.2). r22c ended at +46.6 ps of setup and +6.8 ps of hold
+at SS on the flow's extraction, with no routing violation, 98,091 cells
+(16,292 um2) and 10.50% of instances in SLVT, against 92,598 cells (15,762
+um2) and 7.51% in release 1.4.
+
+On the release flow every SRAM gate takes the root net of core_clk, whose
+driver stands by the clock port, 250 um from the gates: the registers'
+tree is 428 to 472 ps deep at SS, and only the root is early enough for
+the stores' target of 320 ps. The clock net repair buffers the long wire
+from a tap to its gate, and on the first build of the release flow it did
+so after the stage had read the arrivals, which left one store 23.6 ps
+late and another 0.4 ps early outside the window on the routed layout. The
+repair now comes before the delay cells and the window check. On the
+release layout (run r22) every macro lies within 9 ps of its aim at the
+clock tree stage, and the flow ends at +32.3 ps of setup and +6.3 ps of
+hold at SS with 98,495 cells (16,349 um2). Its 20 endpoints within 60 ps
+of setup are these:
+
++--------------------------------------------------+-----------+--------+--------+---------+
+| Class (section 13.2)                             | Endpoints | Worst  | Levels | Span    |
+|                                                  |           | (ps)   |        | (um)    |
++==================================================+===========+========+========+=========+
+| 5: relay fresh count to the parser's hold        | 1         | +32.3  | 24     | 132     |
++--------------------------------------------------+-----------+--------+--------+---------+
+| 1: spray places                                  | 3         | +38.0  | 24     | 38      |
++--------------------------------------------------+-----------+--------+--------+---------+
+| 3: group and row gate enables of the VOQ queue   | 13        | +48.9  | 27-29  | 175-191 |
++--------------------------------------------------+-----------+--------+--------+---------+
+| 2: backlog counters                              | 3         | +57.6  | 29-31  | 80-121  |
++--------------------------------------------------+-----------+--------+--------+---------+
+
+The registers are clocked 110 to 170 ps after the stores and 160 to 210 ps
+after the matching table, so the stores' address and write paths have
+less room than their reads.
+The slacks of each macro on the release layout are given in the
+integration notes (section 10); the stores' address setup at SS stays above
+100 ps and the table's read, the tightest, above 50 ps, so the targets of
+section 8.2 stand for the grade.
 
 13.5 Spares at the grade
 ------------------------
