@@ -197,6 +197,22 @@ timing-plan: $(call stamps,flow/timing_plan.tcl flow/timing_classes.py)
 .PHONY: timing-plan
 
 # ----------------------------------------------------------------------------
+# Clock tree stability
+# ----------------------------------------------------------------------------
+# Tree nets, core_clk register skew without and with the spare flops, and
+# each spare flop's arrival beside the registers within its island's reach,
+# on the final layout as it stands (FLOW_DIR may name another run's folder).
+clock-report:
+	test -f $(FLOW_DIR)/9_final.odb
+	mkdir -p $(FLOW_LOG_DIR) $(FLOW_DIR)/reports
+	$(FLOW_ENV) $(PNR_RUN) flow/clock_report.tcl > $(FLOW_LOG_DIR)/clock_report.log 2>&1 \
+		|| { tail -5 $(FLOW_LOG_DIR)/clock_report.log; exit 1; }
+	head -3 $(FLOW_DIR)/reports/clock_report.txt
+	tail -1 $(FLOW_DIR)/reports/clock_report.txt
+
+.PHONY: clock-report
+
+# ----------------------------------------------------------------------------
 # SRAM clocks
 # ----------------------------------------------------------------------------
 # Clock arrival of each SRAM and the slack of its address, write and read
