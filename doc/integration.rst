@@ -196,25 +196,26 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the Liberty views of r21 at the smallest input transition
-(the clock tree path and minimum period of each clock pin). The shortest
-period includes the uncertainty and the derates.
+are read from the Liberty views of r22, release 2.0, at the smallest input
+transition (the clock tree path and minimum period of each clock pin). The
+shortest period includes the uncertainty and the derates. Release 1.4's
+figures (r21) are given beside them in section 10.
 
 +----------+--------------+------------+--------+---------------------+--------------------+
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1250 ps      | 10 ns      | SS     | 229 to 365 ps       | 1245 ps (estimate) |
-|          | (800 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 166 to 274 ps       | 931 ps             |
+| core_clk | 1111 ps      | 10 ns      | SS     | 216 to 416 ps       | 1079 ps (estimate) |
+|          | (900 MHz)    |            +--------+---------------------+--------------------+
+|          |              |            | TT     | 160 to 301 ps       | 826 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 131 to 222 ps       | 762 ps (estimate)  |
+|          |              |            | FF     | 128 to 241 ps       | 701 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 136 to 169 ps       | 752 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 124 to 155 ps       | 641 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 103 to 125 ps       | 523 ps             |
+|          |              |            | TT     | 94 to 117 ps        | 438 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 85 to 100 ps        | 395 ps (estimate)  |
+|          |              |            | FF     | 78 to 94 ps         | 332 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
@@ -353,7 +354,9 @@ Each budget is the share of the period that lies outside the block. It is
 set as an input or output delay against the mean arrival of the clock at
 the block's port registers, with a least delay of 0. Sign-off drives every
 port, clocks included, with BUFx2_ASAP7_75t_L and loads every output with
-4 fF. The budgets are listed below.
+4 fF. The budgets of release 2.0, the 900 MHz grade, are listed below; the
+core-side budgets keep the share of the core period that they had in
+release 1.4 (560, 680, 625 and 500 ps at 1250 ps).
 
 +----------------+----------------------------------+-----------+-----------+-------+
 | Interface      | Ports                            | Clock     | Budget    | Share |
@@ -361,20 +364,20 @@ port, clocks included, with BUFx2_ASAP7_75t_L and loads every output with
 | Host stream    | host_desc_valid, host_desc_data, | host_clk  | 700 ps    | 42%   |
 |                | host_desc_ready                  |           |           |       |
 +----------------+----------------------------------+-----------+-----------+-------+
-| Receive stream | rx_valid, rx_data, rx_first,     | core_clk  | 560 ps    | 45%   |
+| Receive stream | rx_valid, rx_data, rx_first,     | core_clk  | 500 ps    | 45%   |
 |                | rx_last, rx_ready,               |           |           |       |
 |                | rx_relay_ready                   |           |           |       |
 +----------------+----------------------------------+-----------+-----------+-------+
-| Slot strobe    | slot_strobe, slot_index          | core_clk  | 680 ps    | 54%   |
+| Slot strobe    | slot_strobe, slot_index          | core_clk  | 600 ps    | 54%   |
 +----------------+----------------------------------+-----------+-----------+-------+
-| Uplinks        | upN_valid, upN_cmd, upN_ready    | core_clk  | 625 ps    | 50%   |
+| Uplinks        | upN_valid, upN_cmd, upN_ready    | core_clk  | 556 ps    | 50%   |
 +----------------+----------------------------------+-----------+-----------+-------+
-| Scan           | scan_in, scan_out, scan_en       | core_clk  | 500 ps    | 40%   |
+| Scan           | scan_in, scan_out, scan_en       | core_clk  | 444 ps    | 40%   |
 |                | (chains 0 to 13, scan_en)        |           | (func),   |       |
 |                |                                  |           | 4 ns      |       |
 |                |                                  |           | (shift)   |       |
 +----------------+----------------------------------+-----------+-----------+-------+
-| Scan           | scan_in, scan_out, scan_en       | host_clk  | 500 ps    | 30%   |
+| Scan           | scan_in, scan_out, scan_en       | host_clk  | 444 ps    | 27%   |
 |                | (chains 14 and 15, scan_en)      |           | (func),   | (func)|
 |                |                                  |           | 4 ns      |       |
 |                |                                  |           | (shift)   |       |
