@@ -210,13 +210,15 @@ for at least one edge in each domain, every clock gate is open at that edge,
 and every pipeline register, handshake and pointer is cleared at once.
 
 The FIFO's two sides enter reset at different edges. When the raw reset
-falls, the core side is in reset within three core_clk periods (3.75 ns), so
-the last word that it can still offer is read within 2.5 ns. The write pointer
+falls, the core side is in reset within three core_clk periods (3.33 ns at
+900 MHz, 3.75 ns at 800 MHz), so the last word that it can still offer is
+read within two core periods (2.22 ns, 2.5 ns). The write pointer
 and the FIFO words can change no earlier than two host_clk periods after the
 fall (3.33 ns), and a word read at the edge that asserts the core-side reset
 is masked off. The read side therefore never takes a word
 that the reset has changed. This argument rests on core_clk being the faster
-clock; at 800 and 600 MHz the margin is 0.83 ns. On release both pointers are
+clock; at 800 and 600 MHz the margin is 0.83 ns, and at 900 and 600 MHz
+1.11 ns. On release both pointers are
 zero, so only words written after the release are read.
 
 5 Memories
@@ -629,7 +631,9 @@ before.
 10 Targets
 ==========
 
-The targets and where each is measured are listed below.
+The targets and where each is measured are listed below, as set for the
+800 MHz part. The 900 MHz grade holds every one of them at its own clock,
+with the throughput scaled to at least 450 Gb/s (section 13.1).
 
 +----------------------------------+---------------------------+-------------------------------+
 | Target                           | Figure                    | Measured by                   |
@@ -1215,7 +1219,8 @@ late and another 0.4 ps early outside the window on the routed layout. The
 repair now comes before the delay cells and the window check. On the
 release layout (run r22) every macro lies within 9 ps of its aim at the
 clock tree stage, and the flow ends at +32.3 ps of setup and +6.3 ps of
-hold at SS with 98,495 cells (16,349 um2). Its 20 endpoints within 60 ps
+hold at SS with 98,495 cells (16,349 um2). Sign-off of r22 reads +36.3
+ps of setup at SS and +6.4 ps of hold at FF. Its 20 endpoints within 60 ps
 of setup are these:
 
 +--------------------------------------------------+-----------+--------+--------+---------+
