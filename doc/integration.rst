@@ -12,17 +12,19 @@ Mattoon-VOQTX integration notes
 ``voqtx`` is a flat hard block on ASAP7 with nine SRAM macros, two
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
-interface, section 2.1). Every port is registered inside the block. The
-figures in this document come from run r21, the release run of release
-1.4 (commit d508205; r21 was built from b923a4b, whose layout, netlist and
-configurations are those of d508205 but for the sign-off's patience),
-unless another run is named beside them.
+interface, section 2.1). Every port is registered inside the block. This
+document serves release 2.0, the 900 MHz grade (commit d4155ae, run r22):
+sections 2.1, 3.1 and 10 give its clocks, budgets and figures. Where
+another section gives a figure of run r21, the release run of release 1.4
+(commit d508205), it names that run, and section 10 lists what the grade
+changes.
 
-The block is signed off: on the build of r21, at d508205, the run with
-``--release`` ended in ``SIGNOFF PASS voqtx: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults``, after the four constraint-audit
-checks, which had timed out in r21 itself, had run alone and recorded their
-figures. Every project check passed on the layout of r21.
+Release 2.0 is signed off: on the build of r22, at d4155ae, the run with
+``--release`` ended in ``SIGNOFF PASS voqtx_900: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``. Every project
+check passed on the
+layout of r22. Release 1.4 was signed off on the build of r21, at
+d508205 (``SIGNOFF PASS voqtx: 29 passed``).
 
 1.1 Outline
 -----------
@@ -825,3 +827,159 @@ register's D net and its old output, which reach the spare), V4 and every
 mask above were held, the spare report passed with the used spares, and
 the idle ratio was 14.1%. It was signed off with the patch's configuration (SIGNOFF PASS voqtx_eco, 30
 checks; run records, record 2.33).
+
+10 Release 2.0, the 900 MHz grade
+=================================
+
+Release 2.0, commit d4155ae, is the 900 MHz speed grade of the block:
+core_clk at 1.111 ns at SS, 0.63 V, 100 C, with the 5% OCV and the
+uncertainties of release 1.4. It drops into the parent in place of
+release 1.4. The outline, the ports, their edges and order, the modes, the
+nine macros, NUM_VOQ = 48 and the interface at the cycle level are
+unchanged (Mattoon-VOQTX interface); an uplink's rate is 115.2 Gb/s at 900
+MHz, against 102.4 Gb/s at 800 MHz. The RTL is that of release 1.4, laid
+out anew at the grade's clock on a new set of masks, and the views of
+section 7 are rebuilt from the database of r22.
+
+10.1 What the parent changes
+----------------------------
+
+- Clock core_clk at 1111 ps, and the core-side budgets of section 3.1
+  (rx 500 ps, slot 600 ps, uplinks 556 ps, scan 444 ps in functional
+  mode); host_clk and its 700 ps stay. The crossings and raw resets are
+  bounded to one core period, 1.111 ns.
+- The timing views, abstract, netlists, SPEF and SDC of r22 (section 7),
+  whose clock tree paths are given in section 2.1.
+- The pins keep their edges, layers and order. Pin placement put 348 of
+  them at other places than in release 1.4: the west group of clocks,
+  resets and host stream lies 12.000 um further south, the slot strobe
+  1.920 um further west, uplink 1 0.192 um and uplink 2 0.288 um further
+  north, and 11 scan_out pins moved by -5.472 to +3.744 um along the south
+  edge. The parent's wires to these pins must follow the abstract of r22.
+- SRAM power for the IR check is scaled by the clock: 1.69 mW for each
+  fakeram_256x64 and 0.34 mW for the fakeram7_64x28 (1.5 and 0.3 mW at 800
+  MHz), which stay estimates.
+
+10.2 Figures
+------------
+
+The main figures of r22 are compared below with those of r21, the release
+run of release 1.4.
+
++--------------------------------------+----------------------------+----------------------------+
+| Figure (sign-off unless named)       | r21 (release 1.4, 800 MHz) | r22 (release 2.0, 900 MHz) |
++======================================+============================+============================+
+| Sign-off verdict                     | SIGNOFF PASS (``--release``| SIGNOFF PASS (``--release``|
+|                                      | at d508205)                | at d4155ae)                |
++--------------------------------------+----------------------------+----------------------------+
+| Setup, func SS / TT / FF             | +29.2 / +277.3 / +346.5 ps | +36.3 / +245.6 / +308.7 ps |
++--------------------------------------+----------------------------+----------------------------+
+| Setup, shift SS                      | +880.9 ps                  | +732.2 ps                  |
++--------------------------------------+----------------------------+----------------------------+
+| Hold, SS / TT / FF                   | +18.5 / +13.8 / +8.2 ps    | +15.5 / +11.1 / +6.4 ps    |
++--------------------------------------+----------------------------+----------------------------+
+| Hold flat in a parent, worst         | 8.16 ps at FF              | 6.38 ps at FF              |
++--------------------------------------+----------------------------+----------------------------+
+| Block power, standard cells (TT,     | 19.138, 5.161 mW           | 21.953, 6.309 mW           |
+| workload)                            |                            |                            |
++--------------------------------------+----------------------------+----------------------------+
+| Static drop, VDD / VSS               | 0.23 / 0.23 %              | 0.27 / 0.31 %              |
++--------------------------------------+----------------------------+----------------------------+
+| Idle ratio (own check)               | 13.2% (0.774 of 5.880 mW)  | 13.9% (1.003 of 7.207 mW)  |
++--------------------------------------+----------------------------+----------------------------+
+| SRAM clock window (own check)        | every macro within         | every macro within         |
++--------------------------------------+----------------------------+----------------------------+
+| Placed cells, cell area              | 92,598, 15,762 um2         | 98,495, 16,349 um2         |
++--------------------------------------+----------------------------+----------------------------+
+| SLVT share (own check)               | 7.51%                      | 10.67%                     |
++--------------------------------------+----------------------------+----------------------------+
+| Spare cells (own count)              | 1,644, none used           | 1,666, none used           |
++--------------------------------------+----------------------------+----------------------------+
+| Scan flip-flops                      | 21,000                     | 21,002                     |
++--------------------------------------+----------------------------+----------------------------+
+
+10.3 Masks
+----------
+
+The masks of release 2.0 against those of release 1.4 are listed below,
+from the final DEFs of r22 and r21 (the ECO stage's layer comparison).
+
++------------------------------+--------------------------------------------------+
+| Masks                        | State                                            |
++==============================+==================================================+
+| Base layers, fill included   | changed: placement, clock tree and spares laid   |
+|                              | out anew                                         |
++------------------------------+--------------------------------------------------+
+| M1 to M7, V1 to V6           | changed: every signal net routed anew            |
++------------------------------+--------------------------------------------------+
+| V7, M8, V8, M9               | the same shapes: they carry only the supply      |
+|                              | grid, which is drawn as in release 1.4           |
++------------------------------+--------------------------------------------------+
+
+10.4 SRAM clocks
+----------------
+
+The SRAM clocks keep the targets and windows of section 2.2. On the layout
+of r22 the registers of core_clk are clocked at 428 to 470 ps at SS, so the
+stores are clocked 110 to 170 ps and the matching table 160 to 210 ps
+before them; every macro lies within its window. Arrivals and slacks on
+sign-off's parasitics (``make sram-clocks`` of r22) are listed below.
+
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| SRAM                          | Clock | Clock | Address      | Write setup  | Read setup   | Input  |
+|                               | SS    | FF    | setup SS/FF  | SS/FF        | SS/FF        | hold FF|
++===============================+=======+=======+==============+==============+==============+========+
+| u_match_table.u_sram.u_macro  | 268.5 | 137.5 | 414.3/701.2  | 394.0/690.1  | 66.7/416.1   | 88.4   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_relay_store.u_b0_hi.u_macro | 324.8 | 165.7 | 129.0/507.4  | 196.2/550.6  | 720.5/776.8  | 40.9   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_relay_store.u_b0_lo.u_macro | 309.9 | 153.4 | 121.2/501.3  | 188.8/543.5  | 740.6/793.4  | 57.6   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_relay_store.u_b1_hi.u_macro | 327.0 | 167.6 | 125.4/504.5  | 180.6/535.2  | 715.7/774.7  | 37.4   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_relay_store.u_b1_lo.u_macro | 319.1 | 158.0 | 126.0/502.4  | 182.7/534.7  | 729.0/786.6  | 46.9   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_voq_store.u_b0_hi.u_macro   | 316.2 | 163.3 | 409.6/688.6  | 381.1/695.7  | 740.9/791.9  | 78.5   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_voq_store.u_b0_lo.u_macro   | 312.9 | 160.3 | 425.8/702.8  | 441.9/717.8  | 713.4/780.1  | 69.9   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_voq_store.u_b1_hi.u_macro   | 323.8 | 167.5 | 429.3/692.3  | 388.0/700.1  | 731.6/786.8  | 73.8   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+| u_voq_store.u_b1_lo.u_macro   | 319.0 | 163.4 | 436.5/699.5  | 446.5/730.8  | 706.9/776.7  | 67.6   |
++-------------------------------+-------+-------+--------------+--------------+--------------+--------+
+
+All times are in ps. The table's read at SS, 66.7 ps, is the tightest of
+its paths; the stores' address setup at SS keeps at least 121.2 ps.
+
+10.5 Metal-only rehearsal
+-------------------------
+
+The ECO stage was rehearsed at 900 MHz on the layout of release 2.0 with a
+patch that keeps the function. The parser's head_valid register moves to
+spare_24_0_flop_0, 6 um away, which takes the register's D and its two
+logic loads, while the register keeps only its scan links. The OR of
+island 24's gate and the OR of quarter 2's root gate take their tie-high
+nets. The results are listed below.
+
++---------------------------------------------+------------------------------------+
+| Check                                       | Result                             |
++=============================================+====================================+
+| Equivalence of the patched netlist with the | equivalent (exit status 0)         |
+| base, before routing                        |                                    |
++---------------------------------------------+------------------------------------+
+| Cells added, removed, moved or resized      | 0, 0, 0, 0                         |
++---------------------------------------------+------------------------------------+
+| Nets routed again                           | 7                                  |
++---------------------------------------------+------------------------------------+
+| Masks changed                               | M1, V1, M2, V2, M3                 |
++---------------------------------------------+------------------------------------+
+| Masks held                                  | V4 and every mask above it         |
++---------------------------------------------+------------------------------------+
+| Idle ratio (project check), one quarter     | 14.7% (1.072 of 7.276 mW)          |
+| open                                        |                                    |
++---------------------------------------------+------------------------------------+
+| Sign-off with the grade's patch             | no verdict: 24 checks passed       |
+|                                             | (frozen 17 of 17), then stopped by |
+|                                             | memory before its audits           |
+| configuration                               |                                    |
++---------------------------------------------+------------------------------------+
