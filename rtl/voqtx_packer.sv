@@ -107,6 +107,7 @@ module voqtx_packer
   logic [15:0]                   prefetch_tag;
 
   logic                          out_valid;
+  logic                          out_last;
   logic                          accepted;
   logic                          pace;
 
@@ -156,8 +157,15 @@ module voqtx_packer
   logic                          fetch_granted;
   logic [SOURCES-1:0]            started_through;
 
-  assign fetch_valid   = slot_live & ~outstanding & ~prefetch_valid
-                       & (continuing ? fetch_next_known : source_found);
+  // The next read is asked for in the cycle that moves the prefetched
+  // descriptor to current, so that it has four cycles to be granted before
+  // a one-cell descriptor runs out. The command register knows whether it
+  // holds the current descriptor's last cell.
+  logic                          prefetch_moving;
+
+  assign prefetch_moving = accepted & out_last & prefetch_valid;
+  assign fetch_valid     = slot_live & ~outstanding & (~prefetch_valid | prefetch_moving)
+                         & (continuing ? fetch_next_known : source_found);
   assign fetch_relay   = continuing ? fetch_from_relay : (source == 2'(SOURCE_RELAY));
   assign fetch_entry   = continuing ? fetch_next : source_head[source];
   assign fetch_queue   = continuing ? fetch_source_queue : source_queue[source];
@@ -447,13 +455,14 @@ module voqtx_packer
   assign cell_address = current_address + {52'd0, current_offset, 6'd0};
 
   always_ff @(posedge out_clk) begin
-    up_cmd <= {cell_is_last,
-               current_offset == '0,
-               current_tag,
-               current_kind,
-               current_rack,
-               cell_is_last ? current_length[5:0] : 6'd63,
-               cell_address};
+    out_last <= current_left == CELLS_BITS'(1);
+    up_cmd   <= {cell_is_last,
+                 current_offset == '0,
+                 current_tag,
+                 current_kind,
+                 current_rack,
+                 cell_is_last ? current_length[5:0] : 6'd63,
+                 cell_address};
   end
 
   // ---------------------------------------------------------------- accepted cell

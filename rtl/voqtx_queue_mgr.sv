@@ -90,33 +90,59 @@ module voqtx_queue_mgr
   logic                                 fetch_clk;
 
   // ---------------------------------------------------------------- fetch arbitration
-  // Reads that a packer waits on go first, then prefetches, lowest uplink first.
+  // Reads that a packer waits on go first, then prefetches. Within each, the
+  // oldest request wins, and the lowest uplink among requests of one cycle.
+  // Four uplinks on one store each ask for a read every four cycles, so a
+  // request is granted within four cycles only if no later one passes it.
   // A prefetch yields for one cycle after an append has waited on a free-list
   // successor, so that the link read of the cycle after serves the free list.
   logic [UPLINKS-1:0]                   fetch_allowed;
-  logic                                 urgent_found;
-  logic                                 any_found;
+  logic [UPLINKS-1:0]                   fetch_urgent_valid;
+  logic [UPLINKS-1:0]                   fetch_candidate;
+  logic [UPLINKS-1:0]                   fetch_waiting;
+  logic                                 fetch_waited;
+  logic [UPLINKS-1:0][UPLINKS-1:0]      fetch_before;
   logic                                 read_bank;
 
-  assign fetch_allowed = fetch_valid & (fetch_urgent | {UPLINKS{~refresh_turn}});
+  assign fetch_allowed      = fetch_valid & (fetch_urgent | {UPLINKS{~refresh_turn}});
+  assign fetch_urgent_valid = fetch_valid & fetch_urgent;
+  assign fetch_candidate    = (|fetch_urgent_valid) ? fetch_urgent_valid : fetch_allowed;
 
-  always_comb begin
-    fetch_grant  = '0;
-    urgent_found = 1'b0;
-    any_found    = 1'b0;
-    for (int u = 0; u < UPLINKS; u++) begin
-      if (fetch_valid[u] && fetch_urgent[u] && !urgent_found) begin
-        fetch_grant[u] = 1'b1;
-        urgent_found   = 1'b1;
-      end
-    end
-    for (int u = 0; u < UPLINKS; u++) begin
-      if (fetch_allowed[u] && !urgent_found && !any_found) begin
-        fetch_grant[u] = 1'b1;
-        any_found      = 1'b1;
+  // fetch_before[u][v]: the request of uplink u came before that of v
+  for (genvar u = 0; u < UPLINKS; u++) begin : g_fetch_age
+    for (genvar v = 0; v < UPLINKS; v++) begin : g_pair
+      if (u < v) begin : g_upper
+        logic earlier;
+
+        always_ff @(posedge fetch_clk) begin
+          if (reset) begin
+            earlier <= 1'b1;
+          end else begin
+            earlier <= ~fetch_waiting[v] | (fetch_waiting[u] & earlier);
+          end
+        end
+
+        assign fetch_before[u][v] = earlier;
+      end else if (u > v) begin : g_lower
+        assign fetch_before[u][v] = ~fetch_before[v][u];
+      end else begin : g_self
+        assign fetch_before[u][v] = 1'b1;
       end
     end
   end
+
+  always_comb begin
+    for (int u = 0; u < UPLINKS; u++) begin
+      fetch_grant[u] = fetch_candidate[u];
+      for (int v = 0; v < UPLINKS; v++) begin
+        if (fetch_candidate[v] && !fetch_before[u][v]) begin
+          fetch_grant[u] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign fetch_waiting = fetch_valid & ~fetch_grant;
 
   always_comb begin
     store_read_address = '0;
@@ -470,9 +496,11 @@ module voqtx_queue_mgr
   logic                         fetch_is_tail;
   logic                         fetch_bypass;
 
+  // The request ages run while a request stands and one cycle after, so a
+  // request that leaves unserved is not taken as waiting later.
   voqtx_clock_gate u_fetch_gate (
     .clk       (clk),
-    .enable    (store_read_enable | fetch_pending | (|return_valid) | reset),
+    .enable    ((|fetch_valid) | fetch_waited | fetch_pending | (|return_valid) | reset),
     .test_mode (test_mode),
     .gated_clk (fetch_clk)
   );
@@ -480,9 +508,11 @@ module voqtx_queue_mgr
   always_ff @(posedge fetch_clk) begin
     if (reset) begin
       fetch_pending <= 1'b0;
+      fetch_waited  <= 1'b0;
       return_valid  <= '0;
     end else begin
       fetch_pending <= store_read_enable;
+      fetch_waited  <= |fetch_waiting;
       return_valid  <= fetch_owner & {UPLINKS{fetch_pending}};
     end
   end

@@ -50,6 +50,7 @@ module voqtx_rack_tables
   logic                     offer_event;
   logic [RACK_BITS-1:0]     offer_event_peer;
   logic [CREDIT_BITS-1:0]   offer_event_credit;
+  logic                     offer_event_zero;
   logic                     run;
   logic                     voq_event_clk;
   logic                     relay_event_clk;
@@ -104,6 +105,23 @@ module voqtx_rack_tables
   always_ff @(posedge offer_event_clk) begin
     offer_event_peer   <= offer_peer;
     offer_event_credit <= offer_credit;
+    offer_event_zero   <= offer_credit == '0;
+  end
+
+  // ---------------------------------------------------------------- offers of zero on their way
+  // A credit counter takes an offer two cycles after the parser has it, so
+  // a spray launch meanwhile would read the old credit. An offer of zero
+  // closes its peer's launch gate from the parser's register on.
+  logic               offer_zero_now;
+  logic [NUM_VOQ-1:0] zero_offered;
+
+  assign offer_zero_now = offer_valid & (offer_credit == '0);
+
+  always_comb begin
+    for (int r = 0; r < NUM_VOQ; r++) begin
+      zero_offered[r] = (offer_zero_now & (offer_peer == RACK_BITS'(r)))
+                      | (offer_event & offer_event_zero & (offer_event_peer == RACK_BITS'(r)));
+    end
   end
 
   // ---------------------------------------------------------------- table gate
@@ -209,7 +227,7 @@ module voqtx_rack_tables
     assign voq_backlog[r]    = voq_count;
     assign relay_backlog[r]  = relay_count;
     assign credit[r]         = credit_count;
-    assign credit_nonzero[r] = credit_count != '0;
+    assign credit_nonzero[r] = (credit_count != '0) & ~zero_offered[r];
   end
 
   // An offer replaces the credit and a spray cell of the same cycle counts against the new value
