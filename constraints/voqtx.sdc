@@ -148,3 +148,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
 set raw_resets [get_ports {core_rst_n host_rst_n}]
 set_max_delay $core_func_period -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
+
+# Both raw resets reach the host FIFO's two synchronizers through one AND,
+# and its reset argument holds only while the two sides see a fall at
+# nearly the same time. Each branch from a port to a first stage is bounded
+# to 250 ps, and no branch is shorter than zero, so the two differ by at
+# most 250 ps, which the argument takes from its margin.
+set fifo_reset_skew 250
+set fifo_reset_stages [get_cells {u_host_if.u_host_reset_sync.stage1* u_host_if.u_core_reset_sync.stage1*}]
+set_max_delay $fifo_reset_skew -ignore_clock_latency -from $raw_resets -to $fifo_reset_stages

@@ -209,17 +209,19 @@ for four host_clk periods, 6.7 ns. The synchronized reset then stays asserted
 for at least one edge in each domain, every clock gate is open at that edge,
 and every pipeline register, handshake and pointer is cleared at once.
 
-The FIFO's two sides enter reset at different edges. When the raw reset
-falls, the core side is in reset within three core_clk periods (3.33 ns at
-900 MHz, 3.75 ns at 800 MHz), so the last word that it can still offer is
-read within two core periods (2.22 ns, 2.5 ns). The write pointer
-and the FIFO words can change no earlier than two host_clk periods after the
-fall (3.33 ns), and a word read at the edge that asserts the core-side reset
-is masked off. The read side therefore never takes a word
-that the reset has changed. This argument rests on core_clk being the faster
-clock; at 800 and 600 MHz the margin is 0.83 ns, and at 900 and 600 MHz
-1.11 ns. On release both pointers are
-zero, so only words written after the release are read.
+The FIFO's two sides enter reset at different edges. Both synchronizers
+take the AND of the two raw resets, and the constraints bound each branch
+from a reset port to a synchronizer's first stage to 250 ps, so a fall
+reaches the two sides at most 250 ps apart. Once the fall reaches the core
+side, that side is in reset within three core_clk periods (3.33 ns), so
+the last word that it can still offer is read within two core periods
+(2.22 ns). The write pointer and the FIFO words can change no earlier than
+two host_clk periods after the fall reaches the host side (3.33 ns), and a
+word read at the edge that asserts the core-side reset is masked off. The
+read side therefore never takes a word that the reset has changed. The
+argument rests on core_clk being the faster clock. Less the 250 ps between
+the branches, the margin is 0.86 ns. On release both pointers are zero, so
+only words written after the release are read.
 
 5 Memories
 ==========

@@ -22,11 +22,12 @@ module voqtx_host_if (
   // Resets
   // --------------------------------------------------------------------------
 
-  // On entry, the last word offered is read within 2.5 ns of the raw reset falling,
-  // before the write pointer or storage can change (3.33 ns at the earliest, as
-  // core_clk is the faster clock), and a word read at the edge that asserts
-  // core_reset is masked off desc_valid. On release both pointers are zero, so
-  // only words written after release are read.
+  // On entry, the last word offered is read within 2.22 ns of the fall reaching
+  // the core-side synchronizer, which the constraints keep within 250 ps of its
+  // arrival at the host-side one, before the write pointer or storage can change
+  // (3.33 ns at the earliest, as core_clk is the faster clock). A word read at the
+  // edge that asserts core_reset is masked off desc_valid. On release both
+  // pointers are zero, so only words written after release are read.
 
   logic fifo_reset_n;
   logic host_reset;
