@@ -173,9 +173,10 @@ is ignored. A new value is used from the next slot decision on.
 |        |                 |       |       | be sprayed                              |
 +--------+-----------------+-------+-------+-----------------------------------------+
 | 3      | uplink_off      | 3:0   | 0     | bit u set takes uplink u out of service |
-|        |                 |       |       | (section 3.5); bits above 3 of the      |
-|        |                 |       |       | value are ignored                       |
+|        |                 |       |       | (section 3.5)                           |
 +--------+-----------------+-------+-------+-----------------------------------------+
+
+Value bits above a register's field are ignored.
 
 3.2 Matching table
 ------------------
@@ -246,8 +247,9 @@ valid in every rule below. For uplink u with field (valid, peer p):
   slot_cells, and the live backlog of the picked VOQ, and never go beyond the
   live credit, so a spray cell is sent only while the peer's credit is above
   zero. The quotas of both picks, with their live backlogs, are fixed at the
-  decision. An offer that raises a credit from zero lets spraying go on
-  within those quotas.
+  decision. The second pick's quota is what the credit and slot_cells leave
+  after the first pick's quota, at most its live backlog. An offer that
+  raises a credit from zero lets spraying go on within those quotas.
 - VOQs of equal depth may stand in the ranking in either order.
 
 Taking an uplink out of service therefore leaves it idle for the slot, frees
@@ -255,11 +257,18 @@ its peer for spraying by the other uplinks, lets a higher-numbered uplink of
 the same entry with the same peer serve that peer, and takes the uplink out
 of the active set a0 < a1 < ... of the spray rule.
 
-The backlogs and the ranking are read in the first cycles of the slot
-(section 4.2). Descriptors that arrive later wait for a later slot that
-serves their queue. The ranking may be a few hundred cycles older than the
-backlogs, so a VOQ may be picked that is no longer the deepest; the live
-check then limits its cells.
+A descriptor that a slot does not count waits for a later slot that serves
+its queue. A relay descriptor whose last beat is at edge w, sent by the rule
+of section 3.6, is counted by no slot whose edge 0 is at w or earlier, and
+by a slot whose edge 0 is at w + 1 + d or later, where d is the number of
+cycles for which its append and that of the relay descriptor ahead of it
+wait (section 4.3). A host descriptor is counted by no slot whose edge 0
+comes before its transfer. One that finds the FIFO and its output register
+empty is counted by a slot whose edge 0 comes 6 + d core_clk periods or more
+after its transfer, where d is the number of cycles for which its append
+waits. The ranking follows each change of the backlogs within 2 x
+``NUM_VOQ`` + 12 cycles (108 at ``NUM_VOQ`` = 48), so a VOQ may be picked
+that is no longer the deepest; the live check then limits its cells.
 
 3.6 Relay space
 ---------------
@@ -348,24 +357,40 @@ and up to edge 12 for an uplink that starts with spray cells.
 host_desc_ready and rx_ready follow the valid/ready rule. The host port
 accepts one descriptor per host_clk edge while the front-end FIFO has room,
 which is at most 0.75 a core cycle. A host descriptor reaches its VOQ in
-arrival order, at most one a core cycle. While the VOQ store is full,
-descriptors wait in the FIFO and host_desc_ready falls. While a store has
-free entries, store reads hold an append off for a few cycles at most, so
-host_desc_ready and rx_ready stay high apart from such short waits. The receive port
-takes one beat a core cycle, except as stated in section 5.
+arrival order, at most one a core cycle. While the VOQ store is full, the
+FIFO, its output register and the host input register hold 10 more
+descriptors, and host_desc_ready falls.
+
+While a store has free entries, an append still waits in any cycle in which
+no free entry is ready in a bank that it may take, and a cycle with a store
+read leaves it only the other bank. It also waits while four or more entries
+freed by finished descriptors wait for the link array's one write port,
+unless it takes the first of them. Four uplinks that send one-cell
+messages of one store back to back read that store and free its entries in
+almost every cycle. They can hold its appends off until the next slot start
+stops the reads, and host_desc_ready or rx_ready can stay low until then.
+Otherwise the receive port takes one beat a core cycle, except as stated in
+section 5.
+
+host_clk may stop while host_desc_valid is low, once one host_clk edge has
+followed the last transfer, because that edge moves the descriptor from the
+host input register into the FIFO. A reset needs both clocks running.
 
 5 Collisions and their outcomes
 ===============================
 
 Requests that meet on one address or resource are resolved as the table
-below states. Each row is a case of the testbench.
+below states. Each row is a case of the testbench. In the rows on packets,
+w is the edge at which the packet's last beat is taken. If that beat waits
+in the parser, rx_ready is low at the edges after w, and w counts from the
+last of them.
 
 +---------------------------------------+------------------------------------------------+
 | Case                                  | Outcome                                        |
 +=======================================+================================================+
 | Matching-table write and slot read of | The read goes first; the write waits one cycle |
-| the table in one cycle                | with rx_ready low and takes effect from the    |
-|                                       | next read of that entry.                       |
+| the table in one cycle                | and takes effect from the next read of that    |
+|                                       | entry. rx_ready may then be low for one cycle. |
 +---------------------------------------+------------------------------------------------+
 | Matching-table write packet ends at   | A slot whose edge 0 is at w or earlier uses    |
 | edge w, slot edge 0 near w            | the old entry, one at w + 3 or later the new   |
@@ -375,12 +400,18 @@ below states. Each row is a case of the testbench.
 | slot edge 0 near w                    | uses the old value, one at w + 5 or later the  |
 |                                       | new value; in between either.                  |
 +---------------------------------------+------------------------------------------------+
-| Offer for peer p and a spray cell to  | The offer sets the credit and the decrement    |
-| p accepted in one cycle               | applies to the new value.                      |
+| Offer packet for peer p ends at edge  | Spray cells to p accepted by edge w count      |
+| w                                     | against the old credit, from edge w + 2        |
+|                                       | against the new one, at edge w + 1 either, and |
+|                                       | the credit never goes below 0. A spray command |
+|                                       | launched by edge w + 1 is not withdrawn. It    |
+|                                       | may still be accepted, and after an offer of 0 |
+|                                       | the credit then stays at 0.                    |
 +---------------------------------------+------------------------------------------------+
-| Offer packet ends at edge w           | Spray cells accepted by edge w count against   |
-|                                       | the old credit, from edge w + 2 against the    |
-|                                       | new one, at edge w + 1 either.                 |
+| Offer packet ends at edge w, slot     | A slot whose edge 0 is at w - 3 or earlier     |
+| edge 0 near w                         | takes its spray quotas from the old credit,    |
+|                                       | one at w + 5 or later from the new credit; in  |
+|                                       | between either.                                |
 +---------------------------------------+------------------------------------------------+
 | Peer p on several uplinks of one      | The lowest-numbered of them serves p, the      |
 | entry                                 | others are idle for the slot.                  |
@@ -435,7 +466,10 @@ that it reaches, and nothing is cleared asynchronously.
 +-------------+-------------------------------------------+------------------------------------+
 
 A host reset alone loses only the descriptors in the FIFO and the host input
-register. A core reset alone loses every queued descriptor.
+register, so a descriptor that a slot whose edge 0 is at or before the fall
+of host_rst_n would count (section 3.5) is kept. Of those transferred later
+and before the reset ends, the ones lost are the last in arrival order. A
+core reset alone loses every queued descriptor.
 
 6.2 Ports during reset
 ----------------------
