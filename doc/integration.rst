@@ -306,7 +306,7 @@ are the host FIFO's Gray write and read pointers, each through a two-stage
 synchronizer, and the FIFO words, which the core side takes only once the
 synchronized write pointer shows them. The raw resets enter each domain
 through a reset synchronizer. Each crossing is bounded to one core_clk
-period (1.25 ns) without a hold check (Mattoon-VOQTX specification, section
+period (1.111 ns) without a hold check (Mattoon-VOQTX specification, section
 4.3).
 
 2.4 Resets
@@ -481,13 +481,14 @@ it reports 0.
 
 Full scan uses 16 chains. They are stitched by location after the first
 global placement and stitched again along the clock tree once it is built,
-leaf by leaf, so that a shift link crosses between clock leaves at 1,799 of
-the 21,000 links (Mattoon-VOQTX specification, section 8.4). Chains 0 to 13
-shift on core_clk and chains 14 and 15 on host_clk, chain N from scan_in[N]
-to scan_out[N]. No chain mixes clocks, and none ends on the first stage of a
-synchronizer. The reset synchronizers are the only flip-flops off the
-chains. The chains hold 21,000 flip-flops, the 138 spare flip-flops of
-section 8 among them, as listed below.
+leaf by leaf, so that in r21 a shift link crosses between clock leaves at
+1,799 of the 21,000 links (Mattoon-VOQTX specification, section 8.4).
+Chains 0 to 13 shift on core_clk and chains 14 and 15 on host_clk, chain N
+from scan_in[N] to scan_out[N]. No chain mixes clocks, and none ends on the
+first stage of a synchronizer. The reset synchronizers are the only
+flip-flops off the chains. In r22 the chains hold 21,002 flip-flops, the 140
+spare flip-flops among them. The chain lengths are listed below for r21,
+whose chains hold 21,000 flip-flops with 138 spare flip-flops.
 
 +------------------------+----------+--------+-------------------+
 | Chains                 | Clock    | Length | scan_out inverted |
@@ -509,7 +510,8 @@ it holds the inverse of the bit that entered the chain.
 
 In shift mode scan_en and test_mode are 1, and both clocks run at 10 ns
 (100 MHz). test_mode opens every clock gate and holds the synchronized
-resets released. A load of the longest chain takes 1416 shift cycles.
+resets released. In r21 a load of the longest chain takes 1416 shift
+cycles.
 
 7 Hand-off views
 ================
