@@ -64,9 +64,17 @@ outcomes are in the interface document, sections 3.5 and 5.
 Each uplink has a packer. It takes the slot's sources in order (relay queue,
 VOQ, first and second spray pick), cuts each head descriptor into cell
 commands, and prefetches the next descriptor so that a busy uplink issues one
-command every four core cycles across descriptor and source boundaries. Every
+command every four core cycles across descriptor and source boundaries. A
+packer asks for its next read in the cycle that moves the prefetched
+descriptor to current. Each store's fetch port grants the reads that a packer
+already waits on first, then prefetches, and within each the oldest request,
+the lowest uplink among requests of one cycle. Four uplinks on one store then
+each get a read within the four cycles that a one-cell descriptor lasts. Every
 accepted cell advances its queue's head cell offset and decrements its
-backlog, and a spray cell decrements the peer's credit. When the last cell of
+backlog, and a spray cell decrements the peer's credit. A spray command is
+loaded only while the peer's credit is above zero. An offer reaches the credit
+counter two cycles after the parser registers it, so an offer of zero closes
+its peer's spray launches from the parser's register on. When the last cell of
 a descriptor is accepted, the queue's head advances in that cycle and the
 entry returns to its bank's free list through a short queue. An append may
 take the entry at the front of that queue directly when it lies in the bank
