@@ -217,11 +217,13 @@ signoff: handoff
 .PHONY: views handoff picture-doc signoff
 
 # ----------------------------------------------------------------------------
-# Metal-only patches on this commit's layout
+# Metal-only patches
 # ----------------------------------------------------------------------------
-# The base is the routed layout that this commit builds, release 2.0 at its
-# own commit. The patch is the rehearsal of flow/eco/rehearsal_900.edits.
-# The rehearsals on release 1.4 run from that release's last commits.
+# The base is the routed layout that the checkout builds. The rehearsal of
+# flow/eco/rehearsal_900.edits names nets of release 2.0's layout and stops
+# on any other, so it runs at commit 8bafdba, whose build gives the sums of
+# runs/base_2.0.sums. The rehearsals on release 1.4 run from that release's
+# last commits.
 PATCH_FROM     := $(FLOW_DIR)
 PATCH_EDITS    := flow/eco/rehearsal_900.edits
 PATCH_DIR      := $(BUILD_DIR)/patch
