@@ -145,8 +145,9 @@ packet in progress and starts a new one. Bits that the table does not name
 are ignored. A relay descriptor's bits 127:98 are zero.
 
 Packets of one type act in arrival order. A matching-table write or a relay
-descriptor that has to wait holds back only later packets of its own type, so
-a register write or an offer that follows it may act first.
+descriptor that has to wait lets a register write or an offer that follows
+it act first. The next packet of its own type waits behind it, and holds
+back every packet that follows.
 
 The matching-table entry holds one 7-bit field for each uplink. The field of
 uplink u is ``entry[7u+6:7u]``, with the valid bit at ``7u+6`` and the peer
