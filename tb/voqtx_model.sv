@@ -165,6 +165,7 @@ package voqtx_model_pkg;
     int        live_depth[RACKS];
     bit        offered[RACKS];
     bit        credit_open[RACKS];
+    bit        zero_offered[RACKS];
 
     function new(int number, int edge0, realtime time0_ns);
       this.number   = number;
@@ -304,6 +305,7 @@ package voqtx_model_pkg;
     int        spent_new[RACKS];
     int        spent_old[RACKS];
     bit        credit_race[RACKS];
+    int        zero_offer_edge[RACKS];
 
     // ------------------------------------------------------------ parser
     bit        in_packet;
@@ -336,9 +338,13 @@ package voqtx_model_pkg;
     int        seen_spray_quota;
     int        four_last_edge;
     int        four_last_count;
+    int        seen_zero_launch;
+    int        seen_zero_standing;
+    int        seen_zero_held;
 
     // ------------------------------------------------------------ uplink ports
     int        last_transfer[4];
+    int        launch_edge[4];
     bit        pending[4];
     bit [95:0] pending_command[4];
     longint    transfers;
@@ -418,6 +424,7 @@ package voqtx_model_pkg;
         spent_new[r]     = 0;
         spent_old[r]     = 0;
         credit_race[r]   = 0;
+        zero_offer_edge[r] = -100000;
         depth_edge[r].delete();
         depth_value[r].delete();
       end
@@ -742,10 +749,13 @@ package voqtx_model_pkg;
       spent_new[peer]  = 0;
       offer_edge[peer] = edge_count;
       credit_race[peer] = 0;
+      zero_offer_edge[peer] = value == 0 ? edge_count : -100000;
       if (slot != null)
         slot.offered[peer] = 1;
       if (slot != null && edge_count <= slot.edge0 + OFFER_LATE_EDGES)
         slot.credit_open[peer] = 1;
+      if (slot != null && value == 0)
+        slot.zero_offered[peer] = 1;
     endfunction
 
     // ========================================================================
@@ -775,6 +785,7 @@ package voqtx_model_pkg;
         slot.rank_depth[v] = voq_backlog[v];
         slot.offered[v]    = offer_edge[v] >= edge_count - 2;
         slot.credit_open[v] = offer_edge[v] >= edge_count - 3;
+        slot.zero_offered[v] = zero_offer_edge[v] >= edge_count - 4;
       end
 
       // table entry: a write that ended one or two edges before may count
@@ -941,7 +952,7 @@ package voqtx_model_pkg;
         else if (s.launched[u] && s.first_kind[u] == KIND_DIRECT)
           direct_first++;
       for (int u = 0; u < 4; u++) begin
-        if (!s.launched[u])
+        if (!s.launched[u] || s.latency[u] < 0)
           continue;
         if (s.first_kind[u] == KIND_SPRAY)
           kind_case = CASE_SPRAY;
@@ -1231,6 +1242,13 @@ package voqtx_model_pkg;
       end else if (pending[u] && !valid) begin
         seen_withdrawn++;
       end
+
+      // a new command, launched at the edge before
+      if (valid === 1'b1 && !pending[u]) begin
+        launch_edge[u] = edge_count - 1;
+        if (int'(command[77:76]) == KIND_SPRAY)
+          spray_launch(u, command);
+      end
       pending[u]         = valid && !ready;
       pending_command[u] = command;
 
@@ -1256,25 +1274,71 @@ package voqtx_model_pkg;
       transfer(s, u, command);
     endfunction
 
+    // From edge w + 2 of an offer of 0 that ends at edge w, no spray command
+    // for its peer is launched until the next offer.
+    function void spray_launch(int u, bit [95:0] command);
+      voqtx_slot s;
+      int        peer;
+      int        active;
+      int        late;
+      int        zero_peer;
+      s = slot;
+      if (slot != null && edge_count <= slot.edge0 + 1)
+        s = previous_slot;
+      if (s == null)
+        return;
+      active    = 0;
+      late      = 0;
+      zero_peer = -1;
+      foreach (s.choices[i])
+        if (s.alive[i] && uplink_active(s.choices[i], u, peer)) begin
+          active++;
+          if (zero_offer_edge[peer] >= 0) begin
+            seen_zero_launch++;
+            if (launch_edge[u] >= zero_offer_edge[peer] + 2) begin
+              late++;
+              zero_peer = peer;
+            end
+          end
+        end
+      if (active > 0 && late == active)
+        error($sformatf("uplink %0d: spray command for peer %0d launched at edge %0d, %0d edges after its offer of 0 at edge %0d: %s",
+                        u, zero_peer, launch_edge[u], launch_edge[u] - zero_offer_edge[zero_peer],
+                        zero_offer_edge[zero_peer], command_text(command)));
+    endfunction
+
     function void launch(voqtx_slot s, int u, bit [95:0] command);
       int lat;
       int bound;
       int peer;
       bit active;
+      bit held;
       bit others_off;
       s.launched[u] = 1;
       lat = edge_count - 1 - s.edge0;
-      s.latency[u] = lat;
       s.first_kind[u] = int'(command[77:76]);
-      slots_launched++;
-      if (lat > worst_latency)
-        worst_latency = lat;
       bound = int'(command[77:76]) == KIND_SPRAY ? LATENCY_SPRAY : LATENCY_READ_MAX;
-      if (int'(command[77:76]) == KIND_SPRAY)
-        seen_spray_first++;
-      if (lat > bound)
-        error($sformatf("uplink %0d: first command of slot %0d launched at edge %0d, bound %0d (%s)",
-                        u, s.number, lat, bound, command_text(command)));
+
+      // A first spray command that an offer of 0 held back goes out once a
+      // later offer raises the credit, so it is no slot-start latency.
+      held = 0;
+      if (int'(command[77:76]) == KIND_SPRAY && lat > bound)
+        foreach (s.choices[i])
+          if (s.alive[i] && uplink_active(s.choices[i], u, peer) && s.zero_offered[peer])
+            held = 1;
+      if (held)
+        seen_zero_held++;
+      else begin
+        s.latency[u] = lat;
+        slots_launched++;
+        if (lat > worst_latency)
+          worst_latency = lat;
+        if (int'(command[77:76]) == KIND_SPRAY)
+          seen_spray_first++;
+        if (lat > bound)
+          error($sformatf("uplink %0d: first command of slot %0d launched at edge %0d, bound %0d (%s)",
+                          u, s.number, lat, bound, command_text(command)));
+      end
       active = 0;
       foreach (s.choices[i])
         if (s.alive[i] && uplink_active(s.choices[i], u, peer))
@@ -1287,7 +1351,7 @@ package voqtx_model_pkg;
       foreach (s.choices[i])
         if (s.alive[i] && s.choices[i].uplink_off != '0)
           others_off = 1;
-      if (others_off) begin
+      if (others_off && !held) begin
         seen_off_launches++;
         if (lat > off_worst_latency)
           off_worst_latency = lat;
@@ -1377,7 +1441,7 @@ package voqtx_model_pkg;
             error($sformatf("uplink %0d sprays a third VOQ %0d in slot %0d", u, rack, s.number));
         end
         if (any_peer >= 0) begin
-          spend_credit(any_peer);
+          spend_credit(any_peer, launch_edge[u]);
           if (s.snapshot_done && !s.credit_open[any_peer] && s.spray_cells[u] > s.credit_left[any_peer])
             error($sformatf("uplink %0d: %0d spray cells for peer %0d in slot %0d, credit at the decision %0d",
                             u, s.spray_cells[u], any_peer, s.number, s.credit_left[any_peer]));
@@ -1418,7 +1482,7 @@ package voqtx_model_pkg;
       return "";
     endfunction
 
-    function void spend_credit(int p);
+    function void spend_credit(int p, int launched);
       if (edge_count <= offer_edge[p] + 2)
         seen_offer_race++;
       if (edge_count == offer_edge[p] + 1)
@@ -1429,6 +1493,13 @@ package voqtx_model_pkg;
       end
       if (edge_count <= offer_edge[p]) begin
         spent_old[p]++;
+        return;
+      end
+
+      // A command launched by edge w + 1 of an offer of 0 still stands, and
+      // its cell leaves the credit at 0.
+      if (edge_count >= offer_edge[p] + 2 && credit[p] == 0 && spent_new[p] == 0 && launched <= offer_edge[p] + 1) begin
+        seen_zero_standing++;
         return;
       end
       spent_new[p]++;
