@@ -62,7 +62,7 @@
       "+test=config,uplink_off,register_window",
       "+test=exhaust",
       "+test=strobe",
-      "+test=spray",
+      "+test=spray,offer_zero",
       "+test=relay",
       "+test=random,uplink_random +seed=1",
       "+test=random,uplink_random +seed=2"

@@ -2860,6 +2860,191 @@ module voqtx_tb;
     drain();
   endtask
 
+  // --------------------------------------------------------------------------
+  // offer_zero: offers of 0 around spray transfers and slot starts
+  // --------------------------------------------------------------------------
+
+  // Peer 27 on one uplink (entry 40 + uplink) sprays VOQ 9, the only VOQ
+  // with cells, with spray_threshold at 1.
+  localparam int ZERO_PEER   = 27;
+  localparam int ZERO_SOURCE = 9;
+  localparam int ZERO_CREDIT = 20000;
+  localparam int ZERO_INDEX  = 40;
+
+  // Offer whose beat is taken at edge target: queued two edges ahead, so
+  // that the driver puts it out at the falling edge before target. Gives
+  // the edge at which the model took it.
+  task automatic offer_at(int peer, int credit, int target, output int taken);
+    int previous;
+    previous = model.offer_edge[peer];
+    while (model.edge_count < target - 2)
+      @(negedge core_clk);
+    #0.05;
+    peer_offer(peer, credit);
+    while (model.offer_edge[peer] == previous)
+      @(negedge core_clk);
+    taken = model.offer_edge[peer];
+  endtask
+
+  // last two spray transfers on an uplink, at or after an edge, four edges apart
+  function automatic int steady_spray(int uplink, int since);
+    int last;
+    last = -1;
+    foreach (spray_edge[i])
+      if (spray_uplink[i] == uplink && spray_edge[i] >= since) begin
+        if (last >= 0 && spray_edge[i] - last == PACE_EDGES)
+          return spray_edge[i];
+        last = spray_edge[i];
+      end
+    return -1;
+  endfunction
+
+  // Spraying at one cell every four edges, an offer of 0 ends at each edge
+  // from two before to three after a transfer. The transfer that pacing
+  // gives at edge t follows the last one seen by eight edges, and the offer
+  // ends at t + offset. An offer of 20000 then lets spraying go on within
+  // the slot's quota.
+  task automatic zero_between_transfers(int uplink);
+    int    offset;
+    int    since;
+    int    transfer;
+    int    taken;
+    int    late;
+    int    wait_edges;
+    bit    done[6];
+    string text;
+    foreach (done[i])
+      done[i] = 0;
+    text = "";
+    peer_offer(ZERO_PEER, ZERO_CREDIT);
+    rx_wait_idle();
+    edges(8);
+    spray_clear();
+    since = model.edge_count;
+    strobe(ZERO_INDEX + uplink);
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      offset = 99;
+      for (int i = 5; i >= 0; i--)
+        if (!done[i])
+          offset = i - 2;
+      if (offset == 99)
+        break;
+
+      wait_edges = 0;
+      while (steady_spray(uplink, since) < 0 && wait_edges < 200) begin
+        @(negedge core_clk);
+        wait_edges++;
+      end
+      if (wait_edges >= 200) begin
+        model.error($sformatf("uplink %0d: no steady spraying for peer %0d after an offer of %0d", uplink, ZERO_PEER, ZERO_CREDIT));
+        break;
+      end
+      transfer = steady_spray(uplink, since);
+      for (int i = 0; i < spray_edge.size(); i++)
+        if (spray_uplink[i] == uplink && spray_edge[i] > transfer)
+          transfer = spray_edge[i];
+      transfer += 2 * PACE_EDGES;
+      offer_at(ZERO_PEER, 0, transfer + offset, taken);
+      edges(20);
+      late = sprays(uplink, -1, taken + 2, 1 << 30);
+      offset = taken - transfer;
+      if (offset >= -2 && offset <= 3)
+        done[offset + 2] = 1;
+      text = {text, $sformatf(" %0d:%0d", offset, late)};
+
+      peer_offer(ZERO_PEER, ZERO_CREDIT);
+      rx_wait_idle();
+      since = model.offer_edge[ZERO_PEER] + 2;
+    end
+    $display("uplink %0d, offer of 0 at a transfer's edge plus offset, offset:spray cells from w + 2%s", uplink, text);
+    foreach (done[i])
+      if (!done[i])
+        model.error($sformatf("uplink %0d: no offer of 0 at offset %0d of a transfer", uplink, i - 2));
+    close_slot();
+  endtask
+
+  // An offer of 0 ends at each edge from three before to twelve after edge 0
+  // of a slot that sprays first for the peer.
+  task automatic zero_at_slot_start(int uplink);
+    int    target;
+    int    taken;
+    int    late;
+    string text;
+    text = "";
+    for (int offset = -3; offset <= 12; offset++) begin
+      peer_offer(ZERO_PEER, ZERO_CREDIT);
+      rx_wait_idle();
+      edges(8);
+      spray_clear();
+      @(negedge core_clk);
+      target = model.edge_count + 8;
+      fork
+        strobe_at(target, ZERO_INDEX + uplink);
+        offer_at(ZERO_PEER, 0, target + offset, taken);
+      join
+      edges(40);
+      if (model.slot == null || model.slot.edge0 != target)
+        model.error($sformatf("uplink %0d: slot meant for edge %0d did not start there", uplink, target));
+      late = sprays(uplink, -1, taken + 2, 1 << 30);
+      text = {text, $sformatf(" %0d:%0d", taken - target, late)};
+      close_slot();
+    end
+    $display("uplink %0d, offer of 0 at edge 0 of a spray-first slot plus offset, offset:spray cells from w + 2%s", uplink, text);
+  endtask
+
+  // Peers 27 to 30 on entry 44 spray VOQs 9 to 12, with ready low about one
+  // edge in four, and offers of 0 or a few cells end at random edges.
+  task automatic zero_random(int slots);
+    bit slot_done;
+    int peers[4];
+    peers = '{27, 28, 29, 30};
+    for (int v = ZERO_SOURCE; v <= ZERO_SOURCE + 3; v++)
+      fill_to(v, 600);
+    table_write(44, entry4(peers[0], peers[1], peers[2], peers[3]));
+    foreach (peers[i])
+      peer_offer(peers[i], ZERO_CREDIT);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(8);
+    ready_all(75);
+    for (int s = 0; s < slots; s++) begin
+      slot_done = 0;
+      fork
+        begin
+          slot(44, rng.range(40, 300));
+          slot_done = 1;
+        end
+        while (!slot_done) begin
+          edges(rng.range(2, 24));
+          peer_offer(peers[rng.range(0, 3)], rng.chance(50) ? 0 : rng.range(1, 12));
+        end
+      join
+    end
+    ready_all(100);
+    close_slot();
+  endtask
+
+  task automatic run_offer_zero();
+    start();
+    register_write(0, OWN_RACK);
+    register_write(1, 2047);
+    register_write(2, 1);
+    for (int u = 0; u < 4; u++)
+      table_write(ZERO_INDEX + u, single_field(u, ZERO_PEER));
+    fill_to(ZERO_SOURCE, 1200);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(1100);
+
+    for (int u = 0; u < 4; u++)
+      zero_between_transfers(u);
+    for (int u = 0; u < 4; u++)
+      zero_at_slot_start(u);
+    zero_random(10);
+    $display("spray commands launched after an offer of 0 %0d, cells of commands that stood over one %0d, first commands held by one %0d",
+             model.seen_zero_launch, model.seen_zero_standing, model.seen_zero_held);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      run_workload();
@@ -2876,6 +3061,7 @@ module voqtx_tb;
       "uplink_off":    run_uplink_off();
       "uplink_random": run_uplink_random();
       "register_window": run_register_window();
+      "offer_zero":    run_offer_zero();
       default: begin
         $display("BENCH FAIL: unknown test %s", name);
         $finish;
