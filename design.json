@@ -63,7 +63,7 @@
       "+test=exhaust",
       "+test=strobe",
       "+test=spray,offer_zero",
-      "+test=relay",
+      "+test=relay,fetch_cadence",
       "+test=random,uplink_random +seed=1",
       "+test=random,uplink_random +seed=2"
     ]

@@ -137,6 +137,19 @@ module voqtx_tb;
   int cell_rack[$];
   int cell_kind[$];
 
+  // valid and ready of every uplink by edge, and every transfer with its
+  // slot, while cadence_on is set, for the command cadence checks
+  bit       cadence_on = 0;
+  bit [3:0] valid_at[int];
+  bit [3:0] ready_at[int];
+  int       strobe_edges[$];
+  int       cadence_edge[$];
+  int       cadence_uplink[$];
+  int       cadence_slot[$];
+  int       cadence_edge0[$];
+  int       cadence_kind[$];
+  int       cadence_rack[$];
+
   // +corrupt=N flips one address bit of the N-th command on uplink 0 on its
   // way to the scoreboard, to show that the scoreboard fails.
   int corrupt_at = 0;
@@ -175,6 +188,8 @@ module voqtx_tb;
         cell_rack.push_back(int'(up_cmd[u][75:70]));
         cell_kind.push_back(int'(up_cmd[u][77:76]));
       end
+    if (cadence_on)
+      cadence_sample();
   end
 
   // ==========================================================================
@@ -3045,6 +3060,222 @@ module voqtx_tb;
              model.seen_zero_launch, model.seen_zero_standing, model.seen_zero_held);
   endtask
 
+  // --------------------------------------------------------------------------
+  // fetch_cadence: one command every four edges across descriptor boundaries
+  // --------------------------------------------------------------------------
+
+  function automatic void cadence_clear();
+    valid_at.delete();
+    ready_at.delete();
+    strobe_edges.delete();
+    cadence_edge.delete();
+    cadence_uplink.delete();
+    cadence_slot.delete();
+    cadence_edge0.delete();
+    cadence_kind.delete();
+    cadence_rack.delete();
+  endfunction
+
+  // Transfers at edges 0 and 1 of a slot belong to the one before.
+  function automatic void cadence_sample();
+    voqtx_slot s;
+    int        edge_now;
+    edge_now = model.edge_count;
+    valid_at[edge_now] = up_valid;
+    ready_at[edge_now] = up_ready;
+    if (model.last_accept == edge_now)
+      strobe_edges.push_back(edge_now);
+    s = model.slot;
+    if (s != null && edge_now <= s.edge0 + 1)
+      s = model.previous_slot;
+    for (int u = 0; u < 4; u++)
+      if (up_valid[u] === 1'b1 && up_ready[u] === 1'b1) begin
+        cadence_edge.push_back(edge_now);
+        cadence_uplink.push_back(u);
+        cadence_slot.push_back(s == null ? -1 : s.number);
+        cadence_edge0.push_back(s == null ? 0 : s.edge0);
+        cadence_kind.push_back(int'(up_cmd[u][77:76]));
+        cadence_rack.push_back(int'(up_cmd[u][75:70]));
+      end
+  endfunction
+
+  // Each uplink from 12 edges before a late command's transfer to 6 after:
+  // T transfer, v valid alone, . ready alone, _ neither.
+  function automatic void cadence_picture(int transfer);
+    string line;
+    for (int u = 0; u < 4; u++) begin
+      line = "";
+      for (int e = transfer - 12; e <= transfer + 6; e++)
+        if (!valid_at.exists(e))
+          line = {line, " "};
+        else if (valid_at[e][u] && ready_at[e][u])
+          line = {line, "T"};
+        else
+          line = {line, valid_at[e][u] ? "v" : ready_at[e][u] ? "." : "_"};
+      $display("  uplink %0d, edges %0d to %0d: %s", u, transfer - 12, transfer + 6, line);
+    end
+  endfunction
+
+  // A transfer at edge k is judged when its uplink sends another cell later
+  // in the same slot, so that it had cells left within its quotas, no strobe
+  // is accepted from k + 1 to k + 4 and its ready is high at those edges.
+  // The next command must then be valid at edge k + 4. No offer comes during
+  // these slots, so credit never holds spraying back.
+  function automatic void cadence_judge(string setting);
+    string kinds[3];
+    int    next;
+    int    k;
+    int    u;
+    int    judged;
+    int    skipped;
+    int    gaps;
+    int    worst;
+    int    valid_edge;
+    bit    clear;
+    kinds   = '{"direct", "spray", "relay"};
+    judged  = 0;
+    skipped = 0;
+    gaps    = 0;
+    worst   = PACE_EDGES;
+    foreach (cadence_edge[i]) begin
+      k    = cadence_edge[i];
+      u    = cadence_uplink[i];
+      next = -1;
+      for (int j = i + 1; j < cadence_edge.size() && next < 0; j++)
+        if (cadence_uplink[j] == u)
+          next = j;
+      if (next < 0 || cadence_slot[next] != cadence_slot[i])
+        continue;
+      clear = 1;
+      foreach (strobe_edges[e])
+        if (strobe_edges[e] > k && strobe_edges[e] <= k + PACE_EDGES)
+          clear = 0;
+      for (int e = k + 1; e <= k + PACE_EDGES; e++)
+        if (!ready_at.exists(e) || !ready_at[e][u])
+          clear = 0;
+      if (!clear) begin
+        skipped++;
+        continue;
+      end
+
+      judged++;
+      if (valid_at[k + PACE_EDGES][u])
+        continue;
+      valid_edge = k + PACE_EDGES + 1;
+      while (valid_at.exists(valid_edge) && !valid_at[valid_edge][u])
+        valid_edge++;
+      gaps++;
+      if (valid_edge - k > worst)
+        worst = valid_edge - k;
+      if (gaps <= 4)
+        model.error($sformatf("%s: uplink %0d, transfer at edge %0d (%0d of slot %0d, %s cell of rack %0d), next command valid at edge %0d (%0d), due at %0d",
+                              setting, u, k, k - cadence_edge0[i], cadence_slot[i],
+                              cadence_kind[i] < 3 ? kinds[cadence_kind[i]] : "bad", cadence_rack[i],
+                              valid_edge, valid_edge - cadence_edge0[i], k + PACE_EDGES));
+      if (gaps == 1)
+        cadence_picture(k);
+    end
+    if (gaps > 4)
+      model.error($sformatf("%s: %0d more late commands, the latest %0d edges after its transfer", setting, gaps - 4, worst));
+    $display("%s: %0d transfers judged, %0d with ready low or a strobe after them, %0d late commands, longest gap %0d",
+             setting, judged, skipped, gaps, worst);
+    if (judged == 0)
+      model.error($sformatf("%s: no transfer judged", setting));
+  endfunction
+
+  // one slot on an entry, judged once it has ended
+  task automatic judged_slot(int index, int length, string setting);
+    cadence_clear();
+    cadence_on = 1;
+    slot(index, length);
+    close_slot();
+    cadence_on = 0;
+    cadence_judge(setting);
+  endtask
+
+  // Descriptors of one cell for racks 1 to 4, all queued before the slot on
+  // one store: relay descriptors, or host descriptors sent as direct cells.
+  task automatic one_cell_queues(bit relay, int count, bit interleaved);
+    for (int i = 0; i < 4 * count; i++)
+      if (relay)
+        relay_push(interleaved ? 1 + i % 4 : 1 + i / count, 64);
+      else
+        host_push(interleaved ? 1 + i % 4 : 1 + i / count, 64);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(8);
+  endtask
+
+  // one descriptor of mostly one cell, now and then two or three
+  function automatic int short_bytes();
+    return rng.chance(20) ? 64 * rng.range(1, 2) + rng.range(1, 64) : rng.range(1, 64);
+  endfunction
+
+  // Racks 1 to 4 are the peers of entry 2 with relay and direct cells, and
+  // VOQs 20 to 27 are sprayed; slot_cells of 24 leaves room for both picks.
+  task automatic mixed_sources(int percent, int slots, string setting);
+    register_write(1, 24);
+    register_write(2, 4);
+    table_write(2, entry4(1, 2, 3, 4));
+    for (int p = 1; p <= 4; p++)
+      peer_offer(p, 2000);
+    for (int s = 0; s < slots; s++) begin
+      for (int r = 1; r <= 4; r++) begin
+        repeat (rng.range(1, 4))
+          relay_push(r, short_bytes());
+        repeat (rng.range(1, 4))
+          host_push(r, short_bytes());
+      end
+      for (int v = 20; v <= 27; v++)
+        repeat (rng.range(4, 10) - model.voq_backlog[v])
+          host_push(v, 64);
+      host_wait_idle();
+      rx_wait_idle();
+      edges(400);
+      ready_all(percent);
+      judged_slot(2, 300, $sformatf("%s, slot %0d", setting, s));
+      ready_all(100);
+    end
+    register_write(1, 2047);
+    register_write(2, 16);
+    rx_wait_idle();
+  endtask
+
+  task automatic run_fetch_cadence();
+    start();
+    register_write(0, OWN_RACK);
+    register_write(1, 2047);
+    register_write(2, 16);
+    table_write(1, entry4(1, 2, 3, 4));
+    rx_wait_idle();
+
+    // four uplinks on one store, ready held high
+    one_cell_queues(1, 12, 1);
+    judged_slot(1, 120, "relay store, ready high");
+    one_cell_queues(0, 12, 1);
+    judged_slot(1, 120, "VOQ store, ready high");
+    one_cell_queues(1, 12, 0);
+    judged_slot(1, 120, "relay store in blocks, ready high");
+    one_cell_queues(0, 12, 0);
+    judged_slot(1, 120, "VOQ store in blocks, ready high");
+
+    // ready low about one edge in four
+    for (int pass = 0; pass < 4; pass++) begin
+      one_cell_queues(1, 24, pass % 2);
+      ready_all(75);
+      judged_slot(1, 220, $sformatf("relay store, random ready, pass %0d", pass));
+      ready_all(100);
+      one_cell_queues(0, 24, pass % 2);
+      ready_all(75);
+      judged_slot(1, 220, $sformatf("VOQ store, random ready, pass %0d", pass));
+      ready_all(100);
+    end
+
+    // relay, direct and spray cells
+    mixed_sources(100, 2, "mixed sources, ready high");
+    mixed_sources(75, 6, "mixed sources, random ready");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      run_workload();
@@ -3062,6 +3293,7 @@ module voqtx_tb;
       "uplink_random": run_uplink_random();
       "register_window": run_register_window();
       "offer_zero":    run_offer_zero();
+      "fetch_cadence": run_fetch_cadence();
       default: begin
         $display("BENCH FAIL: unknown test %s", name);
         $finish;
