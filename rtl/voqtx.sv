@@ -153,6 +153,7 @@ module voqtx
   logic [UPLINKS-1:0]                           fetch_valid;
   logic [UPLINKS-1:0]                           fetch_relay;
   logic [UPLINKS-1:0]                           fetch_urgent;
+  logic [UPLINKS-1:0]                           fetch_soon;
   logic [UPLINKS-1:0][ENTRY_BITS-1:0]           fetch_entry;
   logic [UPLINKS-1:0][RACK_BITS-1:0]            fetch_queue;
   logic [UPLINKS-1:0]                           voq_fetch_grant;
@@ -221,6 +222,7 @@ module voqtx
     .store_write_address (voq_write_address),
     .fetch_valid         (fetch_valid & ~fetch_relay),
     .fetch_urgent        (fetch_urgent),
+    .fetch_soon          (fetch_soon),
     .fetch_entry         (fetch_entry),
     .fetch_queue         (fetch_queue),
     .fetch_grant         (voq_fetch_grant),
@@ -284,6 +286,7 @@ module voqtx
     .store_write_address (relay_write_address),
     .fetch_valid         (fetch_valid & fetch_relay),
     .fetch_urgent        (fetch_urgent),
+    .fetch_soon          (fetch_soon),
     .fetch_entry         (fetch_entry),
     .fetch_queue         (fetch_queue),
     .fetch_grant         (relay_fetch_grant),
@@ -451,6 +454,7 @@ module voqtx
     .fetch_valid        (fetch_valid[0]),
     .fetch_relay        (fetch_relay[0]),
     .fetch_urgent       (fetch_urgent[0]),
+    .fetch_soon         (fetch_soon[0]),
     .fetch_entry        (fetch_entry[0]),
     .fetch_queue        (fetch_queue[0]),
     .fetch_grant        (voq_fetch_grant[0] | relay_fetch_grant[0]),
@@ -501,6 +505,7 @@ module voqtx
     .fetch_valid        (fetch_valid[1]),
     .fetch_relay        (fetch_relay[1]),
     .fetch_urgent       (fetch_urgent[1]),
+    .fetch_soon         (fetch_soon[1]),
     .fetch_entry        (fetch_entry[1]),
     .fetch_queue        (fetch_queue[1]),
     .fetch_grant        (voq_fetch_grant[1] | relay_fetch_grant[1]),
@@ -551,6 +556,7 @@ module voqtx
     .fetch_valid        (fetch_valid[2]),
     .fetch_relay        (fetch_relay[2]),
     .fetch_urgent       (fetch_urgent[2]),
+    .fetch_soon         (fetch_soon[2]),
     .fetch_entry        (fetch_entry[2]),
     .fetch_queue        (fetch_queue[2]),
     .fetch_grant        (voq_fetch_grant[2] | relay_fetch_grant[2]),
@@ -601,6 +607,7 @@ module voqtx
     .fetch_valid        (fetch_valid[3]),
     .fetch_relay        (fetch_relay[3]),
     .fetch_urgent       (fetch_urgent[3]),
+    .fetch_soon         (fetch_soon[3]),
     .fetch_entry        (fetch_entry[3]),
     .fetch_queue        (fetch_queue[3]),
     .fetch_grant        (voq_fetch_grant[3] | relay_fetch_grant[3]),

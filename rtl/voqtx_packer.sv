@@ -27,6 +27,7 @@ module voqtx_packer
   output logic                                  fetch_valid,
   output logic                                  fetch_relay,
   output logic                                  fetch_urgent,
+  output logic                                  fetch_soon,
   output logic [ENTRY_BITS-1:0]                 fetch_entry,
   output logic [RACK_BITS-1:0]                  fetch_queue,
   input  logic                                  fetch_grant,
@@ -169,7 +170,12 @@ module voqtx_packer
   assign fetch_relay   = continuing ? fetch_from_relay : (source == 2'(SOURCE_RELAY));
   assign fetch_entry   = continuing ? fetch_next : source_head[source];
   assign fetch_queue   = continuing ? fetch_source_queue : source_queue[source];
-  assign fetch_urgent  = ~current_valid;
+  // A read is urgent once the uplink would go idle without it this cycle,
+  // and soon one cycle earlier, while the current descriptor's last cell is
+  // being loaded; the fetch port serves the nearest need first.
+  assign fetch_urgent  = ~current_valid | (out_valid & out_last & ~prefetch_valid);
+  assign fetch_soon    = current_valid & (current_left == CELLS_BITS'(1)) & ~prefetch_valid
+                       & ~out_valid & ~accepted & ~pace;
   assign fetch_granted = fetch_valid & fetch_grant;
 
   always_comb begin

@@ -28,6 +28,7 @@ module voqtx_queue_mgr
   // Descriptor fetch from the packers
   input  logic [UPLINKS-1:0]                    fetch_valid,
   input  logic [UPLINKS-1:0]                    fetch_urgent,
+  input  logic [UPLINKS-1:0]                    fetch_soon,
   input  logic [UPLINKS-1:0][ENTRY_BITS-1:0]    fetch_entry,
   input  logic [UPLINKS-1:0][RACK_BITS-1:0]     fetch_queue,
   output logic [UPLINKS-1:0]                    fetch_grant,
@@ -90,14 +91,17 @@ module voqtx_queue_mgr
   logic                                 fetch_clk;
 
   // ---------------------------------------------------------------- fetch arbitration
-  // Reads that a packer waits on go first, then prefetches. Within each, the
-  // oldest request wins, and the lowest uplink among requests of one cycle.
-  // Four uplinks on one store each ask for a read every four cycles, so a
-  // request is granted within four cycles only if no later one passes it.
+  // Reads go by need: first those without which an uplink goes idle this
+  // cycle (urgent), then those it needs by the next cycle (soon), then the
+  // other prefetches. Within each, the oldest request wins, and the lowest
+  // uplink among requests of one cycle. Four uplinks on one store each ask
+  // for a read every four cycles, so the nearest need first meets every
+  // need that one read a cycle can meet.
   // A prefetch yields for one cycle after an append has waited on a free-list
   // successor, so that the link read of the cycle after serves the free list.
   logic [UPLINKS-1:0]                   fetch_allowed;
   logic [UPLINKS-1:0]                   fetch_urgent_valid;
+  logic [UPLINKS-1:0]                   fetch_soon_valid;
   logic [UPLINKS-1:0]                   fetch_candidate;
   logic [UPLINKS-1:0]                   fetch_waiting;
   logic                                 fetch_waited;
@@ -106,7 +110,17 @@ module voqtx_queue_mgr
 
   assign fetch_allowed      = fetch_valid & (fetch_urgent | {UPLINKS{~refresh_turn}});
   assign fetch_urgent_valid = fetch_valid & fetch_urgent;
-  assign fetch_candidate    = (|fetch_urgent_valid) ? fetch_urgent_valid : fetch_allowed;
+  assign fetch_soon_valid   = fetch_allowed & fetch_soon;
+
+  always_comb begin
+    if (|fetch_urgent_valid) begin
+      fetch_candidate = fetch_urgent_valid;
+    end else if (|fetch_soon_valid) begin
+      fetch_candidate = fetch_soon_valid;
+    end else begin
+      fetch_candidate = fetch_allowed;
+    end
+  end
 
   // fetch_before[u][v]: the request of uplink u came before that of v
   for (genvar u = 0; u < UPLINKS; u++) begin : g_fetch_age
