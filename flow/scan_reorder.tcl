@@ -376,10 +376,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # The chain list counts no inverter after the last flop, so a path that
-    # kept an odd number of them gets one more.
+    # kept an odd number of them gets one more. Its output net takes another
+    # name than the cell, since a Verilog netlist holds both in one scope.
     if {$inverters % 2} {
         set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_inverter] scan_out_inverter_$chain]
-        set inverter_net [odb::dbNet_create $block scan_out_inverter_$chain]
+        set inverter_net [odb::dbNet_create $block scan_out_inverted_$chain]
         [$inverter findITerm A] connect $previous_net
         [$inverter findITerm Y] connect $inverter_net
         lassign [[lindex $order end] getLocation] x y
