@@ -14,7 +14,9 @@ set signoff_dir  [setting_from_env FLAT_SIGNOFF build/signoff/voqtx]
 set spef_file    [setting_from_env FLAT_SPEF $signoff_dir/parasitics/$corner_name.spef]
 set timing_dir   $signoff_dir/timing/$mode/$corner_name
 set sdc_file     [setting_from_env FLAT_SDC $timing_dir/effective.sdc]
+set timing_file  [setting_from_env FLAT_TIMING $timing_dir/sta.tsv]
 set out_dir      [setting_from_env FLAT_DIR build/flat_hold]
+set case_file    [setting_from_env FLAT_CASE_FILE ""]
 
 # Parent clock drive: leaf cell, wire to the block's pin, slew into the leaf
 set leaf_cell    [setting_from_env FLAT_LEAF BUFx12f_ASAP7_75t_$main_flavour]
@@ -31,6 +33,57 @@ if {$view eq "parent"} {
 }
 set work_dir $out_dir/work
 file mkdir $out_dir $work_dir
+
+# ---------------------------------------------------------------- failures
+
+set failures 0
+proc fail {message} {
+    puts "FAIL flat_hold $::view $::tag: $message"
+    incr ::failures
+}
+
+proc give_up {message} {
+    fail $message
+    exit 1
+}
+
+# ---------------------------------------------------------------- sign-off timing
+
+foreach file [list $spef_file $sdc_file] {
+    if {![file readable $file]} {
+        give_up "sign-off timing unreadable: no $file"
+    }
+}
+
+# Sign-off's table has a row for each min check: slack, min, the check, a
+# port flag, the slack in ns, the endpoint and the startpoint. Port
+# endpoints keep their own checks and are left out, as below.
+set signoff_slacks [dict create]
+if {$view eq "block"} {
+    if {[catch {open $timing_file r} channel]} {
+        give_up "sign-off timing unreadable: $channel"
+    }
+    set row 0
+    while {[gets $channel line] >= 0} {
+        incr row
+        set fields [split $line \t]
+        if {[lrange $fields 0 1] ne {slack min}} {
+            continue
+        }
+        lassign $fields - - - port slack name
+        if {[llength $fields] != 7 || $port ni {0 1} || ![string is double -strict $slack] || $name eq ""} {
+            give_up "sign-off timing unreadable: line $row of $timing_file not understood"
+        }
+        set slack [expr {1000.0 * $slack}]
+        if {$port == 0 && (![dict exists $signoff_slacks $name] || $slack < [dict get $signoff_slacks $name])} {
+            dict set signoff_slacks $name $slack
+        }
+    }
+    close $channel
+    if {[dict size $signoff_slacks] == 0} {
+        give_up "sign-off timing unreadable: no hold rows in $timing_file"
+    }
+}
 
 # ---------------------------------------------------------------- libraries
 
@@ -303,6 +356,12 @@ if {$view eq "parent"} {
 }
 report_parasitic_annotation
 
+# A test case may add constraints before the endpoints are timed.
+if {$case_file ne ""} {
+    puts "case: $case_file"
+    source $case_file
+}
+
 # ---------------------------------------------------------------- endpoints
 
 # Every hold check inside the block, each at its worst path. Ports keep their
@@ -332,35 +391,37 @@ dict for {name entry} $slacks {
     puts $channel [format "%s\t%.3f\t%s" $name {*}$entry]
 }
 close $channel
+if {[dict size $slacks] == 0} {
+    give_up "no hold endpoints timed"
+}
 set worst [tcl::mathfunc::min {*}[lmap {name entry} $slacks {lindex $entry 0}]]
 puts [format "%s %s: %d endpoints, worst hold %.2f ps" $view $tag [dict size $slacks] $worst]
+if {$worst < 0.0} {
+    fail [format "worst hold %.2f ps is below zero" $worst]
+}
 
 # ---------------------------------------------------------------- sign-off
 
-# The block alone must read what sign-off read, endpoint by endpoint.
-if {$view eq "block" && [file exists $timing_dir/sta.tsv]} {
-    set channel [open $timing_dir/sta.tsv r]
+# The block alone must read what sign-off read, endpoint by endpoint. It is
+# timed on sign-off's parasitics, constraints and Liberty copies, and
+# sign-off writes its slacks to 1 fs, so a gap beyond 0.1 ps (2% of the 5 ps
+# hold margin) comes from another netlist, extraction or timer, not from
+# rounding.
+set tolerance 0.1
+if {$view eq "block"} {
     set compared 0
     set missing 0
     set differing 0
     set largest 0.0
     set largest_name ""
-    foreach line [split [read $channel] \n] {
-        set fields [split $line \t]
-        if {[lrange $fields 0 1] eq {worst min}} {
-            set signoff_worst [expr {1000.0 * [lindex $fields 2]}]
-        }
-        if {[lrange $fields 0 3] ne {slack min hold 0}} {
-            continue
-        }
-        set name [lindex $fields 5]
+    dict for {name signoff_slack} $signoff_slacks {
         if {![dict exists $slacks $name]} {
             incr missing
             continue
         }
-        set gap [expr {[lindex [dict get $slacks $name] 0] - 1000.0 * [lindex $fields 4]}]
+        set gap [expr {[lindex [dict get $slacks $name] 0] - $signoff_slack}]
         incr compared
-        if {abs($gap) > 0.1} {
+        if {abs($gap) > $tolerance} {
             incr differing
         }
         if {abs($gap) > abs($largest)} {
@@ -368,10 +429,21 @@ if {$view eq "block" && [file exists $timing_dir/sta.tsv]} {
             set largest_name $name
         }
     }
-    close $channel
+    set extra [expr {[dict size $slacks] - $compared}]
+    set signoff_worst [tcl::mathfunc::min {*}[dict values $signoff_slacks]]
     puts [format "sign-off: worst hold %.3f ps there, %.3f ps here" $signoff_worst $worst]
-    puts [format "sign-off: %d endpoints compared, %d missing here, %d apart by over 0.1 ps, at most %.3f ps (%s)" \
-              $compared $missing $differing $largest $largest_name]
+    puts [format "sign-off: %d endpoints compared, %d missing here, %d not in sign-off, %d apart by over %.1f ps, at most %.3f ps (%s)" \
+              $compared $missing $extra $differing $tolerance $largest $largest_name]
+    if {$missing > 0} {
+        fail "endpoints of sign-off not timed here: $missing"
+    }
+    if {$extra > 0} {
+        fail "endpoints not in sign-off's timing: $extra"
+    }
+    if {$differing > 0} {
+        fail [format "endpoints apart from sign-off by over %.1f ps: %d, at most %.3f ps (%s)" \
+                  $tolerance $differing $largest $largest_name]
+    }
 }
 
 # ---------------------------------------------------------------- comparison
@@ -385,13 +457,16 @@ set path_ends [setting_from_env FLAT_PATHS ""]
 if {$view eq "parent"} {
     set block_file $out_dir/block_${mode}_$corner_name.tsv
     if {![file exists $block_file]} {
-        error "no block timing in $block_file: run FLAT_VIEW=block first"
+        give_up "no block timing in $block_file: run FLAT_VIEW=block first"
     }
     set channel [open $block_file r]
     set alone [dict create]
     foreach line [lrange [split [read $channel] \n] 1 end] {
         if {$line ne ""} {
             lassign [split $line \t] name slack startpoint
+            if {![string is double -strict $slack]} {
+                give_up "block timing unreadable: $line"
+            }
             dict set alone $name [list $slack $startpoint]
         }
     }
@@ -409,6 +484,9 @@ if {$view eq "parent"} {
         }
         set start [expr {[string first / $startpoint] < 0 ? "port" : "register"}]
         lappend differences [list $name [expr {$slack - [lindex [dict get $slacks $name] 0]}] $slack $start]
+    }
+    if {$unmatched > 0} {
+        fail "endpoints of the block not timed in the parent: $unmatched"
     }
     set ranked [lsort -real -decreasing -index 1 $differences]
     set close_ranked [lmap entry $ranked {
@@ -465,3 +543,11 @@ foreach name $path_ends {
     report_checks -path_delay min -to [get_pins $prefix$name] -format full_clock_expanded \
         -fields {slew cap fanout} -digits 2 >> $report
 }
+
+# ---------------------------------------------------------------- verdict
+
+if {$failures > 0} {
+    puts "flat hold $view $tag: $failures failed"
+    exit 1
+}
+puts [format "PASS flat_hold %s %s: worst hold %.2f ps" $view $tag $worst]
