@@ -300,26 +300,40 @@ spare-report-reach-case: $(FLOW_DIR)/9_final.odb
 # ----------------------------------------------------------------------------
 # Hold at every endpoint of the signed-off block, alone and flat in a parent
 # whose clock leaf is strong, nominal or weak, at each corner and mode. It
-# reads the parasitics and constraints that sign-off wrote.
+# reads the parasitics and constraints that sign-off wrote. Every run must
+# pass: hold at or above zero, alone and in each parent, and the block alone
+# as sign-off read it. FLAT_RUN may name another timer for a comparison.
 FLAT_SIGNOFF   ?= $(BUILD_DIR)/signoff/voqtx
 FLAT_DIR       ?= $(BUILD_DIR)/flat_hold
 FLAT_LEAVES    := BUFx16f_ASAP7_75t_L:10:10 BUFx12f_ASAP7_75t_L:30:20 BUFx4_ASAP7_75t_L:60:40
+FLAT_RUN       ?= $(PNR_RUN)
+FLAT_TIMEOUT   ?= 1800
+flat_hold_run   = $(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF) timeout $(FLAT_TIMEOUT) $(FLAT_RUN) flow/flat_hold.tcl
 
+# A run passes on exit status 0 with its PASS line. Old results are removed
+# first, so that a parent never reads a block table of an earlier run.
 flat-hold: $(FLOW_DIR)/voqtx_final.v
+	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
+	status=0; \
 	for corner in FF TT SS; do for mode in func shift; do \
-		$(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=block FLAT_CORNER=$$corner \
-			FLAT_MODE=$$mode $(PNR_RUN) flow/flat_hold.tcl > $(FLAT_DIR)/block_$${mode}_$$corner.log 2>&1 \
-			|| { tail -5 $(FLAT_DIR)/block_$${mode}_$$corner.log; exit 1; }; \
+		log=$(FLAT_DIR)/block_$${mode}_$$corner.log; rc=0; \
+		FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=block FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+			$(flat_hold_run) > $$log 2>&1 || rc=$$?; \
+		[ $$rc -eq 0 ] && grep -q '^PASS flat_hold' $$log || { echo "$$log: exit status $$rc"; tail -5 $$log; status=1; }; \
 		for leaf in $(FLAT_LEAVES); do \
 			IFS=: read cell wire slew <<< "$$leaf"; \
-			$(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=parent FLAT_CORNER=$$corner \
-				FLAT_MODE=$$mode FLAT_LEAF=$$cell FLAT_LEAF_WIRE=$$wire FLAT_LEAF_SLEW=$$slew \
-				$(PNR_RUN) flow/flat_hold.tcl > $(FLAT_DIR)/parent_$${cell}_$${mode}_$$corner.log 2>&1 \
-				|| { tail -5 $(FLAT_DIR)/parent_$${cell}_$${mode}_$$corner.log; exit 1; }; \
+			log=$(FLAT_DIR)/parent_$${cell}_$${mode}_$$corner.log; rc=0; \
+			FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=parent FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+				FLAT_LEAF=$$cell FLAT_LEAF_WIRE=$$wire FLAT_LEAF_SLEW=$$slew \
+				$(flat_hold_run) > $$log 2>&1 || rc=$$?; \
+			[ $$rc -eq 0 ] && grep -q '^PASS flat_hold' $$log || { echo "$$log: exit status $$rc"; tail -5 $$log; status=1; }; \
 		done; \
-	done; done
-	grep -H -E '^(case|mode, corner|worst hold|under 30 ps)' $(FLAT_DIR)/compare_*.txt
+	done; done; \
+	grep -h -E '^sign-off: ' $(FLAT_DIR)/block_*.log || status=1; \
+	grep -H -E '^(case|mode, corner|worst hold|under 30 ps)' $(FLAT_DIR)/compare_*.txt || status=1; \
+	grep -h -E '^(PASS|FAIL) flat_hold' $(FLAT_DIR)/*.log || status=1; \
+	exit $$status
 
 .PHONY: flat-hold
 
