@@ -335,7 +335,43 @@ flat-hold: $(FLOW_DIR)/voqtx_final.v
 	grep -h -E '^(PASS|FAIL) flat_hold' $(FLAT_DIR)/*.log || status=1; \
 	exit $$status
 
-.PHONY: flat-hold
+# The check must fail on hold below zero in a parent, on a block that reads
+# apart from sign-off at one endpoint, and on sign-off timing that is missing
+# or cut short, each at FF in func. The first run gives the block table that
+# the parent case reads, and its verdict is left to flat-hold. The stand-in
+# sign-off timing of the second case is that table with its first endpoint
+# 0.5 ps better, so that only this endpoint can read apart, whatever timer
+# FLAT_RUN names.
+FLAT_CASE_DIR    ?= $(BUILD_DIR)/flat_hold_case
+FLAT_CASE_TIMING  = $(FLAT_SIGNOFF)/timing/func/FF/sta.tsv
+flat_case_run     = FLAT_CORNER=FF FLAT_MODE=func $(flat_hold_run)
+
+flat-hold-case: $(FLOW_DIR)/voqtx_final.v
+	rm -rf $(FLAT_CASE_DIR)
+	mkdir -p $(FLAT_CASE_DIR)/apart $(FLAT_CASE_DIR)/missing $(FLAT_CASE_DIR)/cut
+	FLAT_DIR=$(FLAT_CASE_DIR) FLAT_VIEW=block $(flat_case_run) > $(FLAT_CASE_DIR)/block.log 2>&1 || true
+	test -s $(FLAT_CASE_DIR)/block_func_FF.tsv || { tail -5 $(FLAT_CASE_DIR)/block.log; exit 1; }
+	! FLAT_DIR=$(FLAT_CASE_DIR) FLAT_VIEW=parent FLAT_CASE_FILE=tests/cases/flat_hold_bad.tcl $(flat_case_run) \
+		> $(FLAT_CASE_DIR)/slack.log 2>&1
+	grep '^case: ' $(FLAT_CASE_DIR)/slack.log
+	grep -E '^FAIL flat_hold parent \S+: worst hold -[0-9.]+ ps is below zero' $(FLAT_CASE_DIR)/slack.log
+	awk -F '\t' 'NR > 1 { printf "slack\tmin\thold\t0\t%.6f\t%s\t%s\n", ($$2 + (NR == 2 ? 0.5 : 0)) / 1000, $$1, $$3 }' \
+		$(FLAT_CASE_DIR)/block_func_FF.tsv > $(FLAT_CASE_DIR)/apart/sta.tsv
+	! FLAT_DIR=$(FLAT_CASE_DIR)/apart FLAT_VIEW=block FLAT_TIMING=$(FLAT_CASE_DIR)/apart/sta.tsv $(flat_case_run) \
+		> $(FLAT_CASE_DIR)/apart.log 2>&1
+	grep -F 'FAIL flat_hold block func_FF: endpoints apart from sign-off by over 0.1 ps: 1, at most -0.500 ps' \
+		$(FLAT_CASE_DIR)/apart.log
+	! FLAT_DIR=$(FLAT_CASE_DIR)/missing FLAT_VIEW=block FLAT_TIMING=$(FLAT_CASE_DIR)/missing/sta.tsv $(flat_case_run) \
+		> $(FLAT_CASE_DIR)/missing.log 2>&1
+	grep '^FAIL flat_hold block func_FF: sign-off timing unreadable: ' $(FLAT_CASE_DIR)/missing.log
+	awk -F '\t' '$$1 == "slack" && $$2 == "min" { printf "%s\t%s\t%s\t%s\t%s", $$1, $$2, $$3, $$4, $$5; exit } 1' \
+		$(FLAT_CASE_TIMING) > $(FLAT_CASE_DIR)/cut/sta.tsv
+	! FLAT_DIR=$(FLAT_CASE_DIR)/cut FLAT_VIEW=block FLAT_TIMING=$(FLAT_CASE_DIR)/cut/sta.tsv $(flat_case_run) \
+		> $(FLAT_CASE_DIR)/cut.log 2>&1
+	grep -E '^FAIL flat_hold block func_FF: sign-off timing unreadable: line [0-9]+ of \S+ not understood' \
+		$(FLAT_CASE_DIR)/cut.log
+
+.PHONY: flat-hold flat-hold-case
 
 # ----------------------------------------------------------------------------
 # Continuous integration of the layout
