@@ -210,6 +210,7 @@ signoff: handoff
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) spare-report-gates-case || status=1; \
 	$(MAKE) spare-report-reach-case || status=1; \
+	$(MAKE) flat-hold-case || status=1; \
 	$(MAKE) sram-clocks || status=1; \
 	$(MAKE) flat-hold || status=1; \
 	exit $$status
