@@ -167,6 +167,13 @@ parent's part of the clock. Registers behind input ports read up to 4.5 ps
 worse with the weak leaf at SS, because their input delay counts from the
 parent's early clock and their capture from its late clock.
 
+The flat hold script fails when hold is below zero in the block alone or in
+any parent, when sign-off's timing cannot be read, and when an endpoint of
+the block alone reads more than 0.1 ps apart from sign-off. The block is
+timed there on sign-off's own parasitics and constraints, so a larger gap,
+2% of the margin, comes from another netlist, extraction or timer rather
+than from rounding.
+
 4.2 Modes
 ---------
 
