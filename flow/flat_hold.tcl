@@ -354,7 +354,42 @@ if {$view eq "parent"} {
 } else {
     read_spef $spef_file
 }
-report_parasitic_annotation
+
+# ---------------------------------------------------------------- annotation
+
+# A net whose parasitics reach only some of its pins, or a boundary net that
+# the parent's file leaves bare, would time the block faster than it is. The
+# parent may add only its own clock port nets into the leaves, which carry
+# no parasitics.
+set annotation_file $work_dir/annotation_$tag.txt
+report_parasitic_annotation > $annotation_file
+set channel [open $annotation_file r]
+set annotation [read $channel]
+close $channel
+puts -nonewline $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "no parasitic annotation report in $annotation_file"
+}
+if {$partial > 0} {
+    fail "drivers with parasitics in part: $partial"
+}
+set block_annotation $out_dir/block_${mode}_$corner_name.annotation
+if {$view eq "block"} {
+    set channel [open $block_annotation w]
+    puts $channel $unannotated
+    close $channel
+} else {
+    if {[catch {open $block_annotation r} channel]} {
+        give_up "no block annotation in $block_annotation: run FLAT_VIEW=block first"
+    }
+    set block_unannotated [string trim [read $channel]]
+    close $channel
+    set allowed [expr {$leaf_cell eq "none" ? 0 : [llength $clock_ports]}]
+    if {![string is integer -strict $block_unannotated] || $unannotated > $block_unannotated + $allowed} {
+        fail "drivers without parasitics: $unannotated, against $block_unannotated alone and $allowed parent clock nets"
+    }
+}
 
 # A test case may add constraints before the endpoints are timed.
 if {$case_file ne ""} {
