@@ -18,6 +18,9 @@ PNR_RUN       ?= $(PNR_TOOL) -exit -no_splash
 # Stage hooks with the router's own commands
 PNR_HOOKS     ?= tools/laypnr
 
+# Sign-off's own timer, for timing that must read as sign-off
+STA_RUN       ?= openroad -exit -no_splash
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
