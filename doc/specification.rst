@@ -167,12 +167,14 @@ parent's part of the clock. Registers behind input ports read up to 4.5 ps
 worse with the weak leaf at SS, because their input delay counts from the
 parent's early clock and their capture from its late clock.
 
-The flat hold script fails when hold is below zero in the block alone or in
-any parent, when sign-off's timing cannot be read, and when an endpoint of
-the block alone reads more than 0.1 ps apart from sign-off. The block is
-timed there on sign-off's own parasitics and constraints, so a larger gap,
-2% of the margin, comes from another netlist, extraction or timer rather
-than from rounding.
+The flat hold script times the block alone in sign-off's own timer, on
+sign-off's parasitics and constraints, and fails when hold there is below
+zero, when sign-off's timing cannot be read, or when an endpoint reads more
+than 0.1 ps (2% of the margin) apart from sign-off. The parents are timed
+flat in the router, whose timer reads some arcs of the kit apart from
+sign-off's, so hold in a parent is taken at each endpoint as sign-off's
+slack plus the parent's effect (the router's slack in the parent less its
+slack alone), and the script fails where that sum is below zero.
 
 4.2 Modes
 ---------

@@ -31,7 +31,7 @@ set tag ${mode}_$corner_name
 if {$view eq "parent"} {
     set tag ${case_name}_$tag
 }
-set work_dir $out_dir/work
+set work_dir $out_dir/work/${view}_$tag
 file mkdir $out_dir $work_dir
 
 # ---------------------------------------------------------------- failures
@@ -47,6 +47,10 @@ proc give_up {message} {
     exit 1
 }
 
+if {$view ni {signoff block parent}} {
+    give_up "no such view: $view"
+}
+
 # ---------------------------------------------------------------- sign-off timing
 
 foreach file [list $spef_file $sdc_file] {
@@ -59,7 +63,7 @@ foreach file [list $spef_file $sdc_file] {
 # port flag, the slack in ns, the endpoint and the startpoint. Port
 # endpoints keep their own checks and are left out, as below.
 set signoff_slacks [dict create]
-if {$view eq "block"} {
+if {$view ne "block"} {
     if {[catch {open $timing_file r} channel]} {
         give_up "sign-off timing unreadable: $channel"
     }
@@ -379,7 +383,7 @@ if {$view eq "block"} {
     set channel [open $block_annotation w]
     puts $channel $unannotated
     close $channel
-} else {
+} elseif {$view eq "parent"} {
     if {[catch {open $block_annotation r} channel]} {
         give_up "no block annotation in $block_annotation: run FLAT_VIEW=block first"
     }
@@ -431,7 +435,10 @@ if {[dict size $slacks] == 0} {
 }
 set worst [tcl::mathfunc::min {*}[lmap {name entry} $slacks {lindex $entry 0}]]
 puts [format "%s %s: %d endpoints, worst hold %.2f ps" $view $tag [dict size $slacks] $worst]
-if {$worst < 0.0} {
+# The router's timer reads some arcs of the kit apart from sign-off's, so its
+# slacks decide nothing alone. Only the block in sign-off's timer and the sum
+# in the parent below are held to zero.
+if {$view eq "signoff" && $worst < 0.0} {
     fail [format "worst hold %.2f ps is below zero" $worst]
 }
 
@@ -443,7 +450,7 @@ if {$worst < 0.0} {
 # hold margin) comes from another netlist, extraction or timer, not from
 # rounding.
 set tolerance 0.1
-if {$view eq "block"} {
+if {$view eq "signoff"} {
     set compared 0
     set missing 0
     set differing 0
@@ -481,13 +488,17 @@ if {$view eq "block"} {
     }
 }
 
-# ---------------------------------------------------------------- comparison
+# ---------------------------------------------------------------- parent's effect
 
 proc percentile {sorted fraction} {
     set index [expr {int(round($fraction * ([llength $sorted] - 1)))}]
     return [lindex $sorted $index]
 }
 
+# The parent's effect at an endpoint is its slack in the parent less its
+# slack alone, both in the router, and hold in the parent is sign-off's
+# slack plus that effect. Paths from a port start at the reference pin of
+# their input delay.
 set path_ends [setting_from_env FLAT_PATHS ""]
 if {$view eq "parent"} {
     set block_file $out_dir/block_${mode}_$corner_name.tsv
@@ -498,63 +509,97 @@ if {$view eq "parent"} {
     set alone [dict create]
     foreach line [lrange [split [read $channel] \n] 1 end] {
         if {$line ne ""} {
-            lassign [split $line \t] name slack startpoint
-            if {![string is double -strict $slack]} {
+            set fields [split $line \t]
+            lassign $fields name slack startpoint
+            if {[llength $fields] != 3 || ![string is double -strict $slack] || $name eq ""} {
                 give_up "block timing unreadable: $line"
             }
             dict set alone $name [list $slack $startpoint]
         }
     }
     close $channel
+    if {[dict size $alone] == 0} {
+        give_up "block timing unreadable: no endpoints in $block_file"
+    }
 
-    # Positive differences are hold that the parent reads worse. Paths from
-    # a port start at the reference pin of their input delay.
-    set differences {}
+    set sums {}
     set unmatched 0
+    set unsigned 0
     dict for {name entry} $alone {
         lassign $entry slack startpoint
         if {![dict exists $slacks $name]} {
             incr unmatched
             continue
         }
+        if {![dict exists $signoff_slacks $name]} {
+            incr unsigned
+            continue
+        }
+        set flat [lindex [dict get $slacks $name] 0]
+        set effect [expr {$flat - $slack}]
+        set signoff_slack [dict get $signoff_slacks $name]
         set start [expr {[string first / $startpoint] < 0 ? "port" : "register"}]
-        lappend differences [list $name [expr {$slack - [lindex [dict get $slacks $name] 0]}] $slack $start]
+        lappend sums [list $name $effect $signoff_slack $slack $flat [expr {$signoff_slack + $effect}] $start]
     }
+    set untimed [llength [lmap name [dict keys $signoff_slacks] {
+        if {[dict exists $alone $name]} continue
+        set name
+    }]]
     if {$unmatched > 0} {
         fail "endpoints of the block not timed in the parent: $unmatched"
     }
-    set ranked [lsort -real -decreasing -index 1 $differences]
+    if {$unsigned > 0} {
+        fail "endpoints of the block not in sign-off's timing: $unsigned"
+    }
+    if {$untimed > 0} {
+        fail "endpoints of sign-off not timed alone: $untimed"
+    }
+    if {[llength $sums] == 0} {
+        give_up "no endpoint timed in sign-off, alone and in the parent"
+    }
+
+    set ranked [lsort -real -increasing -index 1 $sums]
     set close_ranked [lmap entry $ranked {
         if {[lindex $entry 2] >= 30.0} continue
         set entry
     }]
-    set values [lsort -real [lmap entry $differences {lindex $entry 1}]]
-    set flat_worst  [tcl::mathfunc::min {*}[lmap {name entry} $slacks {lindex $entry 0}]]
-    set block_worst [tcl::mathfunc::min {*}[lmap {name entry} $alone {lindex $entry 0}]]
+    set values [lsort -real [lmap entry $sums {lindex $entry 1}]]
+    set worst_sum    [lindex [lsort -real -index 5 $sums] 0]
+    set worst_flat   [lindex [lsort -real -index 4 $sums] 0]
+    set worst_effect [lindex $ranked 0]
+    set block_worst  [tcl::mathfunc::min {*}[lmap {name entry} $alone {lindex $entry 0}]]
+    set signoff_worst [tcl::mathfunc::min {*}[dict values $signoff_slacks]]
+    set below [llength [lmap entry $sums {
+        if {[lindex $entry 5] >= 0.0} continue
+        set entry
+    }]]
 
     set lines {}
     lappend lines "case             $case_name"
     lappend lines "mode, corner     $mode $corner_name"
-    lappend lines [format "endpoints        %d compared, %d without a match" [llength $values] $unmatched]
-    lappend lines [format "worst hold       %.2f ps alone, %.2f ps in the parent" $block_worst $flat_worst]
-    lappend lines [format "alone - flat     min %.3f  p1 %.3f  median %.3f  p99 %.3f  max %.3f ps" \
+    lappend lines [format "endpoints        %d compared, %d without a match" [llength $sums] \
+                       [expr {$unmatched + $unsigned + $untimed}]]
+    lappend lines [format "worst sum        %8.2f ps  %s" [lindex $worst_sum 5] [lindex $worst_sum 0]]
+    lappend lines [format "worst in parent  %8.2f ps  %s" [lindex $worst_flat 4] [lindex $worst_flat 0]]
+    lappend lines [format "worst effect     %8.2f ps  %s" [lindex $worst_effect 1] [lindex $worst_effect 0]]
+    lappend lines [format "worst alone      %8.2f ps  in sign-off, %.2f ps in the router" $signoff_worst $block_worst]
+    lappend lines [format "effect           min %.3f  p1 %.3f  median %.3f  p99 %.3f  max %.3f ps" \
                        [lindex $values 0] [percentile $values 0.01] [percentile $values 0.5] \
                        [percentile $values 0.99] [lindex $values end]]
     foreach start {register port} {
         set group [lmap entry $close_ranked {
-            if {[lindex $entry 3] ne $start} continue
+            if {[lindex $entry 6] ne $start} continue
             lindex $entry 1
         }]
         if {[llength $group]} {
-            lappend lines [format "under 30 ps      %d from a %s, largest %.3f ps" [llength $group] $start [lindex $group 0]]
+            lappend lines [format "under 30 ps      %d from a %s, worst effect %.3f ps" [llength $group] $start [lindex $group 0]]
         }
     }
-    foreach {title group} [list "largest differences" $ranked "largest under 30 ps" $close_ranked] {
-        lappend lines "" "$title (ps): difference, alone, flat, endpoint"
+    foreach {title group} [list "worst effects" $ranked "worst effects under 30 ps" $close_ranked] {
+        lappend lines "" "$title (ps): effect, sign-off, alone, parent, sum, endpoint"
         foreach entry [lrange $group 0 4] {
-            lassign $entry name difference slack
-            lappend lines [format "  %8.3f  %7.2f  %7.2f  %s" $difference $slack \
-                               [lindex [dict get $slacks $name] 0] $name]
+            lassign $entry name effect signoff_slack slack flat sum
+            lappend lines [format "  %8.3f  %7.2f  %7.2f  %7.2f  %7.2f  %s" $effect $signoff_slack $slack $flat $sum $name]
         }
     }
     set channel [open $out_dir/compare_$tag.txt w]
@@ -562,9 +607,15 @@ if {$view eq "parent"} {
     close $channel
     puts [join $lines \n]
 
+    if {$below > 0} {
+        lassign $worst_sum name effect signoff_slack - - sum
+        fail [format "hold below zero at %d endpoints, worst %.2f ps (%s): sign-off's %.2f ps plus the parent's effect %.2f ps" \
+                  $below $sum $name $signoff_slack $effect]
+    }
     if {$path_ends eq ""} {
         set path_ends [lmap entry [lrange $close_ranked 0 2] {lindex $entry 0}]
     }
+    set worst [lindex $worst_sum 5]
 }
 
 # ---------------------------------------------------------------- paths

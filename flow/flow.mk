@@ -299,52 +299,76 @@ spare-report-reach-case: $(FLOW_DIR)/9_final.odb
 # Hold in a parent
 # ----------------------------------------------------------------------------
 # Hold at every endpoint of the signed-off block, alone and flat in a parent
-# whose clock leaf is strong, nominal or weak, at each corner and mode. It
-# reads the parasitics and constraints that sign-off wrote. Every run must
-# pass: hold at or above zero, alone and in each parent, and the block alone
-# as sign-off read it. FLAT_RUN may name another timer for a comparison.
-FLAT_SIGNOFF   ?= $(BUILD_DIR)/signoff/voqtx
-FLAT_DIR       ?= $(BUILD_DIR)/flat_hold
-FLAT_LEAVES    := BUFx16f_ASAP7_75t_L:10:10 BUFx12f_ASAP7_75t_L:30:20 BUFx4_ASAP7_75t_L:60:40
-FLAT_RUN       ?= $(PNR_RUN)
-FLAT_TIMEOUT   ?= 1800
-flat_hold_run   = $(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF) timeout $(FLAT_TIMEOUT) $(FLAT_RUN) flow/flat_hold.tcl
+# whose clock leaf is strong, nominal or weak, at each corner and mode, on the
+# parasitics and constraints that sign-off wrote. The block alone is timed in
+# sign-off's own timer and must read as sign-off within 0.1 ps, with hold at
+# or above zero. The parents are timed in the router, whose flat parent is
+# annotated but whose timer reads some arcs of the kit apart from sign-off's.
+# A parent's hold at each endpoint is therefore sign-off's slack plus the
+# parent's effect, the router's slack in the parent less its slack alone, and
+# it must not fall below zero. FLAT_RUN may name another timer for the
+# router's runs.
+FLAT_SIGNOFF     ?= $(BUILD_DIR)/signoff/voqtx
+FLAT_DIR         ?= $(BUILD_DIR)/flat_hold
+FLAT_LEAVES      := BUFx16f_ASAP7_75t_L:10:10 BUFx12f_ASAP7_75t_L:30:20 BUFx4_ASAP7_75t_L:60:40
+FLAT_RUN         ?= $(PNR_RUN)
+FLAT_TIMEOUT     ?= 1800
+FLAT_JOBS        ?= 6
+flat_hold_env     = $(FLOW_ENV) FLAT_SIGNOFF=$(FLAT_SIGNOFF)
+flat_hold_run     = $(flat_hold_env) timeout $(FLAT_TIMEOUT) $(FLAT_RUN) flow/flat_hold.tcl
+flat_signoff_run  = $(flat_hold_env) FLOW_THREADS=1 timeout $(FLAT_TIMEOUT) $(STA_RUN) flow/flat_hold.tcl
+flat_hold_check   = [ $$rc -eq 0 ] && grep -q '^PASS flat_hold' $$log \
+                    || { echo "$$log: exit status $$rc"; tail -5 $$log; status=1; }
+flat_hold_wait    = log=$${job\#*:}; rc=0; wait $${job%%:*} || rc=$$?; $(flat_hold_check)
 
 # A run passes on exit status 0 with its PASS line. Old results are removed
-# first, so that a parent never reads a block table of an earlier run.
+# first, so that a parent never reads a block table of an earlier run. The
+# runs against sign-off take one thread and about 3.2 GB each, and up to
+# FLAT_JOBS of them run at once. Each is waited on in the order started, and
+# all are done before the router starts.
 flat-hold: $(FLOW_DIR)/voqtx_final.v
 	rm -rf $(FLAT_DIR)
 	mkdir -p $(FLAT_DIR)
-	status=0; \
+	status=0; jobs=; \
+	for corner in FF TT SS; do for mode in func shift; do \
+		log=$(FLAT_DIR)/signoff_$${mode}_$$corner.log; \
+		FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=signoff FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+			$(flat_signoff_run) > $$log 2>&1 & \
+		jobs="$$jobs $$!:$$log"; \
+		set -- $$jobs; \
+		if [ $$# -ge $(FLAT_JOBS) ]; then job=$$1; shift; jobs="$$*"; $(flat_hold_wait); fi; \
+	done; done; \
+	for job in $$jobs; do $(flat_hold_wait); done; \
 	for corner in FF TT SS; do for mode in func shift; do \
 		log=$(FLAT_DIR)/block_$${mode}_$$corner.log; rc=0; \
 		FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=block FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 			$(flat_hold_run) > $$log 2>&1 || rc=$$?; \
-		[ $$rc -eq 0 ] && grep -q '^PASS flat_hold' $$log || { echo "$$log: exit status $$rc"; tail -5 $$log; status=1; }; \
+		$(flat_hold_check); \
 		for leaf in $(FLAT_LEAVES); do \
 			IFS=: read cell wire slew <<< "$$leaf"; \
 			log=$(FLAT_DIR)/parent_$${cell}_$${mode}_$$corner.log; rc=0; \
 			FLAT_DIR=$(FLAT_DIR) FLAT_VIEW=parent FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 				FLAT_LEAF=$$cell FLAT_LEAF_WIRE=$$wire FLAT_LEAF_SLEW=$$slew \
 				$(flat_hold_run) > $$log 2>&1 || rc=$$?; \
-			[ $$rc -eq 0 ] && grep -q '^PASS flat_hold' $$log || { echo "$$log: exit status $$rc"; tail -5 $$log; status=1; }; \
+			$(flat_hold_check); \
 		done; \
 	done; done; \
-	grep -h -E '^sign-off: ' $(FLAT_DIR)/block_*.log || status=1; \
-	grep -H -E '^(case|mode, corner|worst hold|under 30 ps)' $(FLAT_DIR)/compare_*.txt || status=1; \
+	grep -h -E '^sign-off: ' $(FLAT_DIR)/signoff_*.log || status=1; \
+	grep -H -E '^(case|mode, corner|worst (sum|in parent|effect|alone) |under 30 ps)' $(FLAT_DIR)/compare_*.txt || status=1; \
 	grep -h -E '^(PASS|FAIL) flat_hold' $(FLAT_DIR)/*.log || status=1; \
 	exit $$status
 
 # The check must fail on hold below zero in a parent, on a block that reads
 # apart from sign-off at one endpoint, and on sign-off timing that is missing
-# or cut short, each at FF in func. The first run gives the block table that
-# the parent case reads, and its verdict is left to flat-hold. The stand-in
-# sign-off timing of the second case is that table with its first endpoint
-# 0.5 ps better, so that only this endpoint can read apart, whatever timer
-# FLAT_RUN names.
+# or cut short, each at FF in func. The first run gives the router's block
+# table that the parent case reads, and its verdict is left to flat-hold. The
+# stand-in sign-off timing of the second case is sign-off's own table with
+# its first endpoint 0.5 ps better in every row, so that only this endpoint
+# can read apart, by 0.5 ps to within 1 fs.
 FLAT_CASE_DIR    ?= $(BUILD_DIR)/flat_hold_case
 FLAT_CASE_TIMING  = $(FLAT_SIGNOFF)/timing/func/FF/sta.tsv
 flat_case_run     = FLAT_CORNER=FF FLAT_MODE=func $(flat_hold_run)
+flat_case_signoff = FLAT_CORNER=FF FLAT_MODE=func $(flat_signoff_run)
 
 flat-hold-case: $(FLOW_DIR)/voqtx_final.v
 	rm -rf $(FLAT_CASE_DIR)
@@ -354,21 +378,22 @@ flat-hold-case: $(FLOW_DIR)/voqtx_final.v
 	! FLAT_DIR=$(FLAT_CASE_DIR) FLAT_VIEW=parent FLAT_CASE_FILE=tests/cases/flat_hold_bad.tcl $(flat_case_run) \
 		> $(FLAT_CASE_DIR)/slack.log 2>&1
 	grep '^case: ' $(FLAT_CASE_DIR)/slack.log
-	grep -E '^FAIL flat_hold parent \S+: worst hold -[0-9.]+ ps is below zero' $(FLAT_CASE_DIR)/slack.log
-	awk -F '\t' 'NR > 1 { printf "slack\tmin\thold\t0\t%.6f\t%s\t%s\n", ($$2 + (NR == 2 ? 0.5 : 0)) / 1000, $$1, $$3 }' \
-		$(FLAT_CASE_DIR)/block_func_FF.tsv > $(FLAT_CASE_DIR)/apart/sta.tsv
-	! FLAT_DIR=$(FLAT_CASE_DIR)/apart FLAT_VIEW=block FLAT_TIMING=$(FLAT_CASE_DIR)/apart/sta.tsv $(flat_case_run) \
-		> $(FLAT_CASE_DIR)/apart.log 2>&1
-	grep -F 'FAIL flat_hold block func_FF: endpoints apart from sign-off by over 0.1 ps: 1, at most -0.500 ps' \
+	grep -E '^FAIL flat_hold parent \S+: hold below zero at [0-9]+ endpoints, worst -[0-9.]+ ps' $(FLAT_CASE_DIR)/slack.log
+	awk -F '\t' '$$1 == "slack" && $$2 == "min" && $$4 == 0 && name == "" { name = $$6 } \
+		$$1 == "slack" && $$2 == "min" && $$6 == name { $$5 = sprintf("%.6f", $$5 + 0.0005) } 1' OFS='\t' \
+		$(FLAT_CASE_TIMING) > $(FLAT_CASE_DIR)/apart/sta.tsv
+	! FLAT_DIR=$(FLAT_CASE_DIR)/apart FLAT_VIEW=signoff FLAT_TIMING=$(FLAT_CASE_DIR)/apart/sta.tsv \
+		$(flat_case_signoff) > $(FLAT_CASE_DIR)/apart.log 2>&1
+	grep -E '^FAIL flat_hold signoff func_FF: endpoints apart from sign-off by over 0\.1 ps: 1, at most -0\.(499|500|501) ps' \
 		$(FLAT_CASE_DIR)/apart.log
-	! FLAT_DIR=$(FLAT_CASE_DIR)/missing FLAT_VIEW=block FLAT_TIMING=$(FLAT_CASE_DIR)/missing/sta.tsv $(flat_case_run) \
-		> $(FLAT_CASE_DIR)/missing.log 2>&1
-	grep '^FAIL flat_hold block func_FF: sign-off timing unreadable: ' $(FLAT_CASE_DIR)/missing.log
+	! FLAT_DIR=$(FLAT_CASE_DIR)/missing FLAT_VIEW=signoff FLAT_TIMING=$(FLAT_CASE_DIR)/missing/sta.tsv \
+		$(flat_case_signoff) > $(FLAT_CASE_DIR)/missing.log 2>&1
+	grep '^FAIL flat_hold signoff func_FF: sign-off timing unreadable: ' $(FLAT_CASE_DIR)/missing.log
 	awk -F '\t' '$$1 == "slack" && $$2 == "min" { printf "%s\t%s\t%s\t%s\t%s", $$1, $$2, $$3, $$4, $$5; exit } 1' \
 		$(FLAT_CASE_TIMING) > $(FLAT_CASE_DIR)/cut/sta.tsv
-	! FLAT_DIR=$(FLAT_CASE_DIR)/cut FLAT_VIEW=block FLAT_TIMING=$(FLAT_CASE_DIR)/cut/sta.tsv $(flat_case_run) \
-		> $(FLAT_CASE_DIR)/cut.log 2>&1
-	grep -E '^FAIL flat_hold block func_FF: sign-off timing unreadable: line [0-9]+ of \S+ not understood' \
+	! FLAT_DIR=$(FLAT_CASE_DIR)/cut FLAT_VIEW=signoff FLAT_TIMING=$(FLAT_CASE_DIR)/cut/sta.tsv \
+		$(flat_case_signoff) > $(FLAT_CASE_DIR)/cut.log 2>&1
+	grep -E '^FAIL flat_hold signoff func_FF: sign-off timing unreadable: line [0-9]+ of \S+ not understood' \
 		$(FLAT_CASE_DIR)/cut.log
 
 .PHONY: flat-hold flat-hold-case
