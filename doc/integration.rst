@@ -13,18 +13,16 @@ Mattoon-VOQTX integration notes
 asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
 interface, section 2.1). Every port is registered inside the block. This
-document serves release 2.0, the 900 MHz grade (commit d4155ae, run r22):
-sections 2.1, 3.1 and 10 give its clocks, budgets and figures. Where
-another section gives a figure of run r21, the release run of release 1.4
-(commit d508205), it names that run, and section 10 lists what the grade
-changes.
+document serves head, the 900 MHz grade with the mends of section 11, laid
+out in run r23. Sections 2.1, 3.1 and 10 give the grade's clocks and
+budgets, and section 11 what head changes against release 2.0 (commit
+d4155ae, run r22) with its figures. Where another section gives a figure
+of run r21 (release 1.4, commit d508205) or r22, it names that run.
 
-Release 2.0 is signed off: on the build of r22, at d4155ae, the run with
-``--release`` ended in ``SIGNOFF PASS voqtx_900: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults``. Every project
-check passed on the
-layout of r22. Release 1.4 was signed off on the build of r21, at
-d508205 (``SIGNOFF PASS voqtx: 29 passed``).
+Head's sign-off by ``make signoff`` on the build of r23 has no verdict yet: 23 checks passed (lock, design, placement, size, grid, structure, lvs, equiv, crossings, electrical, parasitics, slack, corners, rtl, bench, coverage, macros, power, gatesim, routing, drc, ir, mutants); the constraint audits (clocks, sdc, constrained, exceptions), goals and record were still running.
+Every project check passed on the layout of r23. Release 2.0 was signed off on the build of r22, at d4155ae,
+with ``--release`` (``SIGNOFF PASS voqtx_900: 29 passed``), and release
+1.4 on the build of r21, at d508205 (``SIGNOFF PASS voqtx: 29 passed``).
 
 1.1 Outline
 -----------
@@ -198,26 +196,26 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the Liberty views of r22, release 2.0, at the smallest input
-transition (the clock tree path and minimum period of each clock pin). The
-shortest period includes the uncertainty and the derates. Release 1.4's
-figures (r21) are given beside them in section 10.
+are read from the Liberty views of r23 at the smallest input transition
+(the clock tree path and minimum period of each clock pin). The shortest
+period includes the uncertainty and the derates. Release 2.0's figures
+(r22) are given beside them in section 11.
 
 +----------+--------------+------------+--------+---------------------+--------------------+
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1111 ps      | 10 ns      | SS     | 216 to 416 ps       | 1079 ps (estimate) |
+| core_clk | 1111 ps      | 10 ns      | SS     | 222 to 370 ps       | 1070 ps (estimate) |
 |          | (900 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 160 to 301 ps       | 826 ps             |
+|          |              |            | TT     | 164 to 279 ps       | 828 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 128 to 241 ps       | 701 ps (estimate)  |
+|          |              |            | FF     | 131 to 229 ps       | 697 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 124 to 155 ps       | 641 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 140 to 163 ps       | 710 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 94 to 117 ps        | 438 ps             |
+|          |              |            | TT     | 102 to 124 ps       | 497 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 78 to 94 ps         | 332 ps (estimate)  |
+|          |              |            | FF     | 81 to 102 ps        | 381 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
@@ -481,25 +479,25 @@ it reports 0.
 
 Full scan uses 16 chains. They are stitched by location after the first
 global placement and stitched again along the clock tree once it is built,
-leaf by leaf, so that in r21 a shift link crosses between clock leaves at
-1,799 of the 21,000 links (Mattoon-VOQTX specification, section 8.4).
+leaf by leaf, so that in r23 a shift link crosses between clock leaves at
+1,819 of the 21,021 links (Mattoon-VOQTX specification, section 8.4).
 Chains 0 to 13 shift on core_clk and chains 14 and 15 on host_clk, chain N
 from scan_in[N] to scan_out[N]. No chain mixes clocks, and none ends on the
 first stage of a synchronizer. The reset synchronizers are the only
-flip-flops off the chains. In r22 the chains hold 21,002 flip-flops, the 140
-spare flip-flops among them. The chain lengths are listed below for r21,
-whose chains hold 21,000 flip-flops with 138 spare flip-flops.
+flip-flops off the chains. In r23 the chains hold 21,021 flip-flops, the
+140 spare flip-flops among them, as listed below.
 
 +------------------------+----------+--------+-------------------+
 | Chains                 | Clock    | Length | scan_out inverted |
 +========================+==========+========+===================+
-| 0 to 5, 7 to 13        | core_clk | 1416   | no                |
+| 0, 2 to 4, 8, 9, 11,   | core_clk | 1418   | no                |
+| 13                     |          |        |                   |
 +------------------------+----------+--------+-------------------+
-| 6                      | core_clk | 1415   | yes               |
+| 1, 5 to 7, 10, 12      | core_clk | 1417   | yes               |
 +------------------------+----------+--------+-------------------+
-| 14                     | host_clk | 589    | yes               |
+| 14                     | host_clk | 588    | no                |
 +------------------------+----------+--------+-------------------+
-| 15                     | host_clk | 588    | no                |
+| 15                     | host_clk | 587    | yes               |
 +------------------------+----------+--------+-------------------+
 
 The ASAP7 scan flip-flop has only an inverted output, so each flip-flop
@@ -510,7 +508,7 @@ it holds the inverse of the bit that entered the chain.
 
 In shift mode scan_en and test_mode are 1, and both clocks run at 10 ns
 (100 MHz). test_mode opens every clock gate and holds the synchronized
-resets released. In r21 a load of the longest chain takes 1416 shift
+resets released. In r23 a load of the longest chain takes 1418 shift
 cycles.
 
 7 Hand-off views
@@ -851,7 +849,7 @@ section 7 are rebuilt from the database of r22.
   mode); host_clk and its 700 ps stay. The crossings and raw resets are
   bounded to one core period, 1.111 ns.
 - The timing views, abstract, netlists, SPEF and SDC of r22 (section 7),
-  whose clock tree paths are given in section 2.1.
+  whose clock tree paths are given in section 11.3.
 - The pins keep their edges, layers and order. Pin placement put 348 of
   them at other places than in release 1.4: the west group of clocks,
   resets and host stream lies 12.000 um further south, the slot strobe
@@ -985,3 +983,93 @@ nets. The results are listed below.
 |                                             | memory before its audits           |
 | configuration                               |                                    |
 +---------------------------------------------+------------------------------------+
+
+11 Head, run r23
+================
+
+Head mends release 2.0 at two port rules and two guarantees, and is laid out
+anew at 900 MHz (run r23). The outline, the ports, their edges and layers,
+the modes, the nine macros, NUM_VOQ = 48, the clocks, the port budgets and
+the macro power of section 10 are unchanged.
+
+11.1 What the parent sees
+-------------------------
+
+- No spray command for a peer is launched from edge w + 2 after an offer
+  of 0 for that peer whose last beat is at edge w. A command launched by
+  edge w + 1 is not withdrawn and may still be accepted, and the credit
+  then stays at 0 (Mattoon-VOQTX interface, section 5).
+- A busy uplink issues one command every four edges across descriptor
+  and source boundaries, also with four uplinks reading one store
+  (Mattoon-VOQTX specification, section 2.3).
+- The constraints bound each branch from core_rst_n or host_rst_n to the
+  host FIFO's two reset synchronizers to 250 ps, so the two sides see a
+  fall at most 250 ps apart (specification, section 4.5). The SDC of
+  section 7 carries the bound.
+- The timing views, abstract, netlists, SPEF and SDC are those of r23, whose
+  clock tree paths are given in section 2.1. Pin placement put 350 pins at
+  other places than in release 2.0, each on its edge and layer: the west
+  group of clocks, resets and host stream lies 10.464 um further north,
+  uplink 1 0.864 um and uplink 2 3.168 um further north, slot_strobe and
+  slot_index 1.920 um further east, and 13 scan pins moved by -5.760 to +13.920 um
+  along the south edge, where chains 1 and 12 now have scan_out west of
+  scan_in within their slices. The parent's wires to these pins must follow
+  the abstract of r23.
+
+11.2 Masks
+----------
+
+Every base layer and M1 to M7 with V1 to V6 are laid out anew, since the
+netlist changed. V7, M8, V8 and M9 carry only the supply grid, whose wires
+in the final DEF of r23 are those of release 2.0 line for line.
+
+11.3 Figures
+------------
+
+The main figures of r23 are compared below with those of r22, the release
+run of release 2.0.
+
++--------------------------------------+----------------------------+----------------------------+
+| Figure (sign-off unless named)       | r22 (release 2.0)          | r23 (head)                 |
++======================================+============================+============================+
+| Sign-off verdict                     | SIGNOFF PASS (``--release``| no verdict yet              |
+|                                      | at d4155ae)                |                            |
++--------------------------------------+----------------------------+----------------------------+
+| Setup, func SS / TT / FF             | +36.3 / +245.6 / +308.7 ps | +56.0 / +187.2 / +202.7 ps |
++--------------------------------------+----------------------------+----------------------------+
+| Setup, shift SS                      | +732.2 ps                  | +157.7 ps                  |
++--------------------------------------+----------------------------+----------------------------+
+| Hold, SS / TT / FF                   | +15.5 / +11.1 / +6.4 ps    | +13.9 / +9.5 / +7.3 ps     |
++--------------------------------------+----------------------------+----------------------------+
+| Hold flat in a parent, worst         | 6.38 ps at FF              | 7.34 ps at FF              |
++--------------------------------------+----------------------------+----------------------------+
+| core_clk insertion, SS (Liberty)     | 216 to 416 ps              | 222 to 370 ps              |
++--------------------------------------+----------------------------+----------------------------+
+| Shortest core_clk period, SS         | 1079 ps (estimate)         | 1070 ps (estimate)         |
++--------------------------------------+----------------------------+----------------------------+
+| Block power, standard cells (TT,     | 21.953, 6.309 mW           | 21.66, 6.01 mW             |
+| workload)                            |                            |                            |
++--------------------------------------+----------------------------+----------------------------+
+| Static drop, VDD / VSS               | 0.27 / 0.31 %              | 0.29 / 0.28 %              |
++--------------------------------------+----------------------------+----------------------------+
+| Idle ratio (own check)               | 13.9% (1.003 of 7.207 mW)  | 13.2% (0.893 of 6.785 mW)  |
++--------------------------------------+----------------------------+----------------------------+
+| SRAM clocks at SS (own check)        | stores 309.9 to 327.0 ps,  | stores 309.3 to 323.8 ps,  |
+|                                      | table 268.5 ps             | table 265.6 ps             |
++--------------------------------------+----------------------------+----------------------------+
+| Table read / store address setup, SS | 66.7 / 121.2 ps or more    | 55.7 / 114.4 ps or more    |
++--------------------------------------+----------------------------+----------------------------+
+| Placed cells, cell area              | 98,495, 16,349 um2         | 94,895, 16,043 um2         |
++--------------------------------------+----------------------------+----------------------------+
+| SLVT share (own check)               | 10.67%                     | 11.14%                     |
++--------------------------------------+----------------------------+----------------------------+
+| Spare cells (own count)              | 1,666, none used           | 1,662, none used           |
++--------------------------------------+----------------------------+----------------------------+
+| Scan flip-flops                      | 21,002                     | 21,021                     |
++--------------------------------------+----------------------------+----------------------------+
+
+The setup figures of r23 at TT and FF in functional mode and at SS in
+shift mode are those of the 250 ps bound on the FIFO's reset branches.
+The SRAM arrivals and slacks of each macro on r23 are those of ``make
+sram-clocks`` on sign-off's parasitics; every macro lies within its
+window.

@@ -1263,6 +1263,13 @@ integration notes (section 10); the stores' address setup at SS stays above
 100 ps and the table's read, the tightest, above 50 ps, so the targets of
 section 8.2 stand for the grade.
 
+The layout of head (run r23), with the packers and fetch ports of section
+2.3, ends at +42.9 ps of setup and +7.1 ps of hold at SS on the flow's
+extraction, with 94,895 cells (16,043 um2). On sign-off's parasitics its
+worst setup endpoints at SS lie in classes 1 (the spray places, +56.0 ps),
+3 (the VOQ queue's group and row gate enables, +60.7 ps) and 2 (the backlog
+counters, +67.9 ps).
+
 13.5 Spares at the grade
 ------------------------
 
