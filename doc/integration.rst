@@ -19,10 +19,12 @@ budgets, and section 11 what head changes against release 2.0 (commit
 d4155ae, run r22) with its figures. Where another section gives a figure
 of run r21 (release 1.4, commit d508205) or r22, it names that run.
 
-Head's sign-off by ``make signoff`` on the build of r23 has no verdict yet: 23 checks passed (lock, design, placement, size, grid, structure, lvs, equiv, crossings, electrical, parasitics, slack, corners, rtl, bench, coverage, macros, power, gatesim, routing, drc, ir, mutants); the constraint audits (clocks, sdc, constrained, exceptions), goals and record were still running.
-Every project check passed on the layout of r23. Release 2.0 was signed off on the build of r22, at d4155ae,
-with ``--release`` (``SIGNOFF PASS voqtx_900: 29 passed``), and release
-1.4 on the build of r21, at d508205 (``SIGNOFF PASS voqtx: 29 passed``).
+Head is signed off by ``make signoff`` on the build of r23, which ended in
+``SIGNOFF PASS voqtx_900: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. Every project check passed on the layout of r23.
+Release 2.0 was signed off on the build of r22, at d4155ae, with ``--release``
+(``SIGNOFF PASS voqtx_900: 29 passed``), and release 1.4 on the build of r21,
+at d508205 (``SIGNOFF PASS voqtx: 29 passed``).
 
 1.1 Outline
 -----------
@@ -1032,8 +1034,8 @@ run of release 2.0.
 +--------------------------------------+----------------------------+----------------------------+
 | Figure (sign-off unless named)       | r22 (release 2.0)          | r23 (head)                 |
 +======================================+============================+============================+
-| Sign-off verdict                     | SIGNOFF PASS (``--release``| no verdict yet              |
-|                                      | at d4155ae)                |                            |
+| Sign-off verdict                     | SIGNOFF PASS (``--release``| SIGNOFF PASS (``--record`` |
+|                                      | at d4155ae)                | at a323e06)                |
 +--------------------------------------+----------------------------+----------------------------+
 | Setup, func SS / TT / FF             | +36.3 / +245.6 / +308.7 ps | +56.0 / +187.2 / +202.7 ps |
 +--------------------------------------+----------------------------+----------------------------+
