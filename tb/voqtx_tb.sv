@@ -602,9 +602,25 @@ module voqtx_tb;
 
   int up_ready_percent[4] = '{100, 100, 100, 100};
 
-  always @(negedge core_clk)
+  // With ready_together set, all four ready rise together once all four
+  // valid are high, as a fetch engine that serves the uplinks in step does.
+  // A ready_wait_limit above 0 also raises them once some valid has waited
+  // that many edges, so that uplinks with cells left go on after the others
+  // have run out.
+  bit ready_together   = 0;
+  int ready_wait_limit = 0;
+  int ready_waited     = 0;
+
+  always @(negedge core_clk) begin
+    bit go;
+    if (up_valid === 4'b1111 || up_valid === 4'b0000)
+      ready_waited = 0;
+    else
+      ready_waited++;
+    go = up_valid === 4'b1111 || (ready_wait_limit > 0 && ready_waited >= ready_wait_limit);
     for (int u = 0; u < 4; u++)
-      up_ready[u] <= rng.range(0, 99) < up_ready_percent[u];
+      up_ready[u] <= ready_together ? go : rng.range(0, 99) < up_ready_percent[u];
+  end
 
   function automatic void ready_all(int percent);
     for (int u = 0; u < 4; u++)
@@ -3120,8 +3136,11 @@ module voqtx_tb;
   // in the same slot, so that it had cells left within its quotas, no strobe
   // is accepted from k + 1 to k + 4 and its ready is high at those edges.
   // The next command must then be valid at edge k + 4. No offer comes during
-  // these slots, so credit never holds spraying back.
-  function automatic void cadence_judge(string setting);
+  // these slots, so credit never holds spraying back. With any_ready set the
+  // ready of those edges is not asked for, because a ready that waits on
+  // valid is low until the command is there. At most shown late commands are
+  // reported one by one.
+  function automatic void cadence_judge(string setting, bit any_ready = 0, int shown = 4);
     string kinds[3];
     int    next;
     int    k;
@@ -3151,7 +3170,7 @@ module voqtx_tb;
         if (strobe_edges[e] > k && strobe_edges[e] <= k + PACE_EDGES)
           clear = 0;
       for (int e = k + 1; e <= k + PACE_EDGES; e++)
-        if (!ready_at.exists(e) || !ready_at[e][u])
+        if (!ready_at.exists(e) || (!any_ready && !ready_at[e][u]))
           clear = 0;
       if (!clear) begin
         skipped++;
@@ -3167,7 +3186,7 @@ module voqtx_tb;
       gaps++;
       if (valid_edge - k > worst)
         worst = valid_edge - k;
-      if (gaps <= 4)
+      if (gaps <= shown)
         model.error($sformatf("%s: uplink %0d, transfer at edge %0d (%0d of slot %0d, %s cell of rack %0d), next command valid at edge %0d (%0d), due at %0d",
                               setting, u, k, k - cadence_edge0[i], cadence_slot[i],
                               cadence_kind[i] < 3 ? kinds[cadence_kind[i]] : "bad", cadence_rack[i],
@@ -3175,8 +3194,8 @@ module voqtx_tb;
       if (gaps == 1)
         cadence_picture(k);
     end
-    if (gaps > 4)
-      model.error($sformatf("%s: %0d more late commands, the latest %0d edges after its transfer", setting, gaps - 4, worst));
+    if (gaps > shown)
+      model.error($sformatf("%s: %0d more late commands, the latest %0d edges after its transfer", setting, gaps - shown, worst));
     $display("%s: %0d transfers judged, %0d with ready low or a strobe after them, %0d late commands, longest gap %0d",
              setting, judged, skipped, gaps, worst);
     if (judged == 0)
@@ -3184,13 +3203,13 @@ module voqtx_tb;
   endfunction
 
   // one slot on an entry, judged once it has ended
-  task automatic judged_slot(int index, int length, string setting);
+  task automatic judged_slot(int index, int length, string setting, bit any_ready = 0, int shown = 4);
     cadence_clear();
     cadence_on = 1;
     slot(index, length);
     close_slot();
     cadence_on = 0;
-    cadence_judge(setting);
+    cadence_judge(setting, any_ready, shown);
   endtask
 
   // Descriptors of one cell for racks 1 to 4, all queued before the slot on
@@ -3241,6 +3260,160 @@ module voqtx_tb;
     rx_wait_idle();
   endtask
 
+  function automatic void shuffle(ref int values[$]);
+    int other;
+    int value;
+    for (int i = values.size() - 1; i > 0; i--) begin
+      other         = rng.range(0, i);
+      value         = values[i];
+      values[i]     = values[other];
+      values[other] = value;
+    end
+  endfunction
+
+  // Both resets come first, so that the stores and their free lists start
+  // from the reset state, which the count of used entries below relies on.
+  task automatic cadence_restart(int threshold);
+    clear_of_edges();
+    start();
+    register_write(0, OWN_RACK);
+    register_write(1, 2047);
+    register_write(2, threshold);
+    table_write(1, entry4(1, 2, 3, 4));
+    rx_wait_idle();
+  endtask
+
+  // One-cell relay and host descriptors for racks 1 to 4, the host ones in
+  // random order, all appended before the slot.
+  task automatic relay_and_host(int relay_cells[4], int host_cells[4]);
+    int racks[$];
+    for (int u = 0; u < 4; u++)
+      repeat (relay_cells[u])
+        relay_push(1 + u, 64);
+    for (int u = 0; u < 4; u++)
+      repeat (host_cells[u])
+        racks.push_back(1 + u);
+    shuffle(racks);
+    foreach (racks[i])
+      host_push(racks[i], 64);
+    host_wait_idle();
+    rx_wait_idle();
+    edges(8);
+  endtask
+
+  // Two uplinks start on the relay store and two on the VOQ store, so the
+  // first reads of the slot go to both stores and most of the next ones to
+  // the VOQ store.
+  task automatic both_stores_first(int slots);
+    int relay_cells[4];
+    int host_cells[4];
+    int first;
+    int second;
+
+    // directed, relay first on uplinks 0 and 1, then on 2 and 3
+    cadence_restart(16);
+    relay_and_host('{1, 1, 0, 0}, '{12, 12, 12, 12});
+    judged_slot(1, 120, "both stores first, relay on uplinks 0 and 1", 0, 2);
+    relay_and_host('{0, 0, 1, 1}, '{12, 12, 12, 12});
+    judged_slot(1, 120, "both stores first, relay on uplinks 2 and 3", 0, 2);
+
+    // random pair, amounts and order
+    cadence_clear();
+    for (int s = 0; s < slots; s++) begin
+      first  = rng.range(0, 3);
+      second = (first + rng.range(1, 3)) % 4;
+      for (int u = 0; u < 4; u++) begin
+        relay_cells[u] = u == first || u == second ? (rng.chance(75) ? 1 : 2) : 0;
+        host_cells[u]  = rng.range(4, 16);
+      end
+      relay_and_host(relay_cells, host_cells);
+      cadence_on = 1;
+      slot(1, 120);
+      close_slot();
+      cadence_on = 0;
+    end
+    cadence_judge($sformatf("both stores first, random pairs over %0d slots", slots), 0, 2);
+  endtask
+
+  // VOQs 5 to 8 sent in slots of entry 3, ready high
+  task automatic drain_entry3();
+    int longest;
+    host_wait_idle();
+    forever begin
+      longest = 0;
+      for (int r = 5; r <= 8; r++)
+        if (model.voq_backlog[r] > longest)
+          longest = model.voq_backlog[r];
+      if (longest == 0)
+        break;
+      slot(3, 80 + 4 * longest);
+      close_slot();
+    end
+  endtask
+
+  // One-cell host descriptors for racks 1 to 4 on entry 1 while the host
+  // appends to VOQs 5 to 8, once every entry of both banks of the VOQ store
+  // has been taken from the free lists. The ready waits on valid, so the
+  // judge asks for valid, not a transfer, at the fourth edge after each
+  // transfer.
+  task automatic free_lists_in_use(int slots);
+    int racks[$];
+
+    cadence_restart(1);
+    for (int r = 0; r < NUM_VOQ; r++)
+      if (r != OWN_RACK)
+        peer_offer(r, 0);
+    table_write(3, entry4(5, 6, 7, 8));
+    rx_wait_idle();
+
+    // every entry of the VOQ store used once
+    for (int i = 0; i < STORE_ENTRIES; i++)
+      host_push(5 + i % 4, 64);
+    drain_entry3();
+
+    // directed, 40 cells each and 240 more for VOQs 5 to 8
+    racks.delete();
+    for (int r = 1; r <= 4; r++)
+      repeat (40)
+        racks.push_back(r);
+    shuffle(racks);
+    foreach (racks[i])
+      host_push(racks[i], 64);
+    host_wait_idle();
+    repeat (240)
+      host_push(5 + rng.range(0, 3), 64);
+    ready_together   = 1;
+    ready_wait_limit = 0;
+    judged_slot(1, 240, "free lists in use, ready in step", 1, 2);
+    ready_together   = 0;
+    drain_entry3();
+
+    // Random amounts and order. The uplinks run out at different times, so
+    // ready also rises after a valid has waited four edges.
+    cadence_clear();
+    for (int s = 0; s < slots; s++) begin
+      racks.delete();
+      for (int r = 1; r <= 4; r++)
+        repeat (rng.range(8, 40))
+          racks.push_back(r);
+      shuffle(racks);
+      foreach (racks[i])
+        host_push(racks[i], 64);
+      host_wait_idle();
+      repeat (rng.range(120, 240))
+        host_push(rng.chance(10) ? rng.range(1, 4) : rng.range(5, 8), 64);
+      ready_together   = 1;
+      ready_wait_limit = 4;
+      cadence_on       = 1;
+      slot(1, 320);
+      close_slot();
+      cadence_on       = 0;
+      ready_together   = 0;
+      drain_entry3();
+    end
+    cadence_judge($sformatf("free lists in use, random amounts over %0d slots", slots), 1, 2);
+  endtask
+
   task automatic run_fetch_cadence();
     start();
     register_write(0, OWN_RACK);
@@ -3274,6 +3447,10 @@ module voqtx_tb;
     // relay, direct and spray cells
     mixed_sources(100, 2, "mixed sources, ready high");
     mixed_sources(75, 6, "mixed sources, random ready");
+
+    // first reads on both stores, free lists in use
+    both_stores_first(6);
+    free_lists_in_use(3);
   endtask
 
   task automatic run_test(string name);
