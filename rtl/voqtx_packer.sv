@@ -77,6 +77,7 @@ module voqtx_packer
   logic [RACK_BITS-1:0]          fetch_source_queue;
   logic [ENTRY_BITS-1:0]         fetch_next;
   logic                          fetch_next_known;
+  logic [QUOTA_BITS:0]           fetch_reach;
   logic                          outstanding;
   logic [OFFSET_BITS-1:0]        outstanding_offset;
   logic [ENTRY_BITS-1:0]         outstanding_entry;
@@ -154,46 +155,6 @@ module voqtx_packer
 
   assign sources_done = ~continuing & ~source_found & ~source_blocked;
 
-  // ---------------------------------------------------------------- fetch request
-  logic                          fetch_granted;
-  logic [SOURCES-1:0]            started_through;
-
-  // The next read is asked for in the cycle that moves the prefetched
-  // descriptor to current, so that it has four cycles to be granted before
-  // a one-cell descriptor runs out. The command register knows whether it
-  // holds the current descriptor's last cell.
-  logic                          prefetch_moving;
-
-  assign prefetch_moving = accepted & out_last & prefetch_valid;
-  assign fetch_valid     = slot_live & ~outstanding & (~prefetch_valid | prefetch_moving)
-                         & (continuing ? fetch_next_known : source_found);
-  assign fetch_relay   = continuing ? fetch_from_relay : (source == 2'(SOURCE_RELAY));
-  assign fetch_entry   = continuing ? fetch_next : source_head[source];
-  assign fetch_queue   = continuing ? fetch_source_queue : source_queue[source];
-  // A read is urgent once the uplink would go idle without it this cycle,
-  // and soon one cycle earlier, while the current descriptor's last cell is
-  // being loaded; the fetch port serves the nearest need first.
-  assign fetch_urgent  = ~current_valid | (out_valid & out_last & ~prefetch_valid);
-  assign fetch_soon    = current_valid & (current_left == CELLS_BITS'(1)) & ~prefetch_valid
-                       & ~out_valid & ~accepted & ~pace;
-  assign fetch_granted = fetch_valid & fetch_grant;
-
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      started_through[s] = 2'(s) <= source;
-    end
-  end
-
-  function automatic logic [1:0] kind_of(input logic [1:0] source_index);
-    if (source_index == 2'(SOURCE_RELAY)) begin
-      kind_of = KIND_RELAY;
-    end else if (source_index == 2'(SOURCE_DIRECT)) begin
-      kind_of = KIND_DIRECT;
-    end else begin
-      kind_of = KIND_SPRAY;
-    end
-  endfunction
-
   // ---------------------------------------------------------------- fetch return
   logic                          returned;
   logic [DESC_TAG_MSB:0]         returned_word;
@@ -257,6 +218,61 @@ module voqtx_packer
   // the edge that took it, and the next command launches two cycles later.
   assign load = active & current_valid & ~out_valid & ~accepted & ~pace & ~stopping & ~slot_stop
               & ((current_kind != KIND_SPRAY) | credit_ok);
+
+  // ---------------------------------------------------------------- fetch request
+  logic                          fetch_granted;
+  logic                          fetch_continue;
+  logic                          fetch_next_ok;
+  logic [ENTRY_BITS-1:0]         fetch_next_use;
+  logic                          return_continue;
+  logic [SOURCES-1:0]            started_through;
+
+  // The next read is asked for in the cycle that moves the prefetched
+  // descriptor to current, so that it has four cycles to be granted before
+  // a one-cell descriptor runs out. The command register knows whether it
+  // holds the current descriptor's last cell.
+  logic                          prefetch_moving;
+
+  // A read that returns to an idle or finishing current descriptor asks for
+  // the next one in the same cycle. The return's cell count is compared with
+  // the reach registered one cycle earlier, because the quota sum would be
+  // too late for the fetch port. A successor that an append links in this
+  // cycle waits for the next one, because its store write is still pending.
+  assign return_continue = fetch_loaded & ((|fetch_reach[QUOTA_BITS:OFFSET_BITS])
+                         | (fetch_reach[OFFSET_BITS-1:0] > returned_word[DESC_CELLS_MSB:DESC_CELLS_LSB]));
+  assign fetch_continue  = returned ? return_continue : continuing;
+  assign fetch_next_ok   = returned ? (fetch_from_relay ? relay_next_known : voq_next_known) : fetch_next_known;
+  assign fetch_next_use  = returned ? (fetch_from_relay ? relay_next_entry : voq_next_entry) : fetch_next;
+
+  assign prefetch_moving = accepted & out_last & prefetch_valid;
+  assign fetch_valid     = slot_live & (current_from_return | (~outstanding & (~prefetch_valid | prefetch_moving)))
+                         & (fetch_continue ? fetch_next_ok : source_found);
+  assign fetch_relay   = fetch_continue ? fetch_from_relay : (source == 2'(SOURCE_RELAY));
+  assign fetch_entry   = fetch_continue ? fetch_next_use : source_head[source];
+  assign fetch_queue   = fetch_continue ? fetch_source_queue : source_queue[source];
+  // A read is urgent once the uplink would go idle without it this cycle,
+  // and soon one cycle earlier, while the current descriptor's last cell is
+  // being loaded; the fetch port serves the nearest need first.
+  assign fetch_urgent  = (~current_valid & ~returned) | (out_valid & out_last & ~prefetch_valid);
+  assign fetch_soon    = current_valid & (current_left == CELLS_BITS'(1)) & ~prefetch_valid
+                       & ~out_valid & ~accepted & ~pace;
+  assign fetch_granted = fetch_valid & fetch_grant;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      started_through[s] = 2'(s) <= source;
+    end
+  end
+
+  function automatic logic [1:0] kind_of(input logic [1:0] source_index);
+    if (source_index == 2'(SOURCE_RELAY)) begin
+      kind_of = KIND_RELAY;
+    end else if (source_index == 2'(SOURCE_DIRECT)) begin
+      kind_of = KIND_DIRECT;
+    end else begin
+      kind_of = KIND_SPRAY;
+    end
+  endfunction
 
   // ---------------------------------------------------------------- next state
   logic                          active_next;
@@ -368,7 +384,7 @@ module voqtx_packer
         fetch_loaded    <= 1'b0;
       end else begin
         sources_known <= sources_known_now;
-        if (fetch_granted && !continuing) begin
+        if (fetch_granted && !fetch_continue) begin
           sources_started <= sources_started | started_through;
           fetch_loaded    <= 1'b1;
         end
@@ -378,11 +394,11 @@ module voqtx_packer
 
   always_ff @(posedge packer_clk) begin
     if (fetch_granted) begin
-      outstanding_offset <= continuing ? '0 : source_offset[source];
+      outstanding_offset <= fetch_continue ? '0 : source_offset[source];
       outstanding_entry  <= fetch_entry;
     end
 
-    if (fetch_granted && !continuing) begin
+    if (fetch_granted && !fetch_continue) begin
       fetch_quota        <= source_quota[source];
       fetch_from_relay   <= source == 2'(SOURCE_RELAY);
       fetch_kind         <= kind_of(source);
@@ -393,6 +409,10 @@ module voqtx_packer
 
     fetch_next       <= next_now;
     fetch_next_known <= next_known_now;
+
+    if (outstanding) begin
+      fetch_reach <= (QUOTA_BITS+1)'(fetch_quota) + (QUOTA_BITS+1)'(outstanding_offset) - 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------- current descriptor registers
