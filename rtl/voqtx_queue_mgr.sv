@@ -67,8 +67,7 @@ module voqtx_queue_mgr
   logic [1:0][ENTRY_BITS-1:0]           free_count;
   logic [1:0][ENTRY_BITS-1:0]           free_head;
   logic [1:0][ENTRY_BITS-1:0]           free_next;
-  logic [1:0]                           free_next_known;
-  logic [1:0]                           needs_next;
+  logic [1:0][ENTRY_BITS-1:0]           free_after;
   logic                                 prefer_bank;
 
   logic [ENTRY_BITS-1:0]                free_queue [FREE_DEPTH];
@@ -77,7 +76,6 @@ module voqtx_queue_mgr
   logic [3:0]                           free_used;
 
   logic                                 fetch_pending;
-  logic                                 refresh_turn;
   logic [UPLINKS-1:0]                   fetch_owner;
   logic [ENTRY_BITS-1:0]                fetch_pending_entry;
   logic [RACK_BITS-1:0]                 fetch_pending_queue;
@@ -97,9 +95,6 @@ module voqtx_queue_mgr
   // uplink among requests of one cycle. Four uplinks on one store each ask
   // for a read every four cycles, so the nearest need first meets every
   // need that one read a cycle can meet.
-  // A prefetch yields for one cycle after an append has waited on a free-list
-  // successor, so that the link read of the cycle after serves the free list.
-  logic [UPLINKS-1:0]                   fetch_allowed;
   logic [UPLINKS-1:0]                   fetch_urgent_valid;
   logic [UPLINKS-1:0]                   fetch_soon_valid;
   logic [UPLINKS-1:0]                   fetch_candidate;
@@ -108,9 +103,8 @@ module voqtx_queue_mgr
   logic [UPLINKS-1:0][UPLINKS-1:0]      fetch_before;
   logic                                 read_bank;
 
-  assign fetch_allowed      = fetch_valid & (fetch_urgent | {UPLINKS{~refresh_turn}});
   assign fetch_urgent_valid = fetch_valid & fetch_urgent;
-  assign fetch_soon_valid   = fetch_allowed & fetch_soon;
+  assign fetch_soon_valid   = fetch_valid & fetch_soon;
 
   always_comb begin
     if (|fetch_urgent_valid) begin
@@ -118,7 +112,7 @@ module voqtx_queue_mgr
     end else if (|fetch_soon_valid) begin
       fetch_candidate = fetch_soon_valid;
     end else begin
-      fetch_candidate = fetch_allowed;
+      fetch_candidate = fetch_valid;
     end
   end
 
@@ -165,7 +159,7 @@ module voqtx_queue_mgr
     end
   end
 
-  assign store_read_enable = |fetch_allowed;
+  assign store_read_enable = |fetch_valid;
   assign read_bank         = store_read_address[8];
 
   // ---------------------------------------------------------------- allocation
@@ -182,10 +176,8 @@ module voqtx_queue_mgr
   logic                        discard;
   logic                        free_room;
 
-  // A free list gives its head only while the head's successor is known, or
-  // when the head is its last entry.
-  assign can_pop[0]        = (free_count[0] == 9'd1) | ((free_count[0] > 9'd1) & free_next_known[0]);
-  assign can_pop[1]        = (free_count[1] == 9'd1) | ((free_count[1] > 9'd1) & free_next_known[1]);
+  assign can_pop[0]        = free_count[0] != '0;
+  assign can_pop[1]        = free_count[1] != '0;
   assign free_entry        = free_queue[free_read];
   assign free_bank         = free_entry[8];
   assign can_recycle[0]    = (free_used != '0) & ~free_bank;
@@ -309,7 +301,7 @@ module voqtx_queue_mgr
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= (|uplink_busy) | (|cell_valid) | (free_used != '0) | (|needs_next);
+      busy <= (|uplink_busy) | (|cell_valid) | (free_used != '0);
     end
   end
 
@@ -403,34 +395,30 @@ module voqtx_queue_mgr
   end
 
   // ---------------------------------------------------------------- free lists
-  // The successor of a free-list head is read through the fetch port's link
-  // read in a cycle that carries no fetch, so the free lists have no read
-  // port of their own.
-  logic                   refresh;
-  logic                   refresh_bank;
-  logic [ENTRY_BITS-1:0]  link_read_row;
+  // Each list keeps its head and the head's successor. A pop takes the
+  // successor's own link from a read of the bank's rows, so the next pop
+  // never waits, and the fetch port's link read serves fetches alone.
   logic [ENTRY_BITS-1:0]  link_read;
-  logic                   refresh_wait;
 
-  assign needs_next[0] = (free_count[0] > 9'd1) & ~free_next_known[0];
-  assign needs_next[1] = (free_count[1] > 9'd1) & ~free_next_known[1];
-  assign refresh       = ~fetch_pending & (|needs_next);
-  assign refresh_bank  = ~needs_next[0];
-  assign link_read_row = fetch_pending ? fetch_pending_entry : free_head[refresh_bank];
-  assign link_read     = link[link_read_row];
-  assign refresh_wait  = append_valid & ~discard & ~bank_available[alloc_bank] & needs_next[alloc_bank];
+  for (genvar b = 0; b < 2; b++) begin : g_free_after
+    logic [ENTRY_BITS-1:0] bank_link [BANK_ENTRIES];
+
+    for (genvar r = 0; r < BANK_ENTRIES; r++) begin : g_row
+      assign bank_link[r] = link[b * BANK_ENTRIES + r];
+    end
+
+    assign free_after[b] = bank_link[free_next[b][7:0]];
+  end
+
+  assign link_read = link[fetch_pending_entry];
 
   always_ff @(posedge manager_clk) begin
     if (reset) begin
-      fresh_count     <= '0;
-      free_count      <= '0;
-      free_head       <= '0;
-      free_next_known <= '0;
-      prefer_bank     <= 1'b0;
-      refresh_turn    <= 1'b0;
+      fresh_count <= '0;
+      free_count  <= '0;
+      free_head   <= '0;
+      prefer_bank <= 1'b0;
     end else begin
-      refresh_turn <= refresh_wait & ~refresh_turn;
-
       if (append_fire) begin
         prefer_bank <= ~alloc_bank;
       end
@@ -443,17 +431,13 @@ module voqtx_queue_mgr
         if (pop[b] && push[b]) begin
           free_head[b] <= free_entry;
         end else if (pop[b]) begin
-          free_head[b]       <= free_next[b];
-          free_count[b]      <= free_count[b] - 1'b1;
-          free_next_known[b] <= 1'b0;
+          free_head[b]  <= free_next[b];
+          free_next[b]  <= free_after[b];
+          free_count[b] <= free_count[b] - 1'b1;
         end else if (push[b]) begin
-          free_head[b]       <= free_entry;
-          free_count[b]      <= free_count[b] + 1'b1;
-          free_next[b]       <= free_head[b];
-          free_next_known[b] <= 1'b1;
-        end else if (refresh && refresh_bank == b[0]) begin
-          free_next[b]       <= link_read;
-          free_next_known[b] <= 1'b1;
+          free_head[b]  <= free_entry;
+          free_next[b]  <= free_head[b];
+          free_count[b] <= free_count[b] + 1'b1;
         end
       end
     end
