@@ -77,7 +77,7 @@ module voqtx_packer
   logic [RACK_BITS-1:0]          fetch_source_queue;
   logic [ENTRY_BITS-1:0]         fetch_next;
   logic                          fetch_next_known;
-  logic [QUOTA_BITS:0]           fetch_reach;
+  logic                          fetch_long;
   logic                          outstanding;
   logic [OFFSET_BITS-1:0]        outstanding_offset;
   logic [ENTRY_BITS-1:0]         outstanding_entry;
@@ -224,7 +224,8 @@ module voqtx_packer
   logic                          fetch_continue;
   logic                          fetch_next_ok;
   logic [ENTRY_BITS-1:0]         fetch_next_use;
-  logic                          return_continue;
+  logic                          return_stop;
+  logic                          return_sure;
   logic [SOURCES-1:0]            started_through;
 
   // The next read is asked for in the cycle that moves the prefetched
@@ -234,18 +235,20 @@ module voqtx_packer
   logic                          prefetch_moving;
 
   // A read that returns to an idle or finishing current descriptor asks for
-  // the next one in the same cycle. The return's cell count is compared with
-  // the reach registered one cycle earlier, because the quota sum would be
-  // too late for the fetch port. A successor that an append links in this
-  // cycle waits for the next one, because its store write is still pending.
-  assign return_continue = fetch_loaded & ((|fetch_reach[QUOTA_BITS:OFFSET_BITS])
-                         | (fetch_reach[OFFSET_BITS-1:0] > returned_word[DESC_CELLS_MSB:DESC_CELLS_LSB]));
-  assign fetch_continue  = returned ? return_continue : continuing;
+  // the next one in the same cycle where its source's fate is known without
+  // the returned word: a quota of one ends with this descriptor, and one that
+  // passes the descriptor's largest reach goes on. The word itself would
+  // reach the fetch port and the appends behind it too late. A successor
+  // that an append links in this cycle waits for the next one, because its
+  // store write is still pending.
+  assign return_stop     = fetch_quota == QUOTA_BITS'(1);
+  assign return_sure     = return_stop | fetch_long;
+  assign fetch_continue  = returned ? fetch_long : continuing;
   assign fetch_next_ok   = returned ? (fetch_from_relay ? relay_next_known : voq_next_known) : fetch_next_known;
   assign fetch_next_use  = returned ? (fetch_from_relay ? relay_next_entry : voq_next_entry) : fetch_next;
 
   assign prefetch_moving = accepted & out_last & prefetch_valid;
-  assign fetch_valid     = slot_live & (current_from_return | (~outstanding & (~prefetch_valid | prefetch_moving)))
+  assign fetch_valid     = slot_live & ((current_from_return & return_sure) | (~outstanding & (~prefetch_valid | prefetch_moving)))
                          & (fetch_continue ? fetch_next_ok : source_found);
   assign fetch_relay   = fetch_continue ? fetch_from_relay : (source == 2'(SOURCE_RELAY));
   assign fetch_entry   = fetch_continue ? fetch_next_use : source_head[source];
@@ -411,7 +414,7 @@ module voqtx_packer
     fetch_next_known <= next_known_now;
 
     if (outstanding) begin
-      fetch_reach <= (QUOTA_BITS+1)'(fetch_quota) + (QUOTA_BITS+1)'(outstanding_offset) - 1'b1;
+      fetch_long <= (QUOTA_BITS+1)'(fetch_quota) + (QUOTA_BITS+1)'(outstanding_offset) > (QUOTA_BITS+1)'(64);
     end
   end
 
