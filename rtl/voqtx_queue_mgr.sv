@@ -400,14 +400,16 @@ module voqtx_queue_mgr
   // never waits, and the fetch port's link read serves fetches alone.
   logic [ENTRY_BITS-1:0]  link_read;
 
+  // A free list holds entries of its own bank alone, so the read takes the
+  // row bits below the bank bit.
   for (genvar b = 0; b < 2; b++) begin : g_free_after
-    logic [ENTRY_BITS-1:0] bank_link [BANK_ENTRIES];
+    logic [ENTRY_BITS-2:0] bank_link [BANK_ENTRIES];
 
     for (genvar r = 0; r < BANK_ENTRIES; r++) begin : g_row
-      assign bank_link[r] = link[b * BANK_ENTRIES + r];
+      assign bank_link[r] = link[b * BANK_ENTRIES + r][ENTRY_BITS-2:0];
     end
 
-    assign free_after[b] = bank_link[free_next[b][7:0]];
+    assign free_after[b] = {b[0], bank_link[free_next[b][ENTRY_BITS-2:0]]};
   end
 
   assign link_read = link[fetch_pending_entry];
