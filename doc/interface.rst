@@ -363,13 +363,14 @@ FIFO, its output register and the host input register hold 10 more
 descriptors, and host_desc_ready falls.
 
 While a store has free entries, an append still waits in any cycle in which
-no free entry is ready in a bank that it may take, and a cycle with a store
-read leaves it only the other bank. It also waits while four or more entries
-freed by finished descriptors wait for the link array's one write port,
-unless it takes the first of them. Four uplinks that send one-cell
-messages of one store back to back read that store and free its entries in
-almost every cycle. They can hold its appends off until the next slot start
-stops the reads, and host_desc_ready or rx_ready can stay low until then.
+the bank that it may take has none, and a cycle with a store read leaves it
+only the other bank. It also waits while four or more entries freed by
+finished descriptors wait for the link array's one write port, unless it
+takes the first of them. Four uplinks that send one-cell messages of one
+store back to back read that store and free its entries in almost every
+cycle. While the free entries lie in the bank that they read, they can hold
+the store's appends off until the next slot start stops the reads, and
+host_desc_ready or rx_ready can stay low until then.
 Otherwise the receive port takes one beat a core cycle, except as stated in
 section 5.
 

@@ -66,11 +66,19 @@ VOQ, first and second spray pick), cuts each head descriptor into cell
 commands, and prefetches the next descriptor so that a busy uplink issues one
 command every four core cycles across descriptor and source boundaries. A
 packer asks for its next read in the cycle that moves the prefetched
-descriptor to current. Each store's fetch port grants the reads that a packer
-already waits on first, then prefetches, and within each the oldest request,
-the lowest uplink among requests of one cycle. Four uplinks on one store then
-each get a read within the four cycles that a one-cell descriptor lasts. Every
-accepted cell advances its queue's head cell offset and decrements its
+descriptor to current. A read that returns to an idle or finishing current
+descriptor asks for the next one in the same cycle when the source's fate is
+known from the packer's registers (a quota of one cell ends the source, and
+a quota and head offset of more than 64 cells go past any descriptor), and
+in the cycle after otherwise. Each store's fetch port grants by need. It
+first grants a read that an uplink already waits on, because it holds no
+descriptor or presents the last cell of its current one with none
+prefetched (urgent). Then it grants one that an uplink needs by the next
+cycle, because the last cell is being loaded (soon), and then the other
+prefetches. Within each group the oldest request wins, and the lowest uplink
+among requests of one cycle. Four uplinks on one store then each get a read
+within the four cycles that a one-cell descriptor lasts, also after a slot
+start whose first reads went to both stores. Every accepted cell advances its queue's head cell offset and decrements its
 backlog, and a spray cell decrements the peer's credit. A spray command is
 loaded only while the peer's credit is above zero. An offer reaches the credit
 counter two cycles after the parser registers it, so an offer of zero closes
@@ -78,10 +86,11 @@ its peer's spray launches from the parser's register on. When the last cell of
 a descriptor is accepted, the queue's head advances in that cycle and the
 entry returns to its bank's free list through a short queue. An append may
 take the entry at the front of that queue directly when it lies in the bank
-that the store's read leaves idle, so that frees from four uplinks never hold
-the link array's one write port against appends. The link array's read port
-serves prefetches and the free lists' upkeep; after an append has waited on
-it, the next cycle's link read goes to the free list.
+that the store's read leaves idle, and it then needs no write of the link
+array's one write port (interface, section 4.3). The link array's read port
+serves the fetches. Each free list keeps its head and the head's successor,
+and a pop takes the new successor's link from a read of the bank's own rows,
+so a bank with a free entry can always give it.
 
 With all four uplinks busy the engine issues one cell command a core cycle,
 409.6 Gb/s at 800 MHz and 460.8 Gb/s at 900 MHz, counted at 512 bits a
@@ -115,7 +124,8 @@ voqtx_clock_gate, voqtx_sync and voqtx_reset_sync.
 |                         | write a cycle on different banks, bank mux, read register    |
 +-------------------------+--------------------------------------------------------------+
 | voqtx_queue_mgr (2)     | 64 linked lists over 512 entries, 512 x 9 link array in      |
-|                         | flip-flops, two bank free lists with fresh-entry counters,   |
+|                         | flip-flops with a read for fetches and one for each bank's   |
+|                         | free list, two bank free lists with fresh-entry counters,    |
 |                         | heads, tails and head cell offsets                           |
 +-------------------------+--------------------------------------------------------------+
 | voqtx_rack_tables       | VOQ and relay backlogs (18 bits) and peer credit (16 bits)   |
