@@ -364,6 +364,13 @@ instances. At 54% utilization of the scan netlist and macros, the core is
 script computes the outline from the netlist it reads, and the outline is
 fixed at RTL freeze.
 
+A later netlist may fill more of the frozen core. The floorplan check of
+CI holds the scan netlist and macros to at most 57% of it, because the
+spares and the layout's repair add about five points and the router has
+closed the block at 60.6% without overflow (run r24). Release 2.0's
+netlist filled 54.9% of the core and head's 55.9%, with the free lists'
+reads of section 2.3.
+
 7.2 Placement of the units
 --------------------------
 
@@ -1273,12 +1280,16 @@ integration notes (section 10); the stores' address setup at SS stays above
 100 ps and the table's read, the tightest, above 50 ps, so the targets of
 section 8.2 stand for the grade.
 
-The layout of head (run r23), with the packers and fetch ports of section
-2.3, ends at +42.9 ps of setup and +7.1 ps of hold at SS on the flow's
-extraction, with 94,895 cells (16,043 um2). On sign-off's parasitics its
-worst setup endpoints at SS lie in classes 1 (the spray places, +56.0 ps),
-3 (the VOQ queue's group and row gate enables, +60.7 ps) and 2 (the backlog
-counters, +67.9 ps).
+The layout of head (run r24), with the packers, fetch ports and free lists
+of section 2.3, ends at +15.0 ps of setup and +6.1 ps of hold at SS and FF
+on the flow's extraction, with 101,330 cells (16,887 um2). On sign-off's
+parasitics its worst setup endpoints at SS lie in classes 1 (the spray
+places, +28.8 ps) and 3 (the VOQ queue's row gate enables, +37.3 ps).
+The free lists' read of section 2.3 adds about 4,400 cells to synthesis.
+A packer's request in the cycle of a return reads only its registers,
+because a request that waits on the returned word reaches the class 3
+enables through the store's read, the append's bank and the link row
+written behind it, within one cycle of the read data register.
 
 13.5 Spares at the grade
 ------------------------

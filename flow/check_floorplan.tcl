@@ -37,6 +37,7 @@ proc microns {value} {
 
 # Floorplan and scan targets of the specification
 set planned_utilization 0.54
+set planned_fill        0.57
 set planned_aspect      1.5
 set planned_channel     12.0
 set planned_halo        1.0
@@ -77,10 +78,12 @@ close $netlist
 set core      [$block getCoreArea]
 set die       [$block getDieArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+# The outline is frozen, so a later netlist may fill more of it, up to the
+# fill that the specification allows for the layout's repair and spares.
 set start_utilization [expr {$netlist_area / $core_area}]
-result [expr {$start_utilization <= $planned_utilization + 0.01}] utilization_start \
-    [format "netlist %.1f um2 over core %.1f um2 is %.2f%%" \
-         $netlist_area $core_area [expr {100 * $start_utilization}]]
+result [expr {$start_utilization <= $planned_fill}] utilization_start \
+    [format "netlist %.1f um2 over core %.1f um2 is %.2f%%, at most %.0f%%" \
+         $netlist_area $core_area [expr {100 * $start_utilization}] [expr {100 * $planned_fill}]]
 
 # ---------------------------------------------------------------- outline
 
