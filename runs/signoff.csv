@@ -21,21 +21,21 @@ voqtx_900,bench_gbps,404.8
 voqtx_900,bench_slot_latency,11
 voqtx_900,bench_window_end_ns,17212.6
 voqtx_900,bench_window_start_ns,7995.3
-voqtx_900,cell_area_um2,16043.2
+voqtx_900,cell_area_um2,16887.4
 voqtx_900,core_area_um2,37550.4
 voqtx_900,die_area_um2,38582.6
 voqtx_900,excepted_endpoints,560
 voqtx_900,exceptions,9
 voqtx_900,grade_gbps,455.446
-voqtx_900,hold_slack_ns,0.007337
+voqtx_900,hold_slack_ns,0.006557
 voqtx_900,max_delays_ns,1.361
 voqtx_900,period_ns,1.111
-voqtx_900,power_mw,21.6566
-voqtx_900,setup_slack_ns,0.055975
-voqtx_900,standard_cell_power_mw,6.01241
-voqtx_900,synth_cells,82484
-voqtx_900,timed_endpoints,88316
-voqtx_900,wire_length_um,786017
+voqtx_900,power_mw,21.796
+voqtx_900,setup_slack_ns,0.028786
+voqtx_900,standard_cell_power_mw,6.15167
+voqtx_900,synth_cells,86876
+voqtx_900,timed_endpoints,88312
+voqtx_900,wire_length_um,856343
 voqtx_eco,bench_gbps,404.8
 voqtx_eco,bench_slot_latency,11
 voqtx_eco,bench_window_end_ns,19347.5
