@@ -14,14 +14,13 @@ asynchronous clocks and full scan. It is built with ``NUM_VOQ`` = 48, so
 descriptors for racks 48 to 63 are accepted and discarded (Mattoon-VOQTX
 interface, section 2.1). Every port is registered inside the block. This
 document serves head, the 900 MHz grade with the mends of section 11, laid
-out in run r23. Sections 2.1, 3.1 and 10 give the grade's clocks and
+out in run r24. Sections 2.1, 3.1 and 10 give the grade's clocks and
 budgets, and section 11 what head changes against release 2.0 (commit
 d4155ae, run r22) with its figures. Where another section gives a figure
 of run r21 (release 1.4, commit d508205) or r22, it names that run.
 
-Head is signed off by ``make signoff`` on the build of r23, which ended in
-``SIGNOFF PASS voqtx_900: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record``. Every project check passed on the layout of r23.
+Head is signed off by ``make signoff`` on the build of r24, which ended in
+``SIGNOFF PASS voqtx_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Every project check passed on the layout of r24.
 Release 2.0 was signed off on the build of r22, at d4155ae, with ``--release``
 (``SIGNOFF PASS voqtx_900: 29 passed``), and release 1.4 on the build of r21,
 at d508205 (``SIGNOFF PASS voqtx: 29 passed``).
@@ -198,7 +197,7 @@ them so. core_clk must stay the faster clock, because the FIFO's reset
 argument rests on it (Mattoon-VOQTX specification, section 4.5). Setup
 uncertainty is 38 ps and hold uncertainty 8 ps, with 5% derates on cells and
 nets and 10% on the SRAMs. The insertion delays and shortest periods below
-are read from the Liberty views of r23 at the smallest input transition
+are read from the Liberty views of r24 at the smallest input transition
 (the clock tree path and minimum period of each clock pin). The shortest
 period includes the uncertainty and the derates. Release 2.0's figures
 (r22) are given beside them in section 11.
@@ -207,17 +206,17 @@ period includes the uncertainty and the derates. Release 2.0's figures
 | Clock    | Functional   | Shift      | Corner | Insertion delay,    | Shortest period    |
 |          | period       | period     |        | early to late       | inside the block   |
 +==========+==============+============+========+=====================+====================+
-| core_clk | 1111 ps      | 10 ns      | SS     | 222 to 370 ps       | 1070 ps (estimate) |
+| core_clk | 1111 ps      | 10 ns      | SS     | 221 to 375 ps       | 1098 ps (estimate) |
 |          | (900 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 164 to 279 ps       | 828 ps             |
+|          |              |            | TT     | 160 to 281 ps       | 848 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 131 to 229 ps       | 697 ps (estimate)  |
+|          |              |            | FF     | 126 to 231 ps       | 711 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
-| host_clk | 1666 ps      | 10 ns      | SS     | 140 to 163 ps       | 710 ps (estimate)  |
+| host_clk | 1666 ps      | 10 ns      | SS     | 143 to 162 ps       | 610 ps (estimate)  |
 |          | (600 MHz)    |            +--------+---------------------+--------------------+
-|          |              |            | TT     | 102 to 124 ps       | 497 ps             |
+|          |              |            | TT     | 106 to 122 ps       | 426 ps             |
 |          |              |            +--------+---------------------+--------------------+
-|          |              |            | FF     | 81 to 102 ps        | 381 ps (estimate)  |
+|          |              |            | FF     | 84 to 101 ps        | 328 ps (estimate)  |
 +----------+--------------+------------+--------+---------------------+--------------------+
 
 host_clk clocks the host input register, the FIFO storage and its write
@@ -481,21 +480,21 @@ it reports 0.
 
 Full scan uses 16 chains. They are stitched by location after the first
 global placement and stitched again along the clock tree once it is built,
-leaf by leaf, so that in r23 a shift link crosses between clock leaves at
-1,819 of the 21,021 links (Mattoon-VOQTX specification, section 8.4).
+leaf by leaf, so that in r24 a shift link crosses between clock leaves at
+1,885 of the 21,019 links (Mattoon-VOQTX specification, section 8.4).
 Chains 0 to 13 shift on core_clk and chains 14 and 15 on host_clk, chain N
 from scan_in[N] to scan_out[N]. No chain mixes clocks, and none ends on the
 first stage of a synchronizer. The reset synchronizers are the only
-flip-flops off the chains. In r23 the chains hold 21,021 flip-flops, the
+flip-flops off the chains. In r24 the chains hold 21,019 flip-flops, the
 140 spare flip-flops among them, as listed below.
 
 +------------------------+----------+--------+-------------------+
 | Chains                 | Clock    | Length | scan_out inverted |
 +========================+==========+========+===================+
-| 0, 2 to 4, 8, 9, 11,   | core_clk | 1418   | no                |
-| 13                     |          |        |                   |
+| 2, 5, 7, 9 to 11       | core_clk | 1418   | no                |
 +------------------------+----------+--------+-------------------+
-| 1, 5 to 7, 10, 12      | core_clk | 1417   | yes               |
+| 0, 1, 3, 4, 6, 8, 12,  | core_clk | 1417   | yes               |
+| 13                     |          |        |                   |
 +------------------------+----------+--------+-------------------+
 | 14                     | host_clk | 588    | no                |
 +------------------------+----------+--------+-------------------+
@@ -510,7 +509,7 @@ it holds the inverse of the bit that entered the chain.
 
 In shift mode scan_en and test_mode are 1, and both clocks run at 10 ns
 (100 MHz). test_mode opens every clock gate and holds the synchronized
-resets released. In r23 a load of the longest chain takes 1418 shift
+resets released. In r24 a load of the longest chain takes 1418 shift
 cycles.
 
 7 Hand-off views
@@ -986,11 +985,11 @@ nets. The results are listed below.
 | configuration                               |                                    |
 +---------------------------------------------+------------------------------------+
 
-11 Head, run r23
+11 Head, run r24
 ================
 
 Head mends release 2.0 at two port rules and two guarantees, and is laid out
-anew at 900 MHz (run r23). The outline, the ports, their edges and layers,
+anew at 900 MHz (run r24). The outline, the ports, their edges and layers,
 the modes, the nine macros, NUM_VOQ = 48, the clocks, the port budgets and
 the macro power of section 10 are unchanged.
 
@@ -1002,76 +1001,84 @@ the macro power of section 10 are unchanged.
   edge w + 1 is not withdrawn and may still be accepted, and the credit
   then stays at 0 (Mattoon-VOQTX interface, section 5).
 - A busy uplink issues one command every four edges across descriptor
-  and source boundaries, also with four uplinks reading one store
-  (Mattoon-VOQTX specification, section 2.3).
+  and source boundaries, also with four uplinks reading one store, after a
+  slot start whose first reads went to both stores, and while appends take
+  entries from the free lists (Mattoon-VOQTX specification, section 2.3).
+  The first command of a slot keeps the edges of interface section 4.2.
+- An append waits only while the bank that it may take has no free entry,
+  or while four or more freed entries wait for the link array's write
+  port and it does not take the first of them (interface, section 4.3). It
+  no longer waits for a free list to learn its next entry.
 - The constraints bound each branch from core_rst_n or host_rst_n to the
   host FIFO's two reset synchronizers to 250 ps, so the two sides see a
   fall at most 250 ps apart (specification, section 4.5). The SDC of
   section 7 carries the bound.
-- The timing views, abstract, netlists, SPEF and SDC are those of r23, whose
-  clock tree paths are given in section 2.1. Pin placement put 350 pins at
+- The timing views, abstract, netlists, SPEF and SDC are those of r24, whose
+  clock tree paths are given in section 2.1. Pin placement put 349 pins at
   other places than in release 2.0, each on its edge and layer: the west
-  group of clocks, resets and host stream lies 10.464 um further north,
-  uplink 1 0.864 um and uplink 2 3.168 um further north, slot_strobe and
-  slot_index 1.920 um further east, and 13 scan pins moved by -5.760 to +13.920 um
-  along the south edge, where chains 1 and 12 now have scan_out west of
-  scan_in within their slices. The parent's wires to these pins must follow
-  the abstract of r23.
+  group of clocks, resets and host stream lies 1.632 um further north,
+  uplink 1 0.192 um and uplink 2 0.384 um further south, slot_strobe and
+  slot_index 3.264 um further east, and 12 scan pins moved by -14.016 to
+  +7.680 um along the south edge, where chain 12 now has scan_out west of
+  scan_in within its slice, as chain 13 had. The parent's wires to these
+  pins must follow the abstract of r24.
 
 11.2 Masks
 ----------
 
 Every base layer and M1 to M7 with V1 to V6 are laid out anew, since the
 netlist changed. V7, M8, V8 and M9 carry only the supply grid, whose wires
-in the final DEF of r23 are those of release 2.0 line for line.
+in the final DEF of r24 are those of release 2.0 line for line.
 
 11.3 Figures
 ------------
 
-The main figures of r23 are compared below with those of r22, the release
+The main figures of r24 are compared below with those of r22, the release
 run of release 2.0.
 
 +--------------------------------------+----------------------------+----------------------------+
-| Figure (sign-off unless named)       | r22 (release 2.0)          | r23 (head)                 |
+| Figure (sign-off unless named)       | r22 (release 2.0)          | r24 (head)                 |
 +======================================+============================+============================+
-| Sign-off verdict                     | SIGNOFF PASS (``--release``| SIGNOFF PASS (``--record`` |
-|                                      | at d4155ae)                | at a323e06)                |
+| Sign-off verdict                     | SIGNOFF PASS               | SIGNOFF PASS (``--record`` |
+|                                      | (``--release`` at d4155ae) | at a05d0e7)                |
 +--------------------------------------+----------------------------+----------------------------+
-| Setup, func SS / TT / FF             | +36.3 / +245.6 / +308.7 ps | +56.0 / +187.2 / +202.7 ps |
+| Setup, func SS / TT / FF             | +36.3 / +245.6 / +308.7 ps | +28.8 / +190.8 / +207.2 ps |
 +--------------------------------------+----------------------------+----------------------------+
-| Setup, shift SS                      | +732.2 ps                  | +157.7 ps                  |
+| Setup, shift SS                      | +732.2 ps                  | +161.7 ps                  |
 +--------------------------------------+----------------------------+----------------------------+
-| Hold, SS / TT / FF                   | +15.5 / +11.1 / +6.4 ps    | +13.9 / +9.5 / +7.3 ps     |
+| Hold, SS / TT / FF                   | +15.5 / +11.1 / +6.4 ps    | +19.1 / +11.5 / +6.6 ps    |
 +--------------------------------------+----------------------------+----------------------------+
-| Hold flat in a parent, worst         | 6.38 ps at FF              | 7.34 ps at FF              |
+| Hold flat in a parent, worst         | 6.38 ps at FF              | 6.56 ps at FF              |
 +--------------------------------------+----------------------------+----------------------------+
-| core_clk insertion, SS (Liberty)     | 216 to 416 ps              | 222 to 370 ps              |
+| core_clk insertion, SS (Liberty)     | 216 to 416 ps              | 221 to 375 ps              |
 +--------------------------------------+----------------------------+----------------------------+
-| Shortest core_clk period, SS         | 1079 ps (estimate)         | 1070 ps (estimate)         |
+| Shortest core_clk period, SS         | 1079 ps (estimate)         | 1098 ps (estimate)         |
 +--------------------------------------+----------------------------+----------------------------+
-| Block power, standard cells (TT,     | 21.953, 6.309 mW           | 21.66, 6.01 mW             |
+| Block power, standard cells (TT,     | 21.953, 6.309 mW           | 21.80, 6.15 mW             |
 | workload)                            |                            |                            |
 +--------------------------------------+----------------------------+----------------------------+
-| Static drop, VDD / VSS               | 0.27 / 0.31 %              | 0.29 / 0.28 %              |
+| Static drop, VDD / VSS               | 0.27 / 0.31 %              | 0.28 / 0.27 %              |
 +--------------------------------------+----------------------------+----------------------------+
-| Idle ratio (own check)               | 13.9% (1.003 of 7.207 mW)  | 13.2% (0.893 of 6.785 mW)  |
+| Idle ratio (own check)               | 13.9% (1.003 of 7.207 mW)  | 13.3% (0.911 of 6.872 mW)  |
 +--------------------------------------+----------------------------+----------------------------+
-| SRAM clocks at SS (own check)        | stores 309.9 to 327.0 ps,  | stores 309.3 to 323.8 ps,  |
-|                                      | table 268.5 ps             | table 265.6 ps             |
+| SRAM clocks at SS (own check)        | stores 309.9 to 327.0 ps,  | stores 304.0 to 330.5 ps,  |
+|                                      | table 268.5 ps             | table 264.5 ps             |
 +--------------------------------------+----------------------------+----------------------------+
-| Table read / store address setup, SS | 66.7 / 121.2 ps or more    | 55.7 / 114.4 ps or more    |
+| Table read / store address setup, SS | 66.7 / 121.2 ps or more    | 19.1 / 101.4 ps or more    |
 +--------------------------------------+----------------------------+----------------------------+
-| Placed cells, cell area              | 98,495, 16,349 um2         | 94,895, 16,043 um2         |
+| Placed cells, cell area              | 98,495, 16,349 um2         | 101,330, 16,887 um2        |
 +--------------------------------------+----------------------------+----------------------------+
-| SLVT share (own check)               | 10.67%                     | 11.14%                     |
+| SLVT share (own check)               | 10.67%                     | 11.33%                     |
 +--------------------------------------+----------------------------+----------------------------+
-| Spare cells (own count)              | 1,666, none used           | 1,662, none used           |
+| Spare cells (own count)              | 1,666, none used           | 1,666, none used           |
 +--------------------------------------+----------------------------+----------------------------+
-| Scan flip-flops                      | 21,002                     | 21,021                     |
+| Scan flip-flops                      | 21,002                     | 21,019                     |
 +--------------------------------------+----------------------------+----------------------------+
 
-The setup figures of r23 at TT and FF in functional mode and at SS in
+The setup figures of r24 at TT and FF in functional mode and at SS in
 shift mode are those of the 250 ps bound on the FIFO's reset branches.
-The SRAM arrivals and slacks of each macro on r23 are those of ``make
+The SRAM arrivals and slacks of each macro on r24 are those of ``make
 sram-clocks`` on sign-off's parasitics; every macro lies within its
-window.
+window. The table's read keeps 19.1 ps of setup at SS there, and
+sign-off's worst path of the grade, from the table's read to the spray
+places, keeps +28.8 ps.
