@@ -20,7 +20,8 @@ d4155ae, run r22) with its figures. Where another section gives a figure
 of run r21 (release 1.4, commit d508205) or r22, it names that run.
 
 Head is signed off by ``make signoff`` on the build of r24, which ended in
-``SIGNOFF PASS voqtx_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. Every project check passed on the layout of r24.
+``SIGNOFF PASS voqtx_900: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``. Every project check passed on the layout of r24.
 Release 2.0 was signed off on the build of r22, at d4155ae, with ``--release``
 (``SIGNOFF PASS voqtx_900: 29 passed``), and release 1.4 on the build of r21,
 at d508205 (``SIGNOFF PASS voqtx: 29 passed``).
